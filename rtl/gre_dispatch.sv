@@ -24,20 +24,21 @@ module gre_dispatch
   // Configuration and status
   input  logic [PLANES-1:0]          plane_mask,
   output logic                       sync_done,
+  output logic [PLANES-1:0]          planes_up,
   output logic [3:0]                 timeout_events,
   output logic [3:0]                 drop_events,
   output logic                       dispatch_idle,
 
-  // Partitions
-  output logic [PLANES-1:0]          req_valid,
-  input  logic [PLANES-1:0]          req_ready,
-  output logic [ADDR_BITS-1:0]       req_addr,
-  output logic [KEY_BITS-1:0]        req_key,
-  output logic [BYTES_BITS-1:0]      req_bytes,
-  output logic [SLOT_BITS-1:0]       req_slot,
-  input  logic [PLANES-1:0]          stat_up,
-  input  logic [PLANES-1:0]          stat_timeout,
-  input  logic [PLANES-1:0]          stat_drop,
+  // Plane links; request fields per half of the row, west then east
+  output logic [PLANES-1:0]          send_valid,
+  input  logic [PLANES-1:0]          send_room,
+  output logic [1:0][ADDR_BITS-1:0]  send_addr,
+  output logic [1:0][KEY_BITS-1:0]   send_key,
+  output logic [1:0][BYTES_BITS-1:0] send_bytes,
+  output logic [1:0][SLOT_BITS-1:0]  send_slot,
+  input  logic [PLANES-1:0]          plane_up,
+  input  logic [PLANES-1:0]          plane_timeout,
+  input  logic [PLANES-1:0]          plane_drop,
 
   // Reorder store
   output logic                       fail_commit,
@@ -50,9 +51,10 @@ module gre_dispatch
   output logic                       retire_end
 );
 
-  localparam int COMMANDS     = 16;
-  localparam int COMMAND_BITS = 4;
-  localparam int FREE_BITS    = SLOT_BITS + 1;
+  localparam int COMMANDS        = 16;
+  localparam int COMMAND_BITS    = 4;
+  localparam int FREE_BITS       = SLOT_BITS + 1;
+  localparam int PLANES_PER_HALF = PLANES / 2;
 
   // Slots of a row minus one. A size past 512 bytes takes four slots and a
   // size of zero takes one, so that every failed row still retires a beat.
@@ -205,52 +207,79 @@ module gre_dispatch
   end
 
   // ------------------------------------------------------------------------
-  // Request register and plane choice
+  // Request registers and plane choice
   // ------------------------------------------------------------------------
-  // One request bus feeds all partitions. The choice uses last cycle's
-  // readiness, so a request offered to a plane that has just filled is
-  // not taken and is offered again, to the next ready plane, a cycle later.
-  logic                    request_valid;
-  logic                    request_taken;
-  logic [PLANES-1:0]       plane_eligible;
-  logic [2:0]              plane_pointer;
-  logic [PLANES-1:0]       plane_choice;
-  logic                    request_valid_next;
-  logic                    request_clk;
+  // A row is taken only when a plane can take its request, and the request
+  // reaches that plane's link in the next cycle, so nothing waits here. The
+  // choice reads registered state only. A link's room is seen two cycles
+  // late, so a plane is passed over for the two cycles after a send to it.
+  logic [PLANES-1:0] plane_eligible;
+  logic [PLANES-1:0] plane_open;
+  logic [PLANES-1:0] plane_choice;
+  logic [PLANES-1:0] sent_now;
+  logic [PLANES-1:0] sent_before;
+  logic [2:0]        plane_pointer;
 
-  assign request_taken      = |(req_valid & req_ready);
-  assign request_free       = ~request_valid | request_taken;
-  assign request_valid_next = take_good | (request_valid & ~request_taken);
-  assign plane_choice       = round_robin(plane_eligible, plane_pointer);
+  assign plane_open   = plane_eligible & ~sent_now & ~sent_before;
+  assign request_free = |plane_open;
+  assign plane_choice = round_robin(plane_open, plane_pointer);
 
-  gre_clock_gate u_request_gate (
-    .clk         (clk),
-    .enable      (take_good),
-    .test_enable (scan_en),
-    .gated_clk   (request_clk)
-  );
+  // One field register set per half of the row. Each loads only for a
+  // request sent into its half, so the two sets hold different requests
+  // and stay apart, each placed toward its four links.
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic                  half_load;
+    logic                  half_clk;
+    logic [ADDR_BITS-1:0]  addr;
+    logic [KEY_BITS-1:0]   key;
+    logic [BYTES_BITS-1:0] bytes;
+    logic [SLOT_BITS-1:0]  slot;
 
-  always_ff @(posedge request_clk) begin
-    req_addr  <= head.addr;
-    req_key   <= head.key;
-    req_bytes <= head.bytes;
-    req_slot  <= tail;
+    assign half_load = take_good & (|plane_choice[h*PLANES_PER_HALF +: PLANES_PER_HALF]);
+
+    gre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (half_load),
+      .test_enable (scan_en),
+      .gated_clk   (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      addr  <= head.addr;
+      key   <= head.key;
+      bytes <= head.bytes;
+      slot  <= tail;
+    end
+
+    assign send_addr[h]  = addr;
+    assign send_key[h]   = key;
+    assign send_bytes[h] = bytes;
+    assign send_slot[h]  = slot;
   end
 
+  // sent_now repeats send_valid beside the choice, because each bit of
+  // send_valid is placed toward its own link.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_valid  <= 1'b0;
-      req_valid      <= '0;
+      send_valid     <= '0;
+      sent_now       <= '0;
+      sent_before    <= '0;
       plane_eligible <= '0;
       plane_pointer  <= '0;
     end else begin
-      request_valid  <= request_valid_next;
-      req_valid      <= request_valid_next ? plane_choice : '0;
-      plane_eligible <= stat_up & plane_mask & req_ready;
-      if (request_valid_next && plane_choice != '0) begin
+      send_valid     <= take_good ? plane_choice : '0;
+      sent_now       <= take_good ? plane_choice : '0;
+      sent_before    <= sent_now;
+      plane_eligible <= plane_up & plane_mask & send_room;
+      if (take_good) begin
         plane_pointer <= plane_index(plane_choice) + 3'd1;
       end
     end
+  end
+
+  // Planes up for STATUS, registered again beside the configuration
+  always_ff @(posedge clk) begin
+    planes_up <= plane_up;
   end
 
   // ------------------------------------------------------------------------
@@ -274,12 +303,14 @@ module gre_dispatch
   logic                    command_pop;
   logic                    command_close;
   logic [COMMAND_BITS-1:0] command_last_ptr;
+  logic [COMMAND_BITS:0]   command_used_next;
 
-  assign command_full     = command_used[COMMAND_BITS];
-  assign command_push     = take & head.first;
-  assign command_close    = take & head.last & ~head.first;
-  assign command_last_ptr = command_write_ptr - COMMAND_BITS'(1);
-  assign command_pop      = retire & retire_end;
+  assign command_full      = command_used[COMMAND_BITS];
+  assign command_push      = take & head.first;
+  assign command_close     = take & head.last & ~head.first;
+  assign command_last_ptr  = command_write_ptr - COMMAND_BITS'(1);
+  assign command_pop       = retire & retire_end;
+  assign command_used_next = command_used + (COMMAND_BITS+1)'(command_push) - (COMMAND_BITS+1)'(command_pop);
 
   for (genvar c = 0; c < COMMANDS; c++) begin : g_command
     logic     push_here;
@@ -321,7 +352,7 @@ module gre_dispatch
       if (command_pop) begin
         command_read_ptr <= command_read_ptr + COMMAND_BITS'(1);
       end
-      command_used <= command_used + (COMMAND_BITS+1)'(command_push) - (COMMAND_BITS+1)'(command_pop);
+      command_used <= command_used_next;
     end
   end
 
@@ -392,19 +423,21 @@ module gre_dispatch
     end
   end
 
+  // The idle flag is formed from the next counts, so that the register
+  // changes in the same cycle as the counts themselves.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_slots  <= '0;
       sync_remaining <= '0;
       sync_done      <= 1'b1;
+      dispatch_idle  <= 1'b1;
     end else begin
       pending_slots  <= pending_next;
       sync_remaining <= sync_next;
       sync_done      <= (sync_next == '0);
+      dispatch_idle  <= (pending_next == '0) & (command_used_next == '0);
     end
   end
-
-  assign dispatch_idle = (pending_slots == '0) & (command_used == '0);
 
   // ------------------------------------------------------------------------
   // Event counts
@@ -426,8 +459,8 @@ module gre_dispatch
       timeout_events <= '0;
       drop_events    <= '0;
     end else begin
-      timeout_seen   <= stat_timeout;
-      drop_seen      <= stat_drop;
+      timeout_seen   <= plane_timeout;
+      drop_seen      <= plane_drop;
       timeout_events <= popcount(timeout_seen);
       drop_events    <= popcount(drop_seen);
     end
