@@ -278,13 +278,26 @@ module torpoint_gre
   logic [SLOT_COUNT_BITS-1:0] merge_count;
   logic                       merge_error;
 
+  // Dispatcher to the plane links; request fields per half of the row
+  logic [PLANES-1:0]                      send_valid;
+  logic [PLANES-1:0]                      send_room;
+  logic [1:0][ADDR_BITS-1:0]              send_addr;
+  logic [1:0][KEY_BITS-1:0]               send_key;
+  logic [1:0][BYTES_BITS-1:0]             send_bytes;
+  logic [1:0][SLOT_BITS-1:0]              send_slot;
+  logic [PLANES-1:0]                      plane_up;
+  logic [PLANES-1:0]                      plane_timeout;
+  logic [PLANES-1:0]                      plane_drop;
+  logic [PLANES-1:0]                      planes_up;
+
   // Partition side, one entry per plane
   logic [PLANES-1:0]                      req_valid;
   logic [PLANES-1:0]                      req_ready;
-  logic [ADDR_BITS-1:0]                   req_addr;
-  logic [KEY_BITS-1:0]                    req_key;
-  logic [BYTES_BITS-1:0]                  req_bytes;
-  logic [SLOT_BITS-1:0]                   req_slot;
+  logic [PLANES-1:0][ADDR_BITS-1:0]       req_addr;
+  logic [PLANES-1:0][KEY_BITS-1:0]        req_key;
+  logic [PLANES-1:0][BYTES_BITS-1:0]      req_bytes;
+  logic [PLANES-1:0][SLOT_BITS-1:0]       req_slot;
+  logic [PLANES-1:0][LIFETIME_BITS-1:0]   req_lifetime;
   logic [PLANES-1:0]                      beat_req;
   logic [PLANES-1:0]                      beat_bank;
   logic [PLANES-1:0]                      beat_urgent;
@@ -297,7 +310,11 @@ module torpoint_gre
   logic [PLANES-1:0]                      beat_error;
   logic [PLANES-1:0]                      stat_up;
   logic [PLANES-1:0]                      stat_timeout;
+  // ERROR_COUNT counts rows retired with the error flag at the reorder
+  // store, so the partitions' own error pulses have no load here.
+  // verilator lint_off UNUSEDSIGNAL
   logic [PLANES-1:0]                      stat_error;
+  // verilator lint_on UNUSEDSIGNAL
   logic [PLANES-1:0]                      stat_drop;
 
   // ------------------------------------------------------------------
@@ -334,7 +351,7 @@ module torpoint_gre
     .miss_key       (miss_key),
     .sync_done      (sync_done),
     .engine_idle    (engine_idle),
-    .planes_up      (stat_up),
+    .planes_up      (planes_up),
     .timeout_events (timeout_events),
     .error_events   (error_events),
     .drop_events    (drop_events)
@@ -466,18 +483,19 @@ module torpoint_gre
     .key_update     (key_update),
     .plane_mask     (plane_mask),
     .sync_done      (sync_done),
+    .planes_up      (planes_up),
     .timeout_events (timeout_events),
     .drop_events    (drop_events),
     .dispatch_idle  (dispatch_idle),
-    .req_valid      (req_valid),
-    .req_ready      (req_ready),
-    .req_addr       (req_addr),
-    .req_key        (req_key),
-    .req_bytes      (req_bytes),
-    .req_slot       (req_slot),
-    .stat_up        (stat_up),
-    .stat_timeout   (stat_timeout),
-    .stat_drop      (stat_drop),
+    .send_valid     (send_valid),
+    .send_room      (send_room),
+    .send_addr      (send_addr),
+    .send_key       (send_key),
+    .send_bytes     (send_bytes),
+    .send_slot      (send_slot),
+    .plane_up       (plane_up),
+    .plane_timeout  (plane_timeout),
+    .plane_drop     (plane_drop),
     .fail_commit    (fail_commit),
     .fail_slot      (fail_slot),
     .fail_count     (fail_count),
@@ -546,6 +564,218 @@ module torpoint_gre
   );
 
   // ------------------------------------------------------------------
+  // Plane links, each placed beside its partition's south edge
+  // ------------------------------------------------------------------
+
+  gre_plane_link u_link0 (
+    .clk           (core_clk),
+    .rst_n         (merge_rst_n),
+    .scan_en       (scan_en),
+    .send_valid    (send_valid[0]),
+    .send_room     (send_room[0]),
+    .send_addr     (send_addr[0]),
+    .send_key      (send_key[0]),
+    .send_bytes    (send_bytes[0]),
+    .send_slot     (send_slot[0]),
+    .lifetime      (lifetime),
+    .req_valid     (req_valid[0]),
+    .req_ready     (req_ready[0]),
+    .req_addr      (req_addr[0]),
+    .req_key       (req_key[0]),
+    .req_bytes     (req_bytes[0]),
+    .req_slot      (req_slot[0]),
+    .req_lifetime  (req_lifetime[0]),
+    .stat_up       (stat_up[0]),
+    .stat_timeout  (stat_timeout[0]),
+    .stat_drop     (stat_drop[0]),
+    .plane_up      (plane_up[0]),
+    .plane_timeout (plane_timeout[0]),
+    .plane_drop    (plane_drop[0])
+  );
+
+  gre_plane_link u_link1 (
+    .clk           (core_clk),
+    .rst_n         (merge_rst_n),
+    .scan_en       (scan_en),
+    .send_valid    (send_valid[1]),
+    .send_room     (send_room[1]),
+    .send_addr     (send_addr[0]),
+    .send_key      (send_key[0]),
+    .send_bytes    (send_bytes[0]),
+    .send_slot     (send_slot[0]),
+    .lifetime      (lifetime),
+    .req_valid     (req_valid[1]),
+    .req_ready     (req_ready[1]),
+    .req_addr      (req_addr[1]),
+    .req_key       (req_key[1]),
+    .req_bytes     (req_bytes[1]),
+    .req_slot      (req_slot[1]),
+    .req_lifetime  (req_lifetime[1]),
+    .stat_up       (stat_up[1]),
+    .stat_timeout  (stat_timeout[1]),
+    .stat_drop     (stat_drop[1]),
+    .plane_up      (plane_up[1]),
+    .plane_timeout (plane_timeout[1]),
+    .plane_drop    (plane_drop[1])
+  );
+
+  gre_plane_link u_link2 (
+    .clk           (core_clk),
+    .rst_n         (merge_rst_n),
+    .scan_en       (scan_en),
+    .send_valid    (send_valid[2]),
+    .send_room     (send_room[2]),
+    .send_addr     (send_addr[0]),
+    .send_key      (send_key[0]),
+    .send_bytes    (send_bytes[0]),
+    .send_slot     (send_slot[0]),
+    .lifetime      (lifetime),
+    .req_valid     (req_valid[2]),
+    .req_ready     (req_ready[2]),
+    .req_addr      (req_addr[2]),
+    .req_key       (req_key[2]),
+    .req_bytes     (req_bytes[2]),
+    .req_slot      (req_slot[2]),
+    .req_lifetime  (req_lifetime[2]),
+    .stat_up       (stat_up[2]),
+    .stat_timeout  (stat_timeout[2]),
+    .stat_drop     (stat_drop[2]),
+    .plane_up      (plane_up[2]),
+    .plane_timeout (plane_timeout[2]),
+    .plane_drop    (plane_drop[2])
+  );
+
+  gre_plane_link u_link3 (
+    .clk           (core_clk),
+    .rst_n         (merge_rst_n),
+    .scan_en       (scan_en),
+    .send_valid    (send_valid[3]),
+    .send_room     (send_room[3]),
+    .send_addr     (send_addr[0]),
+    .send_key      (send_key[0]),
+    .send_bytes    (send_bytes[0]),
+    .send_slot     (send_slot[0]),
+    .lifetime      (lifetime),
+    .req_valid     (req_valid[3]),
+    .req_ready     (req_ready[3]),
+    .req_addr      (req_addr[3]),
+    .req_key       (req_key[3]),
+    .req_bytes     (req_bytes[3]),
+    .req_slot      (req_slot[3]),
+    .req_lifetime  (req_lifetime[3]),
+    .stat_up       (stat_up[3]),
+    .stat_timeout  (stat_timeout[3]),
+    .stat_drop     (stat_drop[3]),
+    .plane_up      (plane_up[3]),
+    .plane_timeout (plane_timeout[3]),
+    .plane_drop    (plane_drop[3])
+  );
+
+  gre_plane_link u_link4 (
+    .clk           (core_clk),
+    .rst_n         (merge_rst_n),
+    .scan_en       (scan_en),
+    .send_valid    (send_valid[4]),
+    .send_room     (send_room[4]),
+    .send_addr     (send_addr[1]),
+    .send_key      (send_key[1]),
+    .send_bytes    (send_bytes[1]),
+    .send_slot     (send_slot[1]),
+    .lifetime      (lifetime),
+    .req_valid     (req_valid[4]),
+    .req_ready     (req_ready[4]),
+    .req_addr      (req_addr[4]),
+    .req_key       (req_key[4]),
+    .req_bytes     (req_bytes[4]),
+    .req_slot      (req_slot[4]),
+    .req_lifetime  (req_lifetime[4]),
+    .stat_up       (stat_up[4]),
+    .stat_timeout  (stat_timeout[4]),
+    .stat_drop     (stat_drop[4]),
+    .plane_up      (plane_up[4]),
+    .plane_timeout (plane_timeout[4]),
+    .plane_drop    (plane_drop[4])
+  );
+
+  gre_plane_link u_link5 (
+    .clk           (core_clk),
+    .rst_n         (merge_rst_n),
+    .scan_en       (scan_en),
+    .send_valid    (send_valid[5]),
+    .send_room     (send_room[5]),
+    .send_addr     (send_addr[1]),
+    .send_key      (send_key[1]),
+    .send_bytes    (send_bytes[1]),
+    .send_slot     (send_slot[1]),
+    .lifetime      (lifetime),
+    .req_valid     (req_valid[5]),
+    .req_ready     (req_ready[5]),
+    .req_addr      (req_addr[5]),
+    .req_key       (req_key[5]),
+    .req_bytes     (req_bytes[5]),
+    .req_slot      (req_slot[5]),
+    .req_lifetime  (req_lifetime[5]),
+    .stat_up       (stat_up[5]),
+    .stat_timeout  (stat_timeout[5]),
+    .stat_drop     (stat_drop[5]),
+    .plane_up      (plane_up[5]),
+    .plane_timeout (plane_timeout[5]),
+    .plane_drop    (plane_drop[5])
+  );
+
+  gre_plane_link u_link6 (
+    .clk           (core_clk),
+    .rst_n         (merge_rst_n),
+    .scan_en       (scan_en),
+    .send_valid    (send_valid[6]),
+    .send_room     (send_room[6]),
+    .send_addr     (send_addr[1]),
+    .send_key      (send_key[1]),
+    .send_bytes    (send_bytes[1]),
+    .send_slot     (send_slot[1]),
+    .lifetime      (lifetime),
+    .req_valid     (req_valid[6]),
+    .req_ready     (req_ready[6]),
+    .req_addr      (req_addr[6]),
+    .req_key       (req_key[6]),
+    .req_bytes     (req_bytes[6]),
+    .req_slot      (req_slot[6]),
+    .req_lifetime  (req_lifetime[6]),
+    .stat_up       (stat_up[6]),
+    .stat_timeout  (stat_timeout[6]),
+    .stat_drop     (stat_drop[6]),
+    .plane_up      (plane_up[6]),
+    .plane_timeout (plane_timeout[6]),
+    .plane_drop    (plane_drop[6])
+  );
+
+  gre_plane_link u_link7 (
+    .clk           (core_clk),
+    .rst_n         (merge_rst_n),
+    .scan_en       (scan_en),
+    .send_valid    (send_valid[7]),
+    .send_room     (send_room[7]),
+    .send_addr     (send_addr[1]),
+    .send_key      (send_key[1]),
+    .send_bytes    (send_bytes[1]),
+    .send_slot     (send_slot[1]),
+    .lifetime      (lifetime),
+    .req_valid     (req_valid[7]),
+    .req_ready     (req_ready[7]),
+    .req_addr      (req_addr[7]),
+    .req_key       (req_key[7]),
+    .req_bytes     (req_bytes[7]),
+    .req_slot      (req_slot[7]),
+    .req_lifetime  (req_lifetime[7]),
+    .stat_up       (stat_up[7]),
+    .stat_timeout  (stat_timeout[7]),
+    .stat_drop     (stat_drop[7]),
+    .plane_up      (plane_up[7]),
+    .plane_timeout (plane_timeout[7]),
+    .plane_drop    (plane_drop[7])
+  );
+
+  // ------------------------------------------------------------------
   // Port partitions, west (0) to east (7)
   // ------------------------------------------------------------------
 
@@ -564,11 +794,11 @@ module torpoint_gre
     .mac_rx_error (mac0_rx_error),
     .req_valid    (req_valid[0]),
     .req_ready    (req_ready[0]),
-    .req_addr     (req_addr),
-    .req_key      (req_key),
-    .req_bytes    (req_bytes),
-    .req_slot     (req_slot),
-    .req_lifetime (lifetime),
+    .req_addr     (req_addr[0]),
+    .req_key      (req_key[0]),
+    .req_bytes    (req_bytes[0]),
+    .req_slot     (req_slot[0]),
+    .req_lifetime (req_lifetime[0]),
     .beat_req     (beat_req[0]),
     .beat_bank    (beat_bank[0]),
     .beat_urgent  (beat_urgent[0]),
@@ -604,11 +834,11 @@ module torpoint_gre
     .mac_rx_error (mac1_rx_error),
     .req_valid    (req_valid[1]),
     .req_ready    (req_ready[1]),
-    .req_addr     (req_addr),
-    .req_key      (req_key),
-    .req_bytes    (req_bytes),
-    .req_slot     (req_slot),
-    .req_lifetime (lifetime),
+    .req_addr     (req_addr[1]),
+    .req_key      (req_key[1]),
+    .req_bytes    (req_bytes[1]),
+    .req_slot     (req_slot[1]),
+    .req_lifetime (req_lifetime[1]),
     .beat_req     (beat_req[1]),
     .beat_bank    (beat_bank[1]),
     .beat_urgent  (beat_urgent[1]),
@@ -644,11 +874,11 @@ module torpoint_gre
     .mac_rx_error (mac2_rx_error),
     .req_valid    (req_valid[2]),
     .req_ready    (req_ready[2]),
-    .req_addr     (req_addr),
-    .req_key      (req_key),
-    .req_bytes    (req_bytes),
-    .req_slot     (req_slot),
-    .req_lifetime (lifetime),
+    .req_addr     (req_addr[2]),
+    .req_key      (req_key[2]),
+    .req_bytes    (req_bytes[2]),
+    .req_slot     (req_slot[2]),
+    .req_lifetime (req_lifetime[2]),
     .beat_req     (beat_req[2]),
     .beat_bank    (beat_bank[2]),
     .beat_urgent  (beat_urgent[2]),
@@ -684,11 +914,11 @@ module torpoint_gre
     .mac_rx_error (mac3_rx_error),
     .req_valid    (req_valid[3]),
     .req_ready    (req_ready[3]),
-    .req_addr     (req_addr),
-    .req_key      (req_key),
-    .req_bytes    (req_bytes),
-    .req_slot     (req_slot),
-    .req_lifetime (lifetime),
+    .req_addr     (req_addr[3]),
+    .req_key      (req_key[3]),
+    .req_bytes    (req_bytes[3]),
+    .req_slot     (req_slot[3]),
+    .req_lifetime (req_lifetime[3]),
     .beat_req     (beat_req[3]),
     .beat_bank    (beat_bank[3]),
     .beat_urgent  (beat_urgent[3]),
@@ -724,11 +954,11 @@ module torpoint_gre
     .mac_rx_error (mac4_rx_error),
     .req_valid    (req_valid[4]),
     .req_ready    (req_ready[4]),
-    .req_addr     (req_addr),
-    .req_key      (req_key),
-    .req_bytes    (req_bytes),
-    .req_slot     (req_slot),
-    .req_lifetime (lifetime),
+    .req_addr     (req_addr[4]),
+    .req_key      (req_key[4]),
+    .req_bytes    (req_bytes[4]),
+    .req_slot     (req_slot[4]),
+    .req_lifetime (req_lifetime[4]),
     .beat_req     (beat_req[4]),
     .beat_bank    (beat_bank[4]),
     .beat_urgent  (beat_urgent[4]),
@@ -764,11 +994,11 @@ module torpoint_gre
     .mac_rx_error (mac5_rx_error),
     .req_valid    (req_valid[5]),
     .req_ready    (req_ready[5]),
-    .req_addr     (req_addr),
-    .req_key      (req_key),
-    .req_bytes    (req_bytes),
-    .req_slot     (req_slot),
-    .req_lifetime (lifetime),
+    .req_addr     (req_addr[5]),
+    .req_key      (req_key[5]),
+    .req_bytes    (req_bytes[5]),
+    .req_slot     (req_slot[5]),
+    .req_lifetime (req_lifetime[5]),
     .beat_req     (beat_req[5]),
     .beat_bank    (beat_bank[5]),
     .beat_urgent  (beat_urgent[5]),
@@ -804,11 +1034,11 @@ module torpoint_gre
     .mac_rx_error (mac6_rx_error),
     .req_valid    (req_valid[6]),
     .req_ready    (req_ready[6]),
-    .req_addr     (req_addr),
-    .req_key      (req_key),
-    .req_bytes    (req_bytes),
-    .req_slot     (req_slot),
-    .req_lifetime (lifetime),
+    .req_addr     (req_addr[6]),
+    .req_key      (req_key[6]),
+    .req_bytes    (req_bytes[6]),
+    .req_slot     (req_slot[6]),
+    .req_lifetime (req_lifetime[6]),
     .beat_req     (beat_req[6]),
     .beat_bank    (beat_bank[6]),
     .beat_urgent  (beat_urgent[6]),
@@ -844,11 +1074,11 @@ module torpoint_gre
     .mac_rx_error (mac7_rx_error),
     .req_valid    (req_valid[7]),
     .req_ready    (req_ready[7]),
-    .req_addr     (req_addr),
-    .req_key      (req_key),
-    .req_bytes    (req_bytes),
-    .req_slot     (req_slot),
-    .req_lifetime (lifetime),
+    .req_addr     (req_addr[7]),
+    .req_key      (req_key[7]),
+    .req_bytes    (req_bytes[7]),
+    .req_slot     (req_slot[7]),
+    .req_lifetime (req_lifetime[7]),
     .beat_req     (beat_req[7]),
     .beat_bank    (beat_bank[7]),
     .beat_urgent  (beat_urgent[7]),
