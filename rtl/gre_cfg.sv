@@ -72,8 +72,12 @@ module gre_cfg
   localparam logic [7:0]  PLANE_MASK_RESET     = 8'hFF;
   localparam logic [15:0] LIFETIME_RESET       = 16'h000C;
 
-  typedef enum logic [1:0] {
+  // The core side's reply: read word, and above it the refusal flag
+  localparam int          REPLY_REFUSED        = 32;
+
+  typedef enum logic [2:0] {
     BUS_IDLE,
+    BUS_CHECK,
     BUS_CORE,
     BUS_ERROR_FIRST,
     BUS_ERROR_SECOND
@@ -86,6 +90,7 @@ module gre_cfg
   logic                      bus_access;
   logic                      bus_legal;
   logic                      bus_core;
+  logic                      bus_address_phase;
   logic                      core_reset_seen;
   logic                      acknowledge_seen;
   logic                      request;
@@ -99,8 +104,8 @@ module gre_cfg
   logic                      bundle_write;
   logic [31:0]               bundle_wdata;
 
-  // Core side read data, held from the acknowledge until the next access
-  logic [31:0]               core_read_data;
+  // Core side reply, held from the acknowledge until the next access
+  logic [REPLY_REFUSED:0]    core_read_data;
   logic                      acknowledge;
   logic                      irq_core;
 
@@ -124,9 +129,12 @@ module gre_cfg
                       (cfg_haddr[5:2] <= REG_DROP_COUNT);
   assign bus_core   = (cfg_haddr[5:2] != REG_ID);
 
-  // Bus state; an aborted core access drops its request at once and the
-  // core side ignores it, because that side rearms only after it has seen
-  // the request low.
+  // Bus state. The core reset flag is sampled once more before the request
+  // is raised, so that an access whose address phase falls in a core reset
+  // ends with ERROR. A raised request is never withdrawn, and the core
+  // side's reply alone decides between OKAY and ERROR.
+  assign bus_address_phase = (bus_state == BUS_IDLE) | (bus_state == BUS_ERROR_SECOND);
+
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
       bus_state     <= BUS_IDLE;
@@ -136,6 +144,14 @@ module gre_cfg
       request       <= 1'b0;
     end else begin
       case (bus_state)
+        BUS_CHECK: begin
+          if (core_reset_seen) begin
+            bus_state <= BUS_ERROR_FIRST;
+            cfg_hresp <= 1'b1;
+          end else begin
+            bus_state <= BUS_CORE;
+          end
+        end
         BUS_CORE: begin
           if (!request) begin
             if (core_reset_seen) begin
@@ -145,14 +161,15 @@ module gre_cfg
               request   <= 1'b1;
             end
           end else if (acknowledge_seen) begin
-            bus_state     <= BUS_IDLE;
-            cfg_hreadyout <= 1'b1;
-            cfg_hrdata    <= bundle_write ? 32'd0 : core_read_data;
-            request       <= 1'b0;
-          end else if (core_reset_seen) begin
-            bus_state <= BUS_ERROR_FIRST;
-            cfg_hresp <= 1'b1;
-            request   <= 1'b0;
+            request <= 1'b0;
+            if (core_read_data[REPLY_REFUSED]) begin
+              bus_state <= BUS_ERROR_FIRST;
+              cfg_hresp <= 1'b1;
+            end else begin
+              bus_state     <= BUS_IDLE;
+              cfg_hreadyout <= 1'b1;
+              cfg_hrdata    <= bundle_write ? 32'd0 : core_read_data[31:0];
+            end
           end
         end
         BUS_ERROR_FIRST: begin
@@ -169,7 +186,7 @@ module gre_cfg
               cfg_hreadyout <= 1'b0;
               cfg_hresp     <= 1'b1;
             end else if (bus_core) begin
-              bus_state     <= BUS_CORE;
+              bus_state     <= BUS_CHECK;
               cfg_hreadyout <= 1'b0;
             end else begin
               cfg_hrdata    <= cfg_hwrite ? 32'd0 : ENGINE_ID;
@@ -183,7 +200,7 @@ module gre_cfg
   // The bundle has no reset: clearing it during a reset of this side could
   // change it under a request that the core side has already seen.
   always_ff @(posedge hclk) begin
-    if (bus_access && bus_legal && bus_core && (bus_state != BUS_CORE) && (bus_state != BUS_ERROR_FIRST)) begin
+    if (bus_access && bus_legal && bus_core && bus_address_phase) begin
       bundle_index <= cfg_haddr[5:2];
       bundle_write <= cfg_hwrite;
     end
@@ -223,7 +240,7 @@ module gre_cfg
   // Core side
   // ==================================================================
   logic                      request_seen;
-  logic                      armed;
+  logic                      request_edge;
   logic                      start;
   logic                      access_clk;
   logic                      access_load;
@@ -238,6 +255,11 @@ module gre_cfg
   logic [COUNTER_BITS:0]     error_sum;
   logic [COUNTER_BITS:0]     drop_sum;
   logic [31:0]               read_mux;
+  logic [PLANES-1:0]         planes_up_q;
+  logic                      engine_idle_q;
+  logic                      sync_done_q;
+  logic                      miss_pending_q;
+  logic [KEY_BITS-1:0]       miss_key_q;
   logic [3:0]                timeout_events_q;
   logic                      error_events_q;
   logic [3:0]                drop_events_q;
@@ -248,22 +270,20 @@ module gre_cfg
     .sync_out (request_seen)
   );
 
-  // Four-phase handshake
-  assign start       = armed & request_seen & ~acknowledge;
-  assign write_start = start & bundle_write;
+  // Four-phase handshake. The acknowledge follows the request and has no
+  // reset, so that a core reset never cuts a handshake in progress. A
+  // request that arrives while this side is in reset is acknowledged as
+  // refused and changes nothing.
+  assign request_edge = request_seen & ~acknowledge;
+  assign start        = request_edge & rst_n;
+  assign write_start  = start & bundle_write;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      armed       <= 1'b0;
-      acknowledge <= 1'b0;
-    end else begin
-      armed       <= armed | ~request_seen;
-      acknowledge <= start | (acknowledge & request_seen);
-    end
+    acknowledge <= request_seen;
   end
 
   // Register writes and read capture; loads only on an access
-  assign access_load = start | ~rst_n;
+  assign access_load = request_edge | ~rst_n;
 
   gre_clock_gate u_access_gate (
     .clk         (clk),
@@ -319,8 +339,8 @@ module gre_cfg
     case (bundle_index)
       REG_CONTROL:        read_mux = {16'd0, plane_mask, 7'd0, control_enable};
       REG_LIFETIME:       read_mux = {16'd0, lifetime};
-      REG_STATUS:         read_mux = {16'd0, planes_up, 5'd0, engine_idle, sync_done, miss_pending};
-      REG_MISS_KEY:       read_mux = miss_key;
+      REG_STATUS:         read_mux = {16'd0, planes_up_q, 5'd0, engine_idle_q, sync_done_q, miss_pending_q};
+      REG_MISS_KEY:       read_mux = miss_key_q;
       REG_FILL_KEY:       read_mux = fill_key;
       REG_FILL_BASE_LOW:  read_mux = {fill_base[19:0], 12'd0};
       REG_FILL_BASE_HIGH: read_mux = {12'd0, fill_base[39:20]};
@@ -334,9 +354,19 @@ module gre_cfg
   end
 
   always_ff @(posedge access_clk) begin
-    if (start && !bundle_write) begin
-      core_read_data <= read_mux;
+    if (request_edge) begin
+      core_read_data <= {~rst_n, read_mux};
     end
+  end
+
+  // Status inputs come from units across the west region, so the read
+  // multiplexer takes registered copies
+  always_ff @(posedge clk) begin
+    planes_up_q    <= planes_up;
+    engine_idle_q  <= engine_idle;
+    sync_done_q    <= sync_done;
+    miss_pending_q <= miss_pending;
+    miss_key_q     <= miss_key;
   end
 
   // Key cache commands
