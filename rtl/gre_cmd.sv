@@ -48,7 +48,9 @@ module gre_cmd
   logic [COUNT_BITS-1:0]   unfetched_count;
   logic                    ready_q;
   logic [COUNT_BITS-1:0]   queued_next;
+  logic [COUNT_BITS-1:0]   held_next;
   logic                    push;
+  logic                    port_clk;
   logic                    fetch_pop;
   logic                    exec_pop;
   logic                    head_load;
@@ -63,18 +65,48 @@ module gre_cmd
   } entry_t;
 
   entry_t                  entries [CMD_QUEUE_DEPTH];
+  entry_t                  port_entry;
 
   // ------------------------------------------------------------------
-  // Intake
+  // Port register
   // ------------------------------------------------------------------
+  // The command port is registered at the pins and the queue is written
+  // from that copy a cycle later. The fields load in every cycle that
+  // cmd_ready is high, so cmd_valid reaches only the push flop.
   assign cmd_ready  = rst_n & ready_q;
-  assign push       = cmd_valid & cmd_ready;
   assign fetch_pop  = fetch_valid & fetch_ready;
   assign exec_pop   = exec_valid & exec_ready;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push <= 1'b0;
+    end else begin
+      push <= cmd_valid & ready_q;
+    end
+  end
+
+  gre_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (ready_q),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_entry.index_block <= cmd_index_addr[ADDR_BITS-1:5];
+    port_entry.rows        <= cmd_rows;
+    port_entry.key         <= cmd_key;
+    port_entry.row_bytes   <= cmd_row_bytes;
+    port_entry.tag         <= cmd_tag;
+  end
+
+  // ------------------------------------------------------------------
+  // Queue
+  // ------------------------------------------------------------------
   // Entries load once per command, so each sits behind its own clock gate
   for (genvar e = 0; e < CMD_QUEUE_DEPTH; e++) begin : g_entry
-    logic entry_clk;
+    logic   entry_clk;
+    entry_t entry_q;
 
     gre_clock_gate u_gate (
       .clk         (clk),
@@ -83,14 +115,8 @@ module gre_cmd
       .gated_clk   (entry_clk)
     );
 
-    entry_t entry_q;
-
     always_ff @(posedge entry_clk) begin
-      entry_q.index_block <= cmd_index_addr[ADDR_BITS-1:5];
-      entry_q.rows        <= cmd_rows;
-      entry_q.key         <= cmd_key;
-      entry_q.row_bytes   <= cmd_row_bytes;
-      entry_q.tag         <= cmd_tag;
+      entry_q <= port_entry;
     end
 
     assign entries[e] = entry_q;
@@ -108,12 +134,17 @@ module gre_cmd
     end
   end
 
-  // cmd_ready leaves from a flop; CONTROL.enable takes effect a cycle later
+  // cmd_ready leaves from a flop and does not see this cycle's cmd_valid,
+  // so it counts a command for every cycle in which it is high. The queue
+  // and the port register together never hold more than the queue depth.
+  // CONTROL.enable takes effect a cycle later.
+  assign held_next = queued_next + COUNT_BITS'(ready_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= control_enable & (queued_next != COUNT_BITS'(CMD_QUEUE_DEPTH));
+      ready_q <= control_enable & (held_next < COUNT_BITS'(CMD_QUEUE_DEPTH));
     end
   end
 
@@ -176,6 +207,6 @@ module gre_cmd
     end
   end
 
-  assign cmd_idle         = (queued_count == '0);
+  assign cmd_idle         = (queued_count == '0) & ~push;
 
 endmodule
