@@ -42,7 +42,8 @@ module gre_index_fetch
   localparam int SRAM_STEPS        = INDICES_PER_DMA / 2;
   localparam int STEP_BITS         = $clog2(SRAM_STEPS) + 1;
   localparam int MARKER_BITS       = $clog2(CMD_QUEUE_DEPTH);
-  localparam int BUFFER_DEPTH      = 3;
+  localparam int BUFFER_DEPTH      = 4;
+  localparam int BUFFER_BITS       = $clog2(BUFFER_DEPTH) + 1;
 
   // ------------------------------------------------------------------
   // Request issue
@@ -127,39 +128,69 @@ module gre_index_fetch
   end
 
   // ------------------------------------------------------------------
-  // Return buffer
+  // Return port and block buffer
   // ------------------------------------------------------------------
-  // One block is parked while its eight indices go into the ring. The ready
-  // output comes straight from a flop, so a new return is taken in the cycle
-  // after the last index is written: eight indices in nine cycles or better.
+  // A return is registered at the pins and moved into the block buffer,
+  // from which its eight indices go into the ring. dma_rsp_ready leaves
+  // from a flop that does not see this cycle's dma_rsp_valid, so it counts
+  // a return for every cycle in which it is high. It rises only while the
+  // port register is free and a return that it takes can move on at once,
+  // so one block waits in the port register while the previous one is
+  // written.
+  logic [DMA_BITS-1:0]         port_data;
+  logic                        port_clk;
+  logic                        port_take;
+  logic                        port_hold;
+  logic                        port_full;
+  logic                        port_move;
+  logic                        port_hold_next;
+  logic                        rsp_ready_q;
   logic [DMA_BITS-1:0]         return_data;
   logic                        return_full;
-  logic                        return_push;
+  logic                        return_full_next;
   logic                        return_pop;
   logic                        return_clk;
 
-  assign dma_rsp_ready = rst_n & ~return_full;
-  assign return_push   = dma_rsp_valid & dma_rsp_ready;
+  assign dma_rsp_ready    = rst_n & rsp_ready_q;
+  assign port_full        = port_take | port_hold;
+  assign port_move        = port_full & (~return_full | return_pop);
+  assign port_hold_next   = port_full & ~port_move;
+  assign return_full_next = port_move | (return_full & ~return_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_take   <= 1'b0;
+      port_hold   <= 1'b0;
+      return_full <= 1'b0;
+      rsp_ready_q <= 1'b0;
+    end else begin
+      port_take   <= dma_rsp_valid & rsp_ready_q;
+      port_hold   <= port_hold_next;
+      return_full <= return_full_next;
+      rsp_ready_q <= ~port_hold_next & (~rsp_ready_q | ~return_full_next);
+    end
+  end
+
+  gre_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (rsp_ready_q),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data <= dma_rsp_data;
+  end
 
   gre_clock_gate u_return_gate (
     .clk         (clk),
-    .enable      (return_push),
+    .enable      (port_move),
     .test_enable (scan_en),
     .gated_clk   (return_clk)
   );
 
   always_ff @(posedge return_clk) begin
-    return_data <= dma_rsp_data;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      return_full <= 1'b0;
-    end else if (return_push) begin
-      return_full <= 1'b1;
-    end else if (return_pop) begin
-      return_full <= 1'b0;
-    end
+    return_data <= port_data;
   end
 
   // ------------------------------------------------------------------
@@ -167,7 +198,11 @@ module gre_index_fetch
   // ------------------------------------------------------------------
   // Ring entry p sits in SRAM p[0] at address p[8:1], so a block of eight
   // indices is four words in each SRAM. Reads alternate between the two
-  // SRAMs and writes take the SRAM that is not being read.
+  // SRAMs and writes take the SRAM that is not being read. Every SRAM pin
+  // is driven from a register beside its macro, so a read returns its word
+  // two cycles after it is issued, and a write lands a cycle after it is
+  // counted, which keeps reads and writes in the order in which they were
+  // issued.
   logic [RING_BITS-1:0]        read_pointer;
   logic [RING_COUNT_BITS-1:0]  filled_blocks;
   logic                        read_issue;
@@ -185,6 +220,10 @@ module gre_index_fetch
     logic [7:0]            address;
     logic [INDEX_BITS-1:0] write_data;
     logic [ENTRY_BITS-1:0] entry;
+    logic                  pin_enable;
+    logic                  pin_write;
+    logic [7:0]            pin_address;
+    logic [INDEX_BITS-1:0] pin_write_data;
 
     assign sram_read[s]       = read_issue & (read_pointer[0] == 1'(s));
     assign sram_write[s]      = ~sram_read[s] & return_full & (write_step[s] != STEP_BITS'(SRAM_STEPS));
@@ -193,12 +232,27 @@ module gre_index_fetch
     assign write_data         = return_data[INDEX_BITS*entry +: INDEX_BITS];
     assign address            = sram_read[s] ? read_pointer[RING_BITS-1:1] : {write_slot, write_step[s][1:0]};
 
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pin_enable <= 1'b0;
+        pin_write  <= 1'b0;
+      end else begin
+        pin_enable <= sram_read[s] | sram_write[s];
+        pin_write  <= sram_write[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      pin_address    <= address;
+      pin_write_data <= write_data;
+    end
+
     gre_sram_256x32 u_ring (
       .clk        (clk),
-      .enable     (sram_read[s] | sram_write[s]),
-      .write      (sram_write[s]),
-      .address    (address),
-      .write_data (write_data),
+      .enable     (pin_enable),
+      .write      (pin_write),
+      .address    (pin_address),
+      .write_data (pin_write_data),
       .read_data  (sram_read_data[s])
     );
   end
@@ -230,16 +284,20 @@ module gre_index_fetch
   // ------------------------------------------------------------------
   // A command's last block is cut at its last index: the read pointer then
   // skips to the next block and the rest of the block is never read.
-  logic [1:0]                  buffer_count;
+  logic [BUFFER_BITS-1:0]      buffer_count;
+  logic                        read_pinned;
   logic                        read_inflight;
+  logic [BUFFER_BITS-1:0]      reads_held;
+  logic                        pinned_sram;
+  logic                        pinned_last;
   logic                        inflight_sram;
   logic                        inflight_last;
   logic [INDEX_BITS-1:0]       buffer_value [BUFFER_DEPTH];
   logic                        buffer_last  [BUFFER_DEPTH];
   logic                        buffer_pop;
 
-  assign read_issue      = (filled_blocks != '0) &
-                           ((2'(read_inflight) + buffer_count) != 2'(BUFFER_DEPTH));
+  assign reads_held      = BUFFER_BITS'(read_pinned) + BUFFER_BITS'(read_inflight) + buffer_count;
+  assign read_issue      = (filled_blocks != '0) & (reads_held != BUFFER_BITS'(BUFFER_DEPTH));
   assign read_end        = (marker_count != '0) &
                            (read_pointer[RING_BITS-1:ENTRY_BITS] == marker_block[marker_read_pointer]) &
                            (read_pointer[ENTRY_BITS-1:0] == marker_entry[marker_read_pointer]);
@@ -249,6 +307,7 @@ module gre_index_fetch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer  <= '0;
+      read_pinned   <= 1'b0;
       read_inflight <= 1'b0;
     end else begin
       if (read_block_done) begin
@@ -256,15 +315,16 @@ module gre_index_fetch
       end else if (read_issue) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      read_inflight <= read_issue;
+      read_pinned   <= read_issue;
+      read_inflight <= read_pinned;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_issue) begin
-      inflight_sram <= read_pointer[0];
-      inflight_last <= read_end;
-    end
+    pinned_sram   <= read_pointer[0];
+    pinned_last   <= read_end;
+    inflight_sram <= pinned_sram;
+    inflight_last <= pinned_last;
   end
 
   // ------------------------------------------------------------------
@@ -293,22 +353,22 @@ module gre_index_fetch
   // ------------------------------------------------------------------
   // Output buffer
   // ------------------------------------------------------------------
-  // Three entries let reads be issued from registered counts alone and
-  // still deliver one index per cycle past the SRAM's one-cycle latency.
+  // Four entries let reads be issued from registered counts alone and
+  // still deliver one index per cycle past the SRAM's two-cycle latency.
   // The entries shift toward entry 0, so the index leaves from a flop.
-  logic [1:0]                  buffer_fill;
+  logic [BUFFER_BITS-1:0]      buffer_fill;
   logic [INDEX_BITS-1:0]       read_value;
 
   assign index_valid = (buffer_count != '0);
   assign index_value = buffer_value[0];
   assign index_last  = buffer_last[0];
   assign buffer_pop  = index_valid & index_ready;
-  assign buffer_fill = buffer_count - 2'(buffer_pop);
+  assign buffer_fill = buffer_count - BUFFER_BITS'(buffer_pop);
   assign read_value  = inflight_sram ? sram_read_data[1] : sram_read_data[0];
 
   for (genvar i = 0; i < BUFFER_DEPTH - 1; i++) begin : g_buffer
     always_ff @(posedge clk) begin
-      if (read_inflight && (buffer_fill == 2'(i))) begin
+      if (read_inflight && (buffer_fill == BUFFER_BITS'(i))) begin
         buffer_value[i] <= read_value;
         buffer_last[i]  <= inflight_last;
       end else if (buffer_pop) begin
@@ -319,7 +379,7 @@ module gre_index_fetch
   end
 
   always_ff @(posedge clk) begin
-    if (read_inflight && (buffer_fill == 2'(BUFFER_DEPTH - 1))) begin
+    if (read_inflight && (buffer_fill == BUFFER_BITS'(BUFFER_DEPTH - 1))) begin
       buffer_value[BUFFER_DEPTH-1] <= read_value;
       buffer_last[BUFFER_DEPTH-1]  <= inflight_last;
     end
@@ -329,7 +389,7 @@ module gre_index_fetch
     if (!rst_n) begin
       buffer_count <= '0;
     end else begin
-      buffer_count <= buffer_count + 2'(read_inflight) - 2'(buffer_pop);
+      buffer_count <= buffer_count + BUFFER_BITS'(read_inflight) - BUFFER_BITS'(buffer_pop);
     end
   end
 
