@@ -48,6 +48,9 @@ module gre_key_cache
 
   // Operation in progress
   logic [KEY_BITS-1:0]        op_key;
+  logic                       issue_valid;
+  logic                       issue_lookup;
+  logic                       issue_fill;
   logic                       read_valid;
   logic                       read_lookup;
   logic                       read_fill;
@@ -98,7 +101,7 @@ module gre_key_cache
   // Fills and invalidates go first, so a lookup never starts in the cycle
   // that a fill arrives and always sees its result.
   assign fill_request = fill_valid & ((fill_op == OP_FILL) | (fill_op == OP_INVALIDATE));
-  assign can_start    = ~read_valid & ~write_valid;
+  assign can_start    = ~issue_valid & ~read_valid & ~write_valid;
   assign start_fill   = can_start & (fill_waiting | fill_request);
   assign start_lookup = can_start & ~fill_waiting & ~fill_request & lookup_valid;
   assign lookup_ready = can_start & ~fill_waiting & ~fill_request;
@@ -118,26 +121,37 @@ module gre_key_cache
   end
 
   // ------------------------------------------------------------------
-  // Pipeline: read, compare, write or answer
+  // Pipeline: accept, read, compare, write or answer
   // ------------------------------------------------------------------
+  // An accepted operation first lands in op_key, so the SRAM pins and the
+  // set-state multiplexer are driven from a register beside them and not
+  // from the units that supply the key.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_valid  <= 1'b0;
-      read_lookup <= 1'b0;
-      read_fill   <= 1'b0;
-      write_valid <= 1'b0;
+      issue_valid  <= 1'b0;
+      issue_lookup <= 1'b0;
+      issue_fill   <= 1'b0;
+      read_valid   <= 1'b0;
+      read_lookup  <= 1'b0;
+      read_fill    <= 1'b0;
+      write_valid  <= 1'b0;
     end else begin
-      read_valid  <= start_fill | start_lookup;
-      read_lookup <= start_lookup;
-      read_fill   <= start_fill & (start_op == OP_FILL);
-      write_valid <= read_valid;
+      issue_valid  <= start_fill | start_lookup;
+      issue_lookup <= start_lookup;
+      issue_fill   <= start_fill & (start_op == OP_FILL);
+      read_valid   <= issue_valid;
+      read_lookup  <= issue_lookup;
+      read_fill    <= issue_fill;
+      write_valid  <= read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (start_fill | start_lookup) begin
-      op_key   <= start_key;
-      op_state <= set_state[start_key[SET_BITS-1:0]];
+      op_key <= start_key;
+    end
+    if (issue_valid) begin
+      op_state <= set_state[op_key[SET_BITS-1:0]];
     end
     if (read_valid) begin
       write_lookup    <= read_lookup;
@@ -175,8 +189,8 @@ module gre_key_cache
   // SRAMs
   // ------------------------------------------------------------------
   assign tag_write   = write_valid & write_fill;
-  assign tag_enable  = start_fill | start_lookup | tag_write;
-  assign tag_address = tag_write ? op_key[SET_BITS-1:0] : start_key[SET_BITS-1:0];
+  assign tag_enable  = issue_valid | tag_write;
+  assign tag_address = op_key[SET_BITS-1:0];
 
   always_comb begin
     tag_write_data = '0;
@@ -204,7 +218,7 @@ module gre_key_cache
 
   for (genvar w = 0; w < 2; w++) begin : g_way
     assign descriptor_write[w]  = tag_write & (write_way == 1'(w));
-    assign descriptor_enable[w] = start_lookup | descriptor_write[w];
+    assign descriptor_enable[w] = issue_lookup | descriptor_write[w];
 
     gre_sram_256x64 u_descriptor (
       .clk        (clk),
