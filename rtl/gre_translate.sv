@@ -53,9 +53,13 @@ module gre_translate
 
   localparam int PRODUCT_BITS  = INDEX_BITS + 3;
   localparam int OFFSET_LOW    = 6;
+  localparam int ROW_DEPTH     = 4;
+  localparam int HELD_BITS     = $clog2(ROW_DEPTH) + 1;
+  localparam int POINTER_BITS  = $clog2(ROW_DEPTH);
 
   typedef enum logic [2:0] {
     STATE_IDLE,
+    STATE_LOAD,
     STATE_LOOKUP,
     STATE_WAIT,
     STATE_MISS,
@@ -71,21 +75,40 @@ module gre_translate
   logic                    pipeline_empty;
   logic                    rows_allowed;
   logic                    command_done;
-  logic [3:0]              row_multiple;
-  logic [PRODUCT_BITS-1:0] index_product;
   logic                    index_take;
+  logic [HELD_BITS-1:0]    rows_held;
 
-  // Multiply stage
-  logic                    product_valid;
+  // Command and descriptor, copied beside the datapath
+  logic [KEY_BITS-1:0]        command_key;
+  logic [BYTES_BITS-1:0]      command_bytes;
+  logic [CMD_TAG_BITS-1:0]    command_tag;
+  logic [3:0]                 row_multiple;
+  logic [KEY_BASE_BITS-1:0]   descriptor_base;
+  logic [KEY_LENGTH_BITS-1:0] descriptor_length;
+
+  // Row flags through the pipeline
+  typedef struct packed {
+    logic valid;
+    logic first;
+    logic last;
+    logic fail;
+  } flags_t;
+
+  // Index stage
+  flags_t                  index_flags;
+  logic [INDEX_BITS-1:0]   index_q;
+
+  // Partial product stage
+  flags_t                  partial_flags;
+  logic [PRODUCT_BITS-1:0] partial_low;
+  logic [PRODUCT_BITS-1:0] partial_high;
+
+  // Product stage
+  flags_t                  product_flags;
   logic [PRODUCT_BITS-1:0] product;
-  logic                    product_first;
-  logic                    product_last;
-  logic                    product_fail;
-  logic                    product_advance;
-  logic                    output_free;
+  logic [PRODUCT_BITS:0]   row_end;
 
   // Address and bounds
-  logic [PRODUCT_BITS:0]   row_end;
   logic                    out_of_bounds;
   logic [KEY_BASE_BITS:0]  page_address;
 
@@ -98,21 +121,40 @@ module gre_translate
     logic                    last;
   } row_entry_t;
 
-  row_entry_t              row_entry [2];
+  row_entry_t              row_entry [ROW_DEPTH];
   row_entry_t              row_head;
-  logic                    row_write_pointer;
-  logic                    row_read_pointer;
-  logic [1:0]              row_count;
+  logic [POINTER_BITS-1:0] row_write_pointer;
+  logic [POINTER_BITS-1:0] row_read_pointer;
+  logic [HELD_BITS-1:0]    row_count;
+  logic                    row_write;
   logic                    row_take;
 
   // ------------------------------------------------------------------
   // Command state
   // ------------------------------------------------------------------
+  // The command's last row leaves in one cycle and the command ends in the
+  // next, so that row_ready sets one flop here and reaches neither the
+  // state nor the command queue.
   assign row_take     = row_valid & row_ready;
-  assign command_done = row_take & row_last;
   assign exec_ready   = command_done;
   assign lookup_valid = (state == STATE_LOOKUP) & pipeline_empty;
-  assign lookup_key   = exec_key;
+  assign lookup_key   = command_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_done <= 1'b0;
+    end else begin
+      command_done <= row_take & row_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_IDLE) begin
+      command_key   <= exec_key;
+      command_bytes <= exec_row_bytes;
+      command_tag   <= exec_tag;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -128,8 +170,11 @@ module gre_translate
       case (state)
         STATE_IDLE: begin
           if (exec_valid) begin
-            state <= row_bytes_legal(exec_row_bytes) ? STATE_LOOKUP : STATE_FAIL;
+            state <= STATE_LOAD;
           end
+        end
+        STATE_LOAD: begin
+          state <= row_bytes_legal(command_bytes) ? STATE_LOOKUP : STATE_FAIL;
         end
         STATE_LOOKUP: begin
           if (lookup_valid && lookup_ready) begin
@@ -160,8 +205,17 @@ module gre_translate
     end
   end
 
+  // The cache's result holds until the next lookup, which waits for an
+  // empty pipeline
+  always_ff @(posedge clk) begin
+    if ((state == STATE_WAIT) && lookup_done) begin
+      descriptor_base   <= lookup_base;
+      descriptor_length <= lookup_length;
+    end
+  end
+
   assign miss_pending = missed;
-  assign miss_key     = missed ? exec_key : '0;
+  assign miss_key     = missed ? command_key : '0;
 
   // ------------------------------------------------------------------
   // Key update notice
@@ -169,7 +223,7 @@ module gre_translate
   // Rows translated before a fill or invalidate may reach dispatch after
   // its pulse. A second pulse once they have left lets STATUS.sync wait
   // for them too.
-  assign pipeline_empty = ~product_valid & (row_count == 2'd0);
+  assign pipeline_empty = (rows_held == '0);
   assign key_update     = update_done | (drain_pending & pipeline_empty);
 
   always_ff @(posedge clk) begin
@@ -183,18 +237,22 @@ module gre_translate
   end
 
   // ------------------------------------------------------------------
-  // Multiply stage
+  // Index intake
   // ------------------------------------------------------------------
-  // Legal row sizes are multiples of 64 bytes, so the offset is the index
-  // times bytes/64, shifted by six.
-  assign row_multiple    = exec_row_bytes[BYTES_BITS-1:OFFSET_LOW];
-  assign rows_allowed    = (state == STATE_READY) | (state == STATE_FAIL);
-  // The row FIFO's count is registered, so row_ready drives only the FIFO
-  // read side and never the wide enables of the stages behind it.
-  assign output_free     = (row_count != 2'd2);
-  assign product_advance = product_valid & output_free;
-  assign index_ready     = rows_allowed & ~last_taken & (~product_valid | output_free);
-  assign index_take      = index_valid & index_ready;
+  // Every row taken holds a place in the row FIFO until dispatch takes it,
+  // so the stages never stall and index_ready comes from a registered
+  // count alone.
+  assign rows_allowed = (state == STATE_READY) | (state == STATE_FAIL);
+  assign index_ready  = rows_allowed & ~last_taken & (rows_held != HELD_BITS'(ROW_DEPTH));
+  assign index_take   = index_valid & index_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rows_held <= '0;
+    end else begin
+      rows_held <= rows_held + HELD_BITS'(index_take) - HELD_BITS'(row_take);
+    end
+  end
 
   // The next command's indices wait until this command's last row has left
   always_ff @(posedge clk) begin
@@ -210,70 +268,98 @@ module gre_translate
     end
   end
 
-  // Legal multiples are 2 to 8, and 8 has no other bit set, so the product
-  // takes one three-term sum and a multiplexer instead of a four-term sum.
-  // Illegal sizes fail every row, whatever this gives.
-  always_comb begin
-    if (row_multiple[3]) begin
-      index_product = {index_value, 3'd0};
-    end else begin
-      index_product = (row_multiple[0] ? PRODUCT_BITS'(index_value)         : '0) +
-                      (row_multiple[1] ? PRODUCT_BITS'({index_value, 1'b0}) : '0) +
-                      (row_multiple[2] ? PRODUCT_BITS'({index_value, 2'd0}) : '0);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      product_valid <= 1'b0;
-    end else if (index_take) begin
-      product_valid <= 1'b1;
-    end else if (product_advance) begin
-      product_valid <= 1'b0;
+      index_flags.valid <= 1'b0;
+    end else begin
+      index_flags.valid <= index_take;
     end
   end
 
   always_ff @(posedge clk) begin
     if (index_take) begin
-      product       <= index_product;
-      product_first <= first_pending;
-      product_last  <= index_last;
-      product_fail  <= (state == STATE_FAIL);
+      index_q           <= index_value;
+      index_flags.first <= first_pending;
+      index_flags.last  <= index_last;
+      index_flags.fail  <= (state == STATE_FAIL);
     end
   end
 
   // ------------------------------------------------------------------
-  // Address and bounds stage
+  // Multiply
   // ------------------------------------------------------------------
-  // A row fails when (index + 1) x bytes exceeds the length, that is when
-  // (index + 1) x bytes/64 exceeds the length in 64-byte units.
-  assign row_end       = product + PRODUCT_BITS'(row_multiple);
-  assign out_of_bounds = row_end > (PRODUCT_BITS+1)'({lookup_length, 6'd0});
-  assign page_address  = (KEY_BASE_BITS+1)'(lookup_base) + (KEY_BASE_BITS+1)'(product[PRODUCT_BITS-1:OFFSET_LOW]);
+  // Legal row sizes are multiples of 64 bytes, so the offset is the index
+  // times bytes/64, shifted by six. Legal multiples are 2 to 8, and 8 has no
+  // other bit set, so the product is two partial sums in one stage and
+  // their sum in the next. Illegal sizes fail every row, whatever this
+  // gives.
+  assign row_multiple = command_bytes[BYTES_BITS-1:OFFSET_LOW];
 
   always_ff @(posedge clk) begin
-    if (product_advance) begin
+    if (!rst_n) begin
+      partial_flags.valid <= 1'b0;
+      product_flags.valid <= 1'b0;
+    end else begin
+      partial_flags.valid <= index_flags.valid;
+      product_flags.valid <= partial_flags.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (index_flags.valid) begin
+      partial_flags.first <= index_flags.first;
+      partial_flags.last  <= index_flags.last;
+      partial_flags.fail  <= index_flags.fail;
+      partial_low         <= (row_multiple[0] ? PRODUCT_BITS'(index_q)         : '0) +
+                             (row_multiple[1] ? PRODUCT_BITS'({index_q, 1'b0}) : '0);
+      partial_high        <= row_multiple[3] ? PRODUCT_BITS'({index_q, 3'd0}) :
+                             row_multiple[2] ? PRODUCT_BITS'({index_q, 2'd0}) : '0;
+    end
+  end
+
+  // A row fails when (index + 1) x bytes exceeds the length, that is when
+  // (index + 1) x bytes/64 exceeds the length in 64-byte units
+  always_ff @(posedge clk) begin
+    if (partial_flags.valid) begin
+      product_flags.first <= partial_flags.first;
+      product_flags.last  <= partial_flags.last;
+      product_flags.fail  <= partial_flags.fail;
+      product             <= partial_low + partial_high;
+      row_end             <= (PRODUCT_BITS+1)'(partial_low) + (PRODUCT_BITS+1)'(partial_high) +
+                             (PRODUCT_BITS+1)'(row_multiple);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Address and bounds
+  // ------------------------------------------------------------------
+  assign out_of_bounds = row_end > (PRODUCT_BITS+1)'({descriptor_length, 6'd0});
+  assign page_address  = (KEY_BASE_BITS+1)'(descriptor_base) + (KEY_BASE_BITS+1)'(product[PRODUCT_BITS-1:OFFSET_LOW]);
+  assign row_write     = product_flags.valid;
+
+  always_ff @(posedge clk) begin
+    if (row_write) begin
       row_entry[row_write_pointer].page_address <= page_address;
       row_entry[row_write_pointer].row_offset   <= product[OFFSET_LOW-1:0];
-      row_entry[row_write_pointer].error        <= product_fail | out_of_bounds;
-      row_entry[row_write_pointer].first        <= product_first;
-      row_entry[row_write_pointer].last         <= product_last;
+      row_entry[row_write_pointer].error        <= product_flags.fail | out_of_bounds;
+      row_entry[row_write_pointer].first        <= product_flags.first;
+      row_entry[row_write_pointer].last         <= product_flags.last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_write_pointer <= 1'b0;
-      row_read_pointer  <= 1'b0;
-      row_count         <= 2'd0;
+      row_write_pointer <= '0;
+      row_read_pointer  <= '0;
+      row_count         <= '0;
     end else begin
-      if (product_advance) begin
-        row_write_pointer <= ~row_write_pointer;
+      if (row_write) begin
+        row_write_pointer <= row_write_pointer + 1'b1;
       end
       if (row_take) begin
-        row_read_pointer <= ~row_read_pointer;
+        row_read_pointer <= row_read_pointer + 1'b1;
       end
-      row_count <= row_count + 2'(product_advance) - 2'(row_take);
+      row_count <= row_count + HELD_BITS'(row_write) - HELD_BITS'(row_take);
     end
   end
 
@@ -281,14 +367,14 @@ module gre_translate
   // Row stream
   // ------------------------------------------------------------------
   assign row_head       = row_entry[row_read_pointer];
-  assign row_valid      = (row_count != 2'd0);
+  assign row_valid      = (row_count != '0);
   assign row_addr       = ADDR_BITS'({row_head.page_address, row_head.row_offset, 6'd0});
   assign row_error      = row_head.error;
   assign row_first      = row_head.first;
   assign row_last       = row_head.last;
-  assign row_key        = exec_key;
-  assign row_bytes      = exec_row_bytes;
-  assign row_tag        = exec_tag;
+  assign row_key        = command_key;
+  assign row_bytes      = command_bytes;
+  assign row_tag        = command_tag;
   assign translate_idle = (state == STATE_IDLE) & pipeline_empty;
 
 endmodule
