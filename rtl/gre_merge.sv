@@ -71,22 +71,16 @@ module gre_merge
   );
 
   // ------------------------------------------------------------------
-  // Chain register flags
+  // Chain loads
   // ------------------------------------------------------------------
-  // A chain register loads only as a beat enters, and a flag cleared by
-  // reset says that it holds one. Its output is masked by the flag, so a
-  // beat that has moved on, or the contents from power-up, never reach
-  // the next OR.
-  logic    west_mid_full;
-  logic    west_end_full;
-  logic    east_mid_full;
-  logic    east_end_full;
-  logic    west_mid_enter;
-  logic    west_end_enter;
-  logic    east_mid_enter;
-  logic    east_end_enter;
-  bus_t    west_mid_beat;
-  bus_t    east_mid_beat;
+  // A chain register reads zero whenever it holds no beat, so a mid
+  // register's flag is needed only for the load of the end register.
+  logic west_mid_enter;
+  logic west_end_enter;
+  logic east_mid_enter;
+  logic east_end_enter;
+  logic west_mid_full;
+  logic east_mid_full;
 
   assign west_mid_enter = beat_due[0] | beat_due[1];
   assign west_end_enter = west_mid_full | beat_due[2] | beat_due[3];
@@ -96,19 +90,12 @@ module gre_merge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       west_mid_full <= 1'b0;
-      west_end_full <= 1'b0;
       east_mid_full <= 1'b0;
-      east_end_full <= 1'b0;
     end else begin
       west_mid_full <= west_mid_enter;
-      west_end_full <= west_end_enter;
       east_mid_full <= east_mid_enter;
-      east_end_full <= east_end_enter;
     end
   end
-
-  assign west_mid_beat = west_mid & {BUS_BITS{west_mid_full}};
-  assign east_mid_beat = east_mid & {BUS_BITS{east_mid_full}};
 
   // ------------------------------------------------------------------
   // West chain: 0 and 1, then 2 and 3
@@ -118,6 +105,7 @@ module gre_merge
     .WIDTH  (BUS_BITS)
   ) u_west_mid (
     .clk      (clk),
+    .rst_n    (rst_n),
     .scan_en  (scan_en),
     .load     (west_mid_enter),
     .beat_in  ({bus[1], bus[0]}),
@@ -129,9 +117,10 @@ module gre_merge
     .WIDTH  (BUS_BITS)
   ) u_west_end (
     .clk      (clk),
+    .rst_n    (rst_n),
     .scan_en  (scan_en),
     .load     (west_end_enter),
-    .beat_in  ({bus[3], bus[2], west_mid_beat}),
+    .beat_in  ({bus[3], bus[2], west_mid}),
     .beat_out (west_end)
   );
 
@@ -143,6 +132,7 @@ module gre_merge
     .WIDTH  (BUS_BITS)
   ) u_east_mid (
     .clk      (clk),
+    .rst_n    (rst_n),
     .scan_en  (scan_en),
     .load     (east_mid_enter),
     .beat_in  ({bus[6], bus[7]}),
@@ -154,16 +144,17 @@ module gre_merge
     .WIDTH  (BUS_BITS)
   ) u_east_end (
     .clk      (clk),
+    .rst_n    (rst_n),
     .scan_en  (scan_en),
     .load     (east_end_enter),
-    .beat_in  ({bus[4], bus[5], east_mid_beat}),
+    .beat_in  ({bus[4], bus[5], east_mid}),
     .beat_out (east_end)
   );
 
   // ------------------------------------------------------------------
   // Root
   // ------------------------------------------------------------------
-  assign root = (west_end & {BUS_BITS{west_end_full}}) | (east_end & {BUS_BITS{east_end_full}});
+  assign root = west_end | east_end;
 
   assign {merge_slot, merge_count, merge_write, merge_commit, merge_error, merge_data} = root;
 
@@ -183,7 +174,7 @@ module gre_merge
   assert property (@(posedge clk) disable iff (!rst_n) bus_busy == beat_due)
     else $error("beat buses busy %b, granted beats due %b", bus_busy, beat_due);
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(west_end_full && east_end_full))
+  assert property (@(posedge clk) disable iff (!rst_n) !((|west_end) && (|east_end)))
     else $error("root inputs not one-hot");
 
   // The root writes in the next cycle, and bank 0 is written in odd cycles

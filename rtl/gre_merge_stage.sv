@@ -3,17 +3,21 @@
 // ============================================================================
 
 module gre_merge_stage
-  import gre_pkg::BEAT_BITS, gre_pkg::WORD_BITS, gre_pkg::WORDS_PER_BEAT;
+  import gre_pkg::WORD_BITS;
 #(
   parameter int INPUTS = 2,
-  parameter int WIDTH  = BEAT_BITS
+  parameter int WIDTH  = WORD_BITS
 ) (
   input  logic                         clk,
+  input  logic                         rst_n,
   input  logic                         scan_en,
   input  logic                         load,
   input  logic [INPUTS-1:0][WIDTH-1:0] beat_in,
   output logic [WIDTH-1:0]             beat_out
 );
+
+  // 128-bit word groups, and a short last group for the fields
+  localparam int GROUPS = (WIDTH + WORD_BITS - 1) / WORD_BITS;
 
   logic [WIDTH-1:0] merged;
 
@@ -26,22 +30,30 @@ module gre_merge_stage
   end
 
   // ------------------------------------------------------------------
-  // Register, one clock gate per 128-bit word
+  // Register, one clock gate per group
   // ------------------------------------------------------------------
-  // The load enable comes from the arbiter's grant pipeline and is high
-  // only while a beat enters.
-  for (genvar w = 0; w < WORDS_PER_BEAT; w++) begin : g_word
-    localparam int LOW  = w * WORD_BITS;
-    localparam int HIGH = (w == WORDS_PER_BEAT - 1) ? WIDTH - 1 : LOW + WORD_BITS - 1;
+  // The register takes a beat as it enters and, in the next cycle, the
+  // zero that its inputs then carry, so it reads zero whenever it holds
+  // no beat and the next OR needs no mask. During reset it loads in every
+  // cycle, which clears it. Each group keeps its own copy of the clear
+  // flag beside its gate.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_word
+    localparam int LOW  = g * WORD_BITS;
+    localparam int HIGH = (g == GROUPS - 1) ? WIDTH - 1 : LOW + WORD_BITS - 1;
 
-    logic             word_clk;
-    logic [HIGH:LOW]  word;
+    logic            clear;
+    logic            word_clk;
+    logic [HIGH:LOW] word;
 
     assign beat_out[HIGH:LOW] = word;
 
+    always_ff @(posedge clk) begin
+      clear <= load | ~rst_n;
+    end
+
     gre_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (load | clear),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );
@@ -63,10 +75,13 @@ module gre_merge_stage
     end
   end
 
-  assert property (@(posedge clk) $onehot0(input_busy))
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(input_busy))
     else $error("merge inputs not one-hot: %b", input_busy);
 
-  assert property (@(posedge clk) (|input_busy) |-> load)
+  // A beat granted in the cycle before a core reset still leaves its
+  // partition at the first reset edge, after the grant pipeline has been
+  // cleared, so the check holds only out of reset.
+  assert property (@(posedge clk) disable iff (!rst_n) (|input_busy) |-> load)
     else $error("beat entered a merge register without its load enable");
 `endif
 
