@@ -31,11 +31,16 @@ module gre_merge_arbiter
     chain_cycles = (plane < 2 || plane >= PLANES - 2) ? 3 : 2;
   endfunction
 
+  // Each partition's grant leaves a register of its own, loaded from the
+  // grant pipeline, so the arbiter's choice logic never drives the wire
+  // to a partition and the pin has no other load.
+  localparam int GRANT_STAGE = 1;
+
   function automatic int longest_latency();
     longest_latency = 0;
     for (int p = 0; p < PLANES; p++) begin
-      if (GRANT_LATENCY[p] + chain_cycles(p) > longest_latency) begin
-        longest_latency = GRANT_LATENCY[p] + chain_cycles(p);
+      if (GRANT_STAGE + GRANT_LATENCY[p] + chain_cycles(p) > longest_latency) begin
+        longest_latency = GRANT_STAGE + GRANT_LATENCY[p] + chain_cycles(p);
       end
     end
   endfunction
@@ -45,6 +50,7 @@ module gre_merge_arbiter
   // the difference, so that every cycle has at most one beat to write.
   localparam int LATENCY = longest_latency();
 
+  // Pipeline stages between the choice and a partition's grant register
   function automatic int grant_delay(input int plane);
     grant_delay = LATENCY - GRANT_LATENCY[plane] - chain_cycles(plane);
   endfunction
@@ -142,11 +148,23 @@ module gre_merge_arbiter
     end
   end
 
+  // ------------------------------------------------------------------
+  // Grant registers
+  // ------------------------------------------------------------------
   // The beat leaves its partition chain_cycles() before its write cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_grant <= '0;
+    end else begin
+      for (int p = 0; p < PLANES; p++) begin
+        beat_grant[p] <= chosen[grant_delay(p)][p];
+      end
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
-      beat_grant[p] = chosen[1 + grant_delay(p)][p];
-      beat_due[p]   = chosen[1 + LATENCY - chain_cycles(p)][p];
+      beat_due[p] = chosen[1 + LATENCY - chain_cycles(p)][p];
     end
   end
 
