@@ -29,60 +29,62 @@ module gre_reorder_slice
 );
 
   // ------------------------------------------------------------------
-  // Slice write register
-  // ------------------------------------------------------------------
-  logic                 write_valid;
-  logic                 write_bank;
-  logic [7:0]           write_address;
-  logic [WORD_BITS-1:0] write_data;
-  logic                 write_clk;
-
-  gre_clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (write_load),
-    .test_enable (scan_en),
-    .gated_clk   (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    write_bank    <= write_bank_in;
-    write_address <= write_address_in;
-    write_data    <= write_data_in;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= write_load;
-    end
-  end
-
-  // ------------------------------------------------------------------
   // Macro pair: bank 0 and bank 1
   // ------------------------------------------------------------------
-  // The bank select of the read data is held in four copies, each for
-  // 32 bits, so that it reaches its multiplexers well before the data.
+  // Each bank has its own write register, loaded only for beats of its
+  // bank, so that every macro pin is driven from flops beside the macro
+  // and the bank select never steers both macros. The bank select of the
+  // read data is held in four copies, each for 32 bits, so that it
+  // reaches its multiplexers well before the data.
   localparam int SELECTS    = 4;
   localparam int PER_SELECT = WORD_BITS / SELECTS;
 
   logic [WORD_BITS-1:0] read_data [2];
   logic [SELECTS-1:0]   read_bank_q;
   logic [WORD_BITS-1:0] read_word;
+  logic [1:0]           bank_written;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic       bank_write;
-    logic       bank_read;
-    logic [7:0] bank_address;
+    logic                 write_enter;
+    logic                 write_clk;
+    logic                 write_valid;
+    logic [7:0]           write_address;
+    logic [WORD_BITS-1:0] write_data;
+    logic                 bank_read;
+    logic [7:0]           bank_address;
 
-    assign bank_write   = write_valid & (write_bank == 1'(b));
-    assign bank_read    = read_enable & (read_bank == 1'(b));
-    assign bank_address = bank_write ? write_address : read_address;
+    // Write register of this bank
+    assign write_enter = write_load & (write_bank_in == 1'(b));
+
+    gre_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write_enter),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      write_address <= write_address_in;
+      write_data    <= write_data_in;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_valid <= 1'b0;
+      end else begin
+        write_valid <= write_enter;
+      end
+    end
+
+    // Macro
+    assign bank_read       = read_enable & (read_bank == 1'(b));
+    assign bank_address    = write_valid ? write_address : read_address;
+    assign bank_written[b] = write_valid;
 
     gre_sram_256x128 u_sram (
       .clk        (clk),
-      .enable     (bank_write | bank_read),
-      .write      (bank_write),
+      .enable     (write_valid | bank_read),
+      .write      (write_valid),
       .address    (bank_address),
       .write_data (write_data),
       .read_data  (read_data[b])
@@ -143,8 +145,7 @@ module gre_reorder_slice
   // ------------------------------------------------------------------
   // Checks
   // ------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !(write_valid && read_enable && write_bank == read_bank))
+  assert property (@(posedge clk) disable iff (!rst_n) !(read_enable && bank_written[read_bank]))
     else $error("bank %0d read and written in one cycle", read_bank);
 `endif
 
