@@ -252,11 +252,16 @@ module gre_reorder
 
   fields_t    arriving;
   fields_t    skid_fields [2];
-  fields_t    host_fields;
+  fields_t    host_fields_n;
+  logic       host_valid_n;
   logic       pop;
   logic       output_free;
   logic       output_load;
+  logic       output_load_now;
+  logic       output_load_ready;
   logic       output_from_skid;
+  logic       output_full_next;
+  logic       output_error_last;
   logic       skid_push;
   logic       skid_pop;
   logic [1:0] skid_write;
@@ -264,6 +269,8 @@ module gre_reorder
   logic       skid_read_ptr;
   logic [1:0] skid_used_next;
   logic       skid_read_next;
+  logic       fields_load_now;
+  logic       fields_clk;
 
   // The slices take their own copies of the skid selects, because each
   // select steers all 1,024 bits of the output register.
@@ -272,30 +279,39 @@ module gre_reorder
 
   assign arriving         = '{error: retire_error, last: retire_last, row_end: retire_end,
                               bytes: retire_bytes, tag: retire_tag};
-  assign host_valid       = rst_n & output_full;
-  assign pop              = host_valid & host_ready;
+  assign pop              = output_full & host_ready;
   assign output_free      = ~output_full | pop;
   assign output_from_skid = (skid_used != 2'd0);
-  assign output_load      = output_free & (output_from_skid | retire);
   assign skid_pop         = output_free & output_from_skid;
   assign skid_push        = retire & ~(output_free & ~output_from_skid);
   assign skid_write       = {retire & skid_write_ptr, retire & ~skid_write_ptr};
   assign skid_used_next   = skid_used + 2'(skid_push) - 2'(skid_pop);
   assign skid_read_next   = skid_read_ptr ^ skid_pop;
+  assign output_full_next = output_load | (output_full & ~pop);
+
+  // host_ready is not registered at its pin, because the beat after an
+  // accepted one must be on the pins in the next cycle. It meets one
+  // AND-OR in front of each output clock gate, whose other inputs come
+  // from registers. An empty output register never has a skid entry
+  // behind it, so it loads only an arriving beat.
+  assign output_load_now   = ~output_full & retire;
+  assign output_load_ready = output_full & (output_from_skid | retire);
+  assign output_load       = output_load_now | (host_ready & output_load_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       output_full     <= 1'b0;
+      host_valid_n    <= 1'b1;
       skid_used       <= '0;
       skid_write_ptr  <= 1'b0;
       skid_read_ptr   <= 1'b0;
       slice_from_skid <= '0;
       slice_skid_read <= '0;
-      host_fields     <= '0;
       skid_fields[0]  <= '0;
       skid_fields[1]  <= '0;
     end else begin
-      output_full     <= output_load | (output_full & ~pop);
+      output_full     <= output_full_next;
+      host_valid_n    <= ~output_full_next;
       skid_used       <= skid_used_next;
       skid_read_ptr   <= skid_read_next;
       slice_from_skid <= {WORDS_PER_BEAT{skid_used_next != 2'd0}};
@@ -306,17 +322,44 @@ module gre_reorder
       if (retire) begin
         skid_fields[skid_write_ptr] <= arriving;
       end
-      if (output_load) begin
-        host_fields <= output_from_skid ? skid_fields[skid_read_ptr] : arriving;
-      end
     end
   end
 
-  assign host_last  = host_fields.last;
-  assign host_bytes = host_fields.bytes;
-  assign host_end   = host_fields.row_end;
-  assign host_error = host_fields.error;
-  assign host_tag   = host_fields.tag;
+  // ------------------------------------------------------------------
+  // Host fields
+  // ------------------------------------------------------------------
+  // The field registers drive only their pins, and the error count takes
+  // its own copy. They load in reset too, so the fields are known after
+  // it. Like host_valid_n, they hold the complement, so that the kit's
+  // inverted flop output drives each pin with no gate after it.
+  assign fields_load_now = output_load_now | ~rst_n;
+
+  gre_clock_gate u_fields_gate (
+    .clk         (clk),
+    .enable      (fields_load_now | (host_ready & output_load_ready)),
+    .test_enable (scan_en),
+    .gated_clk   (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
+    if (!rst_n) begin
+      host_fields_n     <= '1;
+      output_error_last <= 1'b0;
+    end else if (output_from_skid) begin
+      host_fields_n     <= ~skid_fields[skid_read_ptr];
+      output_error_last <= skid_fields[skid_read_ptr].last & skid_fields[skid_read_ptr].error;
+    end else begin
+      host_fields_n     <= ~arriving;
+      output_error_last <= arriving.last & arriving.error;
+    end
+  end
+
+  assign host_valid = ~host_valid_n;
+  assign host_last  = ~host_fields_n.last;
+  assign host_bytes = ~host_fields_n.bytes;
+  assign host_end   = ~host_fields_n.row_end;
+  assign host_error = ~host_fields_n.error;
+  assign host_tag   = ~host_fields_n.tag;
 
   // ------------------------------------------------------------------
   // Slices
@@ -333,7 +376,9 @@ module gre_reorder
       .read_enable      (read_enable),
       .read_bank        (head_slot[0]),
       .read_address     (head_slot[SLOT_BITS-1:1]),
-      .output_load      (output_load),
+      .host_ready       (host_ready),
+      .output_load_now  (output_load_now),
+      .output_load_ready(output_load_ready),
       .output_from_skid (slice_from_skid[k]),
       .skid_write       (skid_write),
       .skid_read        (slice_skid_read[k]),
@@ -348,7 +393,7 @@ module gre_reorder
     if (!rst_n) begin
       error_events <= 1'b0;
     end else begin
-      error_events <= pop & host_fields.last & host_fields.error;
+      error_events <= pop & output_error_last;
     end
   end
 
@@ -377,7 +422,7 @@ module gre_reorder
     else $error("skid entry held while the output register is empty");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   host_valid && !host_ready |=> host_valid && $stable(host_data) && $stable(host_fields))
+                   host_valid && !host_ready |=> host_valid && $stable(host_data) && $stable(host_fields_n))
     else $error("host beat changed before it was accepted");
 `endif
 

@@ -21,7 +21,9 @@ module gre_reorder_slice
   input  logic [7:0]           read_address,
 
   // Output register and two skid entries behind it
-  input  logic                 output_load,
+  input  logic                 host_ready,
+  input  logic                 output_load_now,
+  input  logic                 output_load_ready,
   input  logic                 output_from_skid,
   input  logic [1:0]           skid_write,
   input  logic                 skid_read,
@@ -106,9 +108,11 @@ module gre_reorder_slice
   // ------------------------------------------------------------------
   // host_data leaves straight from the output register. A read that finds
   // the output register taken waits in a skid entry.
+  localparam int OUTPUT_GATES = 4;
+  localparam int PER_GATE     = WORD_BITS / OUTPUT_GATES;
+
   logic [WORD_BITS-1:0] skid [2];
-  logic [WORD_BITS-1:0] output_word;
-  logic                 output_clk;
+  logic                 output_load;
 
   for (genvar e = 0; e < 2; e++) begin : g_skid
     logic                 entry_clk;
@@ -128,18 +132,32 @@ module gre_reorder_slice
     end
   end
 
-  gre_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (output_load),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
-  );
+  // host_ready meets only this gate on its way to the clock gates
+  assign output_load = output_load_now | (host_ready & output_load_ready);
 
-  always_ff @(posedge output_clk) begin
-    output_word <= output_from_skid ? skid[skid_read] : read_word;
+  // The output register is gated in groups of 32 bits, so that each
+  // gated clock stays short at its pins. The kit's flops have only an
+  // inverted output, so the register holds the complement and its QN
+  // pin drives the host pin with no inverter after it.
+  for (genvar g = 0; g < OUTPUT_GATES; g++) begin : g_output
+    localparam int LOW = g * PER_GATE;
+
+    logic                word_clk;
+    logic [PER_GATE-1:0] word_n;
+
+    gre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (output_load),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_n <= ~(output_from_skid ? skid[skid_read][LOW +: PER_GATE] : read_word[LOW +: PER_GATE]);
+    end
+
+    assign host_word[LOW +: PER_GATE] = ~word_n;
   end
-
-  assign host_word = output_word;
 
 `ifndef SYNTHESIS
   // ------------------------------------------------------------------
