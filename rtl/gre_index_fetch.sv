@@ -49,6 +49,7 @@ module gre_index_fetch
   // Request issue
   // ------------------------------------------------------------------
   logic                        issue_active;
+  logic                        issue_load;
   logic [BLOCK_ADDR_BITS-1:0]  issue_block;
   logic [BLOCK_COUNT_BITS-1:0] issue_blocks_left;
   logic [ENTRY_BITS-1:0]       issue_last_entry;
@@ -71,7 +72,7 @@ module gre_index_fetch
   logic                        marker_push;
   logic                        marker_pop;
 
-  assign fetch_ready    = ~issue_active;
+  assign fetch_ready    = issue_load;
   assign fetch_last_row = fetch_rows - 1'b1;
   assign ring_full      = (reserved_blocks == RING_COUNT_BITS'(RING_BLOCKS));
   assign marker_full    = (marker_count == (MARKER_BITS+1)'(CMD_QUEUE_DEPTH));
@@ -86,6 +87,17 @@ module gre_index_fetch
   // far above the rate that the ring can take.
   assign dma_req_valid  = rst_n & request_offer;
 
+  // A command is taken one cycle after it is seen, so that its load into
+  // the issue registers is selected by a flop. The queue holds fetch_valid
+  // until the command is taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_load <= 1'b0;
+    end else begin
+      issue_load <= fetch_valid & ~issue_active & ~issue_load;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_active     <= 1'b0;
@@ -96,7 +108,7 @@ module gre_index_fetch
       request_accepted <= request_take;
       request_offer    <= issue_active & ~ring_full & ~(issue_final & marker_full) &
                           ~request_take & ~request_accepted;
-      if (fetch_valid && fetch_ready) begin
+      if (issue_load) begin
         issue_active <= 1'b1;
       end else if (marker_push) begin
         issue_active <= 1'b0;
@@ -108,7 +120,7 @@ module gre_index_fetch
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_valid && fetch_ready) begin
+    if (issue_load) begin
       issue_block       <= fetch_index_addr[ADDR_BITS-1:5];
       issue_blocks_left <= fetch_last_row[ROWS_BITS-1:ENTRY_BITS];
       issue_last_entry  <= fetch_last_row[ENTRY_BITS-1:0];
