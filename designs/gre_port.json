@@ -48,6 +48,7 @@
       "rtl/gre_merge.sv",
       "rtl/gre_merge_arbiter.sv",
       "rtl/gre_merge_stage.sv",
+      "rtl/gre_plane_link.sv",
       "rtl/gre_reorder.sv",
       "rtl/gre_reorder_commit.sv",
       "rtl/gre_reorder_slice.sv",
@@ -70,7 +71,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=datapath",
       "+test=resets"
     ],
     "timescale": "1ns/1ps",

@@ -151,7 +151,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=datapath",
       "+test=resets"
     ],
     "timescale": "1ns/1ps"

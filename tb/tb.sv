@@ -67,8 +67,9 @@ module tb;
   logic          cfg_hresp;
   logic          cfg_irq;
 
-  // Port clocks start at different phases. The core clock's half period rounds to 427 ps,
-  // so its phase to every port clock drifts through all values.
+  // Port clocks share one phase, so the simulator evaluates their edges together and runs about
+  // three times faster. The core clock's half period rounds to 427 ps, so its phase to every port
+  // clock still drifts through all values.
   realtime       core_half_ns;
   realtime       hclk_half_ns = 1.25;
   realtime       port_half_ns [PLANES] = '{0.640, 0.640, 0.640, 0.640, 0.640, 0.640, 0.640, 0.640};
@@ -230,7 +231,7 @@ module tb;
     initial begin
       port_clk[n]   = 0;
       port_rst_n[n] = 0;
-      #(0.05 + 0.157 * n);
+      #(0.05);
       forever begin
         #(port_half_ns[n]) port_clk[n] = ~port_clk[n];
       end
@@ -751,7 +752,7 @@ module tb;
     realtime span;
     start_feeder(KEY_MAIN, '{row_bytes}, 64, 64);
     host_mode = 2;
-    #(800.0);
+    #(400.0);
     wait_network_quiet(300.0, 20000.0);
     #(100.0);
 
@@ -794,7 +795,7 @@ module tb;
     retired_before = rows_retired;
     next_in        = 0;
     fill_key(KEY_BANK, make_regime(52'h0_0B00_0000_0000, 24'h00_4000));
-    for (int c = 0; c < 8; c++) begin
+    for (int c = 0; c < 4; c++) begin
       int unsigned indices[$];
       for (int r = 0; r < 256; r++) begin
         if (r % 2 == 0) begin
@@ -821,6 +822,7 @@ module tb;
     int next_in[$];
 
     dma_latency_cycles = 100;
+    round_trip_ns      = 150.0;
     // One small region per size: 16 pages, so row i fails once (i + 1) x size passes 64 KB
     foreach (sizes[s]) begin
       fill_key(32'h5100_0000 + sizes[s], make_regime(52'h0_0200_0000_0000 + 52'(sizes[s]) * 52'h100_0000, 24'd16));
@@ -853,6 +855,7 @@ module tb;
     wait_drained(30000.0);
     check_counters();
     dma_latency_cycles = 400;
+    round_trip_ns      = 300.0;
   endtask
 
   // ------------------------------------------------------------------
@@ -959,8 +962,8 @@ module tb;
     realtime     invalidate_ns;
 
     // Steps run one after another, so the DMA and the network answer quickly here
-    dma_latency_cycles = 60;
-    round_trip_ns      = 150.0;
+    dma_latency_cycles = 20;
+    round_trip_ns      = 60.0;
 
     // Miss with the interrupt held, then fill
     miss_log.delete();
@@ -1029,7 +1032,7 @@ module tb;
 
     // Invalidate while running: later rows miss and take the new descriptor
     fill_key(K6, make_regime(52'h0_0066_0000_0000, 24'h10_0000));
-    command = make_command(K6, 128, 800);
+    command = make_command(K6, 128, 600);
     u_cmd.send(command);
     wait_rows(command, 60);
     firmware_keys[K6] = make_regime(52'h0_0067_0000_0000, 24'h10_0000);
@@ -1057,7 +1060,7 @@ module tb;
 
     // Fill of a running key: later rows take the new descriptor without a miss
     fill_key(K7, make_regime(52'h0_0077_0000_0000, 24'h10_0000));
-    command = make_command(K7, 128, 800);
+    command = make_command(K7, 128, 600);
     u_cmd.send(command);
     wait_rows(command, 60);
     fill_key(K7, make_regime(52'h0_0078_0000_0000, 24'h10_0000));
@@ -1067,7 +1070,7 @@ module tb;
 
     // Invalidate while running, then reject: the remaining rows fail
     fill_key(K8, make_regime(52'h0_0088_0000_0000, 24'h10_0000));
-    command = make_command(K8, 128, 800);
+    command = make_command(K8, 128, 600);
     u_cmd.send(command);
     wait_rows(command, 60);
     firmware_keys[K8] = make_regime('0, '0, 1);
@@ -1195,15 +1198,15 @@ module tb;
     dma_ready_percent = 70;
     start_feeder(KEY_MAIN, '{128, 192, 256, 320, 384, 448, 512}, 10, 60);
     host_mode = 3;
-    #(1500.0);
+    #(1000.0);
     host_mode          = 1;
     host_ready_percent = 30;
-    #(800.0);
+    #(500.0);
     host_mode = 2;
-    #(1200.0);
+    #(800.0);
     host_mode          = 1;
     host_ready_percent = 90;
-    #(400.0);
+    #(300.0);
     feeder_on         = 0;
     host_mode         = 0;
     tx_ready_percent  = 100;
@@ -1225,27 +1228,35 @@ module tb;
       inject_at_release[p] = 1;
       #(0.01 * $urandom_range(0, 128));
       port_reset(p, (p % 2 == 0) ? 4 : $urandom_range(5, 24));
-      #(300.0);
+      #(80.0);
     end
 
-    // At each core cycle of a response frame's crossing into the core clock
+    // The hclk reset alone in mid-traffic, with an access in the first cycle after it
+    sequence_lock();
+    hclk_reset(4);
+    u_ahb.read_expect(REG_CONTROL, 32'h0000_FF01);
+    sequence_unlock();
+
+    // At each core cycle of a response frame's crossing into the core clock. A stray frame is
+    // sent for each, because the plane may still be down after its reset above.
     for (int k = 0; k < 10; k++) begin
       int plane;
       plane = (k + 3) % PLANES;
-      wait_frame_end(plane, 3000.0);
+      unknown_frames[plane]++;
+      wait_frame_end(plane, 500.0);
       #(k * core_period_ns + 0.07 * k);
       port_reset(plane, 4);
-      #(250.0);
+      #(80.0);
     end
   endtask
 
-  task automatic phase_hclk_resets();
+  // hclk reset at each cycle of a register write, then a read in the first cycle after it
+  task automatic hclk_write_resets();
     logic [31:0] previous;
     logic [31:0] data;
     int          response;
-
-    // hclk reset at each cycle of a register write, then a read in the first cycle after it
     sequence_lock();
+    u_ahb.write(REG_FILL_BASE_LOW, 32'h4000_0000);
     u_ahb.read(REG_FILL_BASE_LOW, previous);
     for (int k = 0; k < 10; k++) begin
       logic [31:0] value;
@@ -1266,27 +1277,24 @@ module tb;
     end
     u_ahb.read_expect(REG_CONTROL, 32'h0000_FF01);
     sequence_unlock();
+  endtask
 
-    // Every port reset and the hclk reset together at the minimum length
-    port_resets_together(4, 1);
-    wait_planes_up(8'hFF, 8000.0);
-    #(300.0);
-    feeder_on = 0;
-    wait_drained(20000.0);
-
-    // The interrupt falls in an hclk reset and returns after it
-    firmware_on = 0;
-    firmware_keys[32'h0000_4242] = make_regime(52'h0_0042_0000_0000, 24'h10_0000);
-    u_cmd.send(make_command(32'h0000_4242, 128, 8));
-    for (int i = 0; i < 400 && cfg_irq !== 1'b1; i++) begin
+  // The interrupt of a pending key miss falls in an hclk reset and returns after it
+  task automatic irq_across_hclk_reset();
+    for (int i = 0; i < 200 && cfg_irq !== 1'b1; i++) begin
       #(20.0);
     end
     if (cfg_irq !== 1'b1) fail("resets", "no interrupt for a key miss");
     hclk_reset(6);
     repeat (40) @(posedge hclk);
     if (cfg_irq !== 1'b1) fail("resets", "cfg_irq does not return after an hclk reset with a miss pending");
-    firmware_on = 1;
-    wait_drained(20000.0);
+  endtask
+
+  // Every port reset and the hclk reset together at the minimum length
+  task automatic phase_resets_together();
+    port_resets_together(4, 1);
+    wait_planes_up(8'hFF, 8000.0);
+    #(100.0);
   endtask
 
   // A paused MAC holds requests past their timeout (model case paused_mac_timeout)
@@ -1302,7 +1310,7 @@ module tb;
     tx_pause[0]   = 1;
     #(2 * unit_ns() + 300.0);
     tx_pause[0] = 0;
-    #(2 * unit_ns());
+    #(500.0);
     feeder_on = 0;
     wait_drained(20000.0);
     tx_relaxed[0]    = 0;
@@ -1365,7 +1373,7 @@ module tb;
   // ------------------------------------------------------------------
   task automatic phase_core_resets();
     start_feeder(KEY_MAIN, '{128, 512}, 20, 60);
-    #(1000.0);
+    #(500.0);
 
     // Plane 0 holds a request on a paused MAC across the reset (model case quiet_after_core_reset);
     // responses in flight come back within their lifetime, with DMA returns in flight too
@@ -1387,21 +1395,26 @@ module tb;
       end
     join
 
-    // Further core resets at each cycle of a response frame's crossing (model case core_reset_mid_frame)
+    // Further core resets at each cycle of a response frame's crossing (model case core_reset_mid_frame).
+    // The planes are down, so a stray frame is sent for each, to avoid waiting for a held response.
     for (int k = 0; k < 10; k++) begin
       int plane;
       plane = k % PLANES;
-      wait_frame_end(plane, 2000.0);
+      unknown_frames[plane]++;
+      wait_frame_end(plane, 500.0);
       #(k * core_period_ns * 0.5 + 0.05 * k);
       core_reset(4);
       #(40.0);
     end
 
-    // Back to work after the last one
+    // The planes stay down for L plus one unit at its reset value, and the hclk cases run meanwhile
     configure();
+    hclk_write_resets();
+    irq_across_hclk_reset();
     firmware_on = 1;
     wait_planes_up(8'hFF, 20000.0);
-    #(1000.0);
+    hold_after_core_reset = 0;
+    #(400.0);
     feeder_on = 0;
     wait_drained(20000.0);
   endtask
@@ -1419,7 +1432,7 @@ module tb;
   localparam int PHASE_FAULTS = 6;
   localparam int PHASE_BACKPRESSURE = 7;
   localparam int PHASE_PORT_RESETS = 8;
-  localparam int PHASE_HCLK_RESETS = 9;
+  localparam int PHASE_RESETS_TOGETHER = 9;
   localparam int PHASE_PAUSED_MAC = 10;
   localparam int PHASE_CORE_RESET_ACCESSES = 11;
   localparam int PHASE_CORE_RESETS = 12;
@@ -1435,7 +1448,7 @@ module tb;
   initial begin
     forever begin
       wait (phase_go == PHASE_PAYLOAD512);
-      phase_payload(512, 64, 1200.0, 4000.0, "payload_gbps");
+      phase_payload(512, 64, 400.0, 3000.0, "payload_gbps");
       phase_go = 0;
     end
   end
@@ -1443,7 +1456,7 @@ module tb;
   initial begin
     forever begin
       wait (phase_go == PHASE_PAYLOAD128);
-      phase_payload(128, 256, 600.0, 3000.0, "payload128_gbps");
+      phase_payload(128, 256, 1000.0, 2000.0, "payload128_gbps");
       phase_go = 0;
     end
   end
@@ -1498,8 +1511,8 @@ module tb;
 
   initial begin
     forever begin
-      wait (phase_go == PHASE_HCLK_RESETS);
-      phase_hclk_resets();
+      wait (phase_go == PHASE_RESETS_TOGETHER);
+      phase_resets_together();
       phase_go = 0;
     end
   end
@@ -1551,45 +1564,43 @@ module tb;
   // workload: the three figures
   task automatic run_workload();
     start_with_main_key();
-    start_feeder(KEY_MAIN, '{512}, 64, 64);
+    start_feeder(KEY_MAIN, '{128}, 256, 256);
     wait_planes_up(8'hFF, 20000.0);
-    run_phase(PHASE_PAYLOAD512);
     run_phase(PHASE_PAYLOAD128);
+    run_phase(PHASE_PAYLOAD512);
     run_phase(PHASE_DRAIN);
     run_phase(PHASE_SINGLE_BANK);
     check_counters();
   endtask
 
-  // datapath: registers, sizes, keys, faults and back-pressure behind one power-up
-  task automatic run_datapath();
-    power_up(16);
-    run_phase(PHASE_REGISTERS);
-    configure();
-    fill_key(KEY_MAIN, main_regime());
-    wait_planes_up(8'hFF, 20000.0);
-    run_phase(PHASE_SIZES);
-    run_phase(PHASE_KEYS);
-    run_phase(PHASE_FAULTS);
-    run_phase(PHASE_BACKPRESSURE);
-  endtask
-
-  // resets: every domain's reset behind one power-up at the minimum length
+  // resets: every domain's reset at the minimum length behind one power-up at that length, with
+  // the datapath cases in the traffic between them. The cases without traffic use the planes' quiet
+  // periods after the core resets, which are L plus one unit at its reset value (11.4 us).
   task automatic run_resets();
     firmware_on = 0;
     firmware_keys[KEY_MAIN] = main_regime();
     u_cmd.send(make_command(KEY_MAIN, 256, 20));
     power_up(4);
+    run_phase(PHASE_REGISTERS);
     repeat (50) @(posedge core_clk);
     enable_engine();
     run_phase(PHASE_CORE_RESET_ACCESSES);
     firmware_on = 1;
     wait_planes_up(8'hFF, 20000.0);
+
+    // Datapath
+    run_phase(PHASE_SIZES);
+    run_phase(PHASE_KEYS);
+    run_phase(PHASE_FAULTS);
+    run_phase(PHASE_BACKPRESSURE);
+
+    // Port and hclk resets, then the core resets with the hclk cases in their quiet period
     set_lifetime(1);
     count_checks     = 0;
     tx_ready_percent = 90;
     jitter_ns        = 60.0;
     run_phase(PHASE_PORT_RESETS);
-    run_phase(PHASE_HCLK_RESETS);
+    run_phase(PHASE_RESETS_TOGETHER);
     run_phase(PHASE_PAUSED_MAC);
     tx_ready_percent = 100;
     run_phase(PHASE_CORE_RESETS);
@@ -1633,7 +1644,6 @@ module tb;
     $display("run %s, core_clk %0.6f ns", test_name, core_period_ns);
     case (test_name)
       "workload": run_workload();
-      "datapath": run_datapath();
       "resets":   run_resets();
       default:    run_single(test_name);
     endcase

@@ -332,11 +332,11 @@ module tb_plane #(
   // The frame is over as far as the engine can tell
   function automatic void finish_frame(response_c response);
     net_entry_c entry;
+    frame_end_ns[PLANE] = $realtime;
     if (response.decoy) begin
       return;
     end
     entry = response.entry;
-    frame_end_ns[PLANE] = $realtime;
     if (tag_busy[response.tag] && tag_entry[response.tag] == entry) begin
       tag_busy[response.tag] = 0;
     end
