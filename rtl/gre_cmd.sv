@@ -72,8 +72,9 @@ module gre_cmd
   // ------------------------------------------------------------------
   // The command port is registered at the pins and the queue is written
   // from that copy a cycle later. The fields load in every cycle that
-  // cmd_ready is high, so cmd_valid reaches only the push flop.
-  assign cmd_ready  = rst_n & ready_q;
+  // cmd_ready is high, so cmd_valid reaches only the push flop. The top
+  // holds cmd_ready low in reset, from a synchronizer beside the pins.
+  assign cmd_ready  = ready_q;
   assign fetch_pop  = fetch_valid & fetch_ready;
   assign exec_pop   = exec_valid & exec_ready;
 

@@ -84,8 +84,9 @@ module gre_index_fetch
   // the request state moves on in the next cycle. The offer is registered
   // too and stays low for two cycles after each accepted request, so it is
   // always computed from settled state; a request every third cycle is
-  // far above the rate that the ring can take.
-  assign dma_req_valid  = rst_n & request_offer;
+  // far above the rate that the ring can take. The top holds the port's
+  // valid and ready low in reset, from a synchronizer beside the pins.
+  assign dma_req_valid  = request_offer;
 
   // A command is taken one cycle after it is seen, so that its load into
   // the issue registers is selected by a flop. The queue holds fetch_valid
@@ -163,7 +164,7 @@ module gre_index_fetch
   logic                        return_pop;
   logic                        return_clk;
 
-  assign dma_rsp_ready    = rst_n & rsp_ready_q;
+  assign dma_rsp_ready    = rsp_ready_q;
   assign port_full        = port_take | port_hold;
   assign port_move        = port_full & (~return_full | return_pop);
   assign port_hold_next   = port_full & ~port_move;

@@ -195,12 +195,46 @@ module torpoint_gre
     .rst_n     (reorder_rst_n)
   );
 
+  // The handshake outputs of the command, DMA and host ports fall as soon as
+  // the core reset is asserted, ahead of the first clock edge. Each group of
+  // pins has a synchronizer of its own beside it, so that the gate in front
+  // of the pin is not driven from a region's far synchronizer.
+  logic west_pins_rst_n;
+  logic host_pins_rst_n;
+
+  gre_reset_sync u_west_pins_reset (
+    .clk       (core_clk),
+    .raw_rst_n (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (west_pins_rst_n)
+  );
+
+  gre_reset_sync u_host_pins_reset (
+    .clk       (core_clk),
+    .raw_rst_n (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (host_pins_rst_n)
+  );
+
   gre_reset_sync u_hclk_reset (
     .clk       (hclk),
     .raw_rst_n (hresetn),
     .scan_mode (scan_mode),
     .rst_n     (hclk_rst_sync_n)
   );
+
+  // ------------------------------------------------------------------
+  // Port handshakes held low in reset
+  // ------------------------------------------------------------------
+  logic cmd_ready_unit;
+  logic dma_req_valid_unit;
+  logic dma_rsp_ready_unit;
+  logic host_valid_unit;
+
+  assign cmd_ready     = west_pins_rst_n & cmd_ready_unit;
+  assign dma_req_valid = west_pins_rst_n & dma_req_valid_unit;
+  assign dma_rsp_ready = west_pins_rst_n & dma_rsp_ready_unit;
+  assign host_valid    = host_pins_rst_n & host_valid_unit;
 
   // ------------------------------------------------------------------
   // Internal buses
@@ -368,7 +402,7 @@ module torpoint_gre
     .scan_en          (scan_en),
     .control_enable   (control_enable),
     .cmd_valid        (cmd_valid),
-    .cmd_ready        (cmd_ready),
+    .cmd_ready        (cmd_ready_unit),
     .cmd_index_addr   (cmd_index_addr),
     .cmd_rows         (cmd_rows),
     .cmd_key          (cmd_key),
@@ -394,11 +428,11 @@ module torpoint_gre
     .fetch_ready      (fetch_ready),
     .fetch_index_addr (fetch_index_addr),
     .fetch_rows       (fetch_rows),
-    .dma_req_valid    (dma_req_valid),
+    .dma_req_valid    (dma_req_valid_unit),
     .dma_req_ready    (dma_req_ready),
     .dma_req_addr     (dma_req_addr),
     .dma_rsp_valid    (dma_rsp_valid),
-    .dma_rsp_ready    (dma_rsp_ready),
+    .dma_rsp_ready    (dma_rsp_ready_unit),
     .dma_rsp_data     (dma_rsp_data),
     .index_valid      (index_valid),
     .index_ready      (index_ready),
@@ -551,7 +585,7 @@ module torpoint_gre
     .retire_bytes (retire_bytes),
     .retire_last  (retire_last),
     .retire_end   (retire_end),
-    .host_valid   (host_valid),
+    .host_valid   (host_valid_unit),
     .host_ready   (host_ready),
     .host_data    (host_data),
     .host_last    (host_last),
