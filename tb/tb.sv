@@ -795,6 +795,12 @@ module tb;
     retired_before = rows_retired;
     next_in        = 0;
     fill_key(KEY_BANK, make_regime(52'h0_0B00_0000_0000, 24'h00_4000));
+
+    // The requests wait on paused transmit streams until the store is full, so that every plane's
+    // responses arrive together at 0.59 beats a cycle, over the bank's 0.5, and beats turn urgent
+    for (int p = 0; p < PLANES; p++) begin
+      tx_pause[p] = 1;
+    end
     for (int c = 0; c < 4; c++) begin
       int unsigned indices[$];
       for (int r = 0; r < 256; r++) begin
@@ -806,6 +812,10 @@ module tb;
         end
       end
       u_cmd.send(make_command(KEY_BANK, 128, indices.size(), indices));
+    end
+    #(800.0);
+    for (int p = 0; p < PLANES; p++) begin
+      tx_pause[p] = 0;
     end
     wait_drained(20000.0);
     if (rows_failed - failed_before != (rows_retired - retired_before) / 2) begin
@@ -1561,9 +1571,10 @@ module tb;
   // Runs
   // ==================================================================
 
-  // workload: the three figures
+  // workload: the three figures. The power-up holds every reset for its minimum length together,
+  // from the random start state that the run's +verilator+rand+reset+2 gives the design.
   task automatic run_workload();
-    start_with_main_key();
+    start_with_main_key(4);
     start_feeder(KEY_MAIN, '{128}, 256, 256);
     wait_planes_up(8'hFF, 20000.0);
     run_phase(PHASE_PAYLOAD128);
