@@ -43,13 +43,28 @@ plane N.
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The command queue (``gre_cmd``) holds four commands and accepts them while
-CONTROL.enable is 1. The index fetch unit (``gre_index_fetch``) reads each
-command's index vector in 32-byte blocks of eight indices and keeps up to 64
-DMA requests outstanding. The two 256x32 index SRAMs form one ring of 512
-entries, interleaved by index bit 0. A block is requested as soon as eight
-entries are free, counting the entries of blocks already requested, so the ring
-refills continuously and never waits for half of it to drain. Returns wait in a
-small flop FIFO until their eight SRAM writes are done.
+CONTROL.enable is 1. The command port is registered at the pins, and the queue
+is written from that copy in the next cycle, so ``cmd_valid`` reaches a single
+flop. ``cmd_ready`` is a register that does not see the cycle's ``cmd_valid``.
+It therefore reserves a queue entry for every cycle in which it is high, and the
+queue and the port register together never hold more than four commands.
+
+The index fetch unit (``gre_index_fetch``) takes a command from the queue one
+cycle after it sees it, reads the command's index vector in 32-byte blocks of
+eight indices and keeps up to 64 DMA requests outstanding. The two 256x32
+index SRAMs form one ring of 512 entries, interleaved by index bit 0. A block
+is requested as soon as eight entries are free, counting the entries of blocks
+already requested, so the ring refills continuously and never waits for half
+of it to drain.
+
+A DMA return is registered at the pins and moves on into a block buffer, from
+which its eight indices are written into the ring. ``dma_rsp_ready`` is a
+register too. It stays high for a second cycle only while the block buffer
+will be free, so at most two returns are taken back to back, and the second
+then waits in the port register while the first is written. Every index SRAM
+pin is driven from a register beside its macro, so a read returns its index
+two cycles after it is issued. A four-entry output buffer keeps one index a
+cycle flowing past that latency.
 
 2.2 Key cache and translation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -65,15 +80,22 @@ starts a new key-cache epoch, and translation then looks up the active
 command's key again before its next row. A running command therefore stops
 using a descriptor at the first row after firmware has replaced or removed it.
 A miss stalls translation, sets STATUS.miss and holds the key in MISS_KEY
-until a fill of that key or a reject (KEY_COMMAND).
+until a fill of that key or a reject (KEY_COMMAND). An accepted lookup, fill or
+invalidate first lands in a register beside the SRAMs, which drives their pins
+and the set-state multiplexer, and is answered three cycles after it was
+accepted.
 
 The translation unit (``gre_translate``) computes the remote address
 ``base + i x row_bytes``. Legal row sizes are multiples of 64 bytes, so the
 product is the index times a 4-bit factor (2 to 8), shifted by six bits. The
-unit has a multiply stage and an address and bounds stage. A row is out of
-bounds when ``(i + 1) x row_bytes`` exceeds the region's length in bytes. A
-row that fails translation (out of bounds, rejected key or illegal row size)
-issues no read.
+unit keeps copies of the command and its descriptor beside the datapath and
+has four stages: the index register, two partial sums, their sum with the
+row's end, and the address and bounds check, which writes a four-entry row
+FIFO. An index is taken only while it has a place in that FIFO, so no stage
+ever stalls, and a row is offered to the dispatcher four cycles after its
+index is taken. A row is out of bounds when ``(i + 1) x row_bytes`` exceeds
+the region's length in bytes. A row that fails translation (out of bounds,
+rejected key or illegal row size) issues no read.
 
 STATUS.sync lets firmware wait for reads issued with an old descriptor. At each
 epoch change the dispatcher takes the number of slots allocated and not yet
@@ -85,12 +107,53 @@ retired, and STATUS.sync reads 1 once retirement has released that many.
 The dispatcher (``gre_dispatch``) allocates each row ``n = ceil(bytes / 128)``
 consecutive slots (1 to 4) of the 512-slot reorder ring in index order, and
 stalls while fewer than ``n`` slots are free. It sends the read to one plane,
-chosen round-robin among the planes that are up (``stat_up``), enabled in
-CONTROL and ready (``req_ready``). A row that failed translation takes its slots
-as well, and the dispatcher commits it at once, with the error flag and without
-data. A row of an illegal size takes the slot count of the two-bit slot field,
-``((bytes - 1) >> 7) mod 4`` plus one, so a 144-byte row gives two error beats
-and a 600-byte row one.
+chosen round-robin among the planes that are up, enabled in CONTROL and whose
+plane link has room. A row that failed translation takes its slots as well,
+and the dispatcher commits it at once, with the error flag and without data. A
+row of an illegal size takes ``ceil(bytes / 128)`` slots, four for any size
+above 512 bytes and one for a size of zero, so a 144-byte row gives two error
+beats and a 600-byte row four.
+
+Each plane N has a plane link (``gre_plane_link``, ``u_linkN``), placed beside
+partition N's south edge, between the dispatcher and ``u_portN``. The link is a
+two-entry skid buffer for the read request (an output register that drives
+``req_``, and one skid entry), a registered copy of LIFETIME for
+``req_lifetime``, and registered copies of ``stat_up``, ``stat_timeout`` and
+``stat_drop``. Its room flag is a register that is high while the skid entry
+is empty. Every wire between a partition and the west region
+therefore starts and ends at a flop.
+
+The plane choice reads only registers: the links' room flags, the planes-up
+copies and the plane enable mask, all registered again in the dispatcher. A
+row is taken only when some plane is open, and its request reaches that
+plane's link in the next cycle, so no request waits in the dispatcher. The
+request fields leave from one register set per half of the row (``g_half[0]``
+for links 0 to 3, ``g_half[1]`` for links 4 to 7), loaded only for a request
+into its half, with a one-hot send to the chosen link. A link's room is seen
+two cycles late, so a plane is passed over in the two cycles after a send to
+it, and it receives at most one request in three cycles. A plane needs one
+every 13.5 core cycles at 128-byte rows (section 6.6), and eight planes still
+let the dispatcher take a row every cycle.
+
+A request handed to plane N's link stays there until ``u_portN`` takes it. This
+holds also while the plane is down, in port reset or masked in CONTROL, and the
+request is taken once the plane is up again. Rows retire in index order, so a
+plane that stays down holds retirement behind the one or two rows in its link.
+A core reset empties the links.
+
+The latencies between the dispatcher and the partitions are listed in the
+following table.
+
+===============================================  ================================
+Path                                             Latency
+===============================================  ================================
+row taken to ``req_valid`` at the partition      2 cycles
+link's room to the plane choice                  2 cycles
+``stat_up`` to the plane choice                  2 registers
+``stat_up`` to STATUS bits 15:8                  3 registers, then the read
+``stat_timeout``, ``stat_drop`` to the counters  5 edges
+LIFETIME to ``req_lifetime``                     1 register
+===============================================  ================================
 
 Command data (tag, row size, end of command) is not kept per slot. A FIFO of
 16 commands in flight is pushed at each command's first row and popped when
@@ -134,19 +197,28 @@ timeout fall in one core cycle, the match wins.
 
 A partition holds a complete beat in its hold register and raises ``beat_req``
 with ``beat_bank`` (slot bit 0) and ``beat_urgent`` (response FIFO at 8 or more
-of its 16 words). The arbiter in ``gre_merge`` grants at most one beat a core
-cycle. In the cycle after ``beat_grant``, the partition loads its output
-register from the hold register, and the output register reads zero in every
-other cycle. The merge is therefore a plain OR. A granted partition is masked
-for the request and grant round trip, so that its request, still high in
-those cycles, is not granted twice.
+of its 16 words). The arbiter in ``gre_merge`` chooses at most one beat a core
+cycle and keeps its choices in a grant pipeline of four stages. Each
+partition's ``beat_grant`` leaves a register of its own, loaded from the
+pipeline stage before it, so the flop that drives a partition's pin has no
+other load and the choice logic never drives a wire across the band. In the
+cycle after ``beat_grant``, the partition loads its output register from the
+hold register, and the output register reads zero in every other cycle. A
+granted partition is masked until its request shows the next beat, so that its
+request, still high in those cycles, is not granted twice.
 
 The merge is built as two chains running toward the centre of the row, west
 (partitions 0 to 3) and east (partitions 7 to 4), so that a cut through the row
 crosses one beat bus. Chain registers sit under the pair boundaries 1/2 and 5/6
-and at each chain's end beside the root, and the root feeds the write register
-of each reorder slice. The latency of each partition is listed in the following
-table, counted in core edges from the partition's output register to the SRAM.
+and at each chain's end beside the root, and the root feeds the two bank write
+registers of each reorder slice. A chain register takes its beat and, one
+cycle later, the zero that its inputs then carry, so it reads zero whenever it
+holds no beat. The chain-end registers and the root are therefore a plain OR
+with no mask. Each 128-bit group and the field group of a chain register has
+its own clock gate, with its own copy of the clear flag beside it, and in
+reset the chain registers load in every cycle, which clears them. The latency
+of each partition is listed in the following table, counted in core edges from
+the partition's output register to the SRAM.
 
 =======================  ======================================  ===========
 Partitions               Registers after the output register     SRAM edge
@@ -156,16 +228,35 @@ Partitions               Registers after the output register     SRAM edge
 =======================  ======================================  ===========
 
 Both latencies are within the five core cycles that the design allows. The
-arbiter chooses in cycle c from the ``beat_req`` that it sees in c, and
-``beat_grant`` is a register, high in c+1. The output register loads at the
-end of c+1, so the beat is written in cycle c+5 (partitions 0, 1, 6 and 7) or
-c+4 (partitions 2 to 5). The round-trip mask covers cycle c+1 only, since
-``beat_req`` shows the next beat from c+2, and the hold register takes the next
-beat at the edge at which its beat moves to the output register. The arbiter
-books the SRAM cycle of each grant in a five-entry shift register and grants
-no beat whose cycle is booked, so beats of different latency never meet in the
-merge. A commit-only beat is granted like a data beat of its slot's bank and
-takes one SRAM cycle.
+arbiter chooses in cycle c from the ``beat_req`` that it sees in c, and grants
+partitions 2 to 5 one cycle later than the outer ones, so that every beat
+chosen in c is written in cycle c+6, whatever its partition. The steps of one
+grant are listed in the following table, as the cycle in which each register
+holds the beat.
+
+===========================================  ==============  ==============
+Step                                         Partitions      Partitions
+                                             0, 1, 6, 7      2 to 5
+===========================================  ==============  ==============
+choice, from ``beat_req`` seen in the cycle  c               c
+``beat_grant`` high                          c+2             c+3
+output register, ``beat_`` bus               c+3             c+4
+pair-boundary register                       c+4             (none)
+chain-end register, root                     c+5             c+5
+bank write register, SRAM write              c+6             c+6
+partition masked                             c+1 to c+2      c+1 to c+3
+``beat_req`` shows the next beat             c+3             c+4
+===========================================  ==============  ==============
+
+The hold register takes the next beat at the edge at which its beat moves to
+the output register, and ``beat_req`` shows it from the next cycle, which is
+where the mask ends. Each cycle's choice owns the SRAM cycle six cycles later,
+so two beats never meet in the merge and no SRAM cycle needs booking. The
+arbiter chooses for the bank that is written in c+6. A commit-only beat is
+granted like a data beat of its slot's bank and takes one SRAM cycle. The
+protocol model books the SRAM cycle of each grant instead (section 11). Its
+rule, that no grant is made for a booked cycle, holds in the design because
+each choice is the only one for its cycle.
 
 Each reorder bank alternates between write and retirement read. Bank 0 is
 written on odd core cycles and read on even ones, and bank 1 the other way
@@ -193,11 +284,33 @@ with the head advance, in one core cycle. Retirement reads a slot in its bank's
 read cycle. Successive slots alternate between the banks, so a stream of valid
 slots leaves at one beat per cycle. After a stall the head waits at most one
 cycle to come back into phase. A stolen read cycle in the head's bank delays
-retirement by two cycles, the lost read and the return into phase. The host
-stream leaves through a two-entry skid buffer, and retirement reads only while
-the buffer has room for the read in flight as well as the beats it holds.
-``host_tag``, ``host_bytes`` and ``host_end`` come from the command FIFO. A
-slot returns to the dispatcher when its beat has been read.
+retirement by two cycles, the lost read and the return into phase. A slot
+returns to the dispatcher when its beat has been read.
+
+Each reorder slice holds one 128-bit slice of both banks. Each bank of the
+slice has its own write register (valid, address and data) behind its own
+clock gate, loaded only for beats of its bank, so every macro pin is driven
+from flops beside its macro and no bank select steers the pins of both macros.
+A bank write register loads from the root, and its macro takes the
+beat at the next edge.
+
+The host stream leaves from an output register with two skid entries behind
+it, and retirement reads only while they have room for the read in flight as
+well as the beats that they hold. ``host_tag``, ``host_bytes`` and ``host_end``
+come from the command FIFO. Every ``host_`` output leaves a register that
+drives only its pin. The kit's flops have only an inverted output, so these
+registers hold the complement, and the QN pin drives the host pin with no gate
+between. ``host_valid`` alone passes one AND with the reset of its pin
+synchronizer (section 3.3), so that it falls as soon as ``core_rst_n`` is
+asserted. The error count takes its own copy of the fields.
+
+``host_ready`` is not registered, because the beat after an accepted one must
+be on the pins in the next cycle and the valid/ready rule of the host stream
+allows no ready latency. The output register is gated in groups of 32 bits, 32
+clock gates for the data and one for the fields, so that each gated clock stays
+short at its pins. ``host_ready`` meets one AND-OR in front of each of these
+gates, whose other inputs come from registers, and reaches the output control
+(output full flag and skid pointers) through a few gates more.
 
 2.7 Failed rows
 ~~~~~~~~~~~~~~~
@@ -257,12 +370,52 @@ enable.
 
 Each domain has its own active-low reset: ``core_rst_n``, ``hresetn`` and
 ``port_rst_n_0`` to ``port_rst_n_7`` (``port_rst_n`` in the partition). The raw
-reset reaches only the domain's reset synchronizer (``gre_reset_sync``), which
-asserts at once and releases on the second rising edge after the raw reset
-ends. Every other register resets synchronously from the synchronized reset,
+reset reaches only reset synchronizers (``gre_reset_sync``), which assert at
+once. Every other register resets synchronously from a synchronized reset,
 because the kit's scan flops have no asynchronous reset. A clock gate must pass
 the clock while its domain is in reset, so that the registers behind it see the
 reset. SRAM contents are not reset, and nothing reads them before writing them.
+
+The core reset is synchronized in each region of the die, so that no
+synchronized reset has to cross the die within one cycle. The synchronizers
+are listed in the following table.
+
+========================  ==========  =================================================
+Synchronizer              Clock       Registers that it resets
+========================  ==========  =================================================
+u_front_reset             core_clk    register block's core side, command queue, index
+                                      fetch, key cache, translation
+u_dispatch_reset          core_clk    dispatcher
+u_merge_reset             core_clk    merge, plane links
+u_reorder_reset           core_clk    reorder store and host stream
+u_west_pins_reset         core_clk    ``cmd_ready``, ``dma_req_valid``, ``dma_rsp_ready``
+u_host_pins_reset         core_clk    ``host_valid``
+u_core_reset_sync         core_clk    core side of each partition
+u_port_reset_sync         port_clk    port side of each partition
+u_hclk_reset              hclk        register block's AHB-Lite side
+========================  ==========  =================================================
+
+The two pin synchronizers sit beside their pins. Each of the four handshake
+outputs that they serve leaves a register of its unit and passes one AND with
+the synchronized reset, so it falls as soon as ``core_rst_n`` is asserted,
+ahead of the first clock edge, and the gate in front of the pin is never driven
+from a far synchronizer.
+
+A synchronizer releases at the second rising edge of its clock after the raw
+reset rises, or at the third when the rise falls within the setup window of the
+first edge. The registers behind it leave reset at the next edge, so a domain
+takes transfers from the third edge after its raw reset rises (the fourth in
+the setup-window case). The synchronizers of the core domain can resolve that
+window differently, so its regions can leave reset one cycle apart. This is
+harmless, because no command is accepted before CONTROL.enable is written and
+no read is issued before the planes come up.
+
+A beat granted in the cycle in which a core reset is asserted still leaves its
+partition at the first reset edge, after the grant pipeline has been cleared.
+Only its data words leave, since the partition clears the beat's flags in that
+edge. The chain registers load in every reset cycle and clear it, and the bank
+write registers write nothing in reset, so the beat is lost without effect. The
+merge's own checks therefore hold only out of reset.
 
 Each crossing FIFO of a partition (requests to ``port_clk``, responses to
 ``core_clk``) is reset from either side through a four-phase handshake. The
@@ -311,9 +464,11 @@ clears, so a handshake started by a short reset still finishes. The four-cycle
 minimum therefore covers the synchronizer's two edges with two to spare, and
 adds no condition of its own.
 
-A domain accepts transfers from the first cycle after its synchronized reset is
-released. A plane comes up (``stat_up``) only when both of its handshakes have
-ended and the quiet period of section 3.5 has passed.
+A domain takes transfers from the third edge of its clock after its raw reset
+rises, or the fourth in the setup-window case (section 3.3). The first transfer
+at each port is given in Torpoint-GRE interface, section 2. A plane comes up
+(``stat_up``) only when both of its handshakes have ended and the quiet period
+of section 3.5 has passed.
 
 3.5 Response lifetime
 ~~~~~~~~~~~~~~~~~~~~~
@@ -373,6 +528,8 @@ gre_index_fetch    top         core       DMA requests, return FIFO, index ring
 gre_key_cache      top         core       lookup, fill, invalidate, LRU, miss
 gre_translate      top         core       address multiply, bounds check, row errors
 gre_dispatch       top         core       slot allocation, plane choice, command FIFO
+gre_plane_link     top         core       one per plane beside its partition: request skid
+                                          buffer, LIFETIME copy, registered status
 gre_merge          top         core       beat arbiter, two OR chains, root
 gre_reorder        top         core       reorder SRAMs, valid and error bits, head, host stream
 gre_port_tags      partition   core       tag free list, tag table, timers, generations
@@ -397,21 +554,40 @@ No.  Step                                             Unit             Clock
 ===  ===============================================  ===============  =========
 1    index read from the ring                         gre_index_fetch  core
 2    key lookup (per command and per epoch)           gre_key_cache    core
-3    address multiply and bounds check                gre_translate    core
-4    slot allocation, plane choice, ``req_`` valid    gre_dispatch     core
-5    tag allocation, request FIFO write               gre_port_tags    core
-6    request frame on ``mac_tx``                      gre_port_tx      port
-7    response header check, response FIFO write       gre_port_rx      port
-8    match, timer stop, beat assembly                 gre_port_asm     core
-9    beat request, grant, output register             gre_merge        core
-10   chain and slice registers, SRAM write            gre_merge        core
-11   commit of the row's slots                        gre_reorder      core
-12   retirement read, skid buffer, ``host_``          gre_reorder      core
+3    partial sums, product, bounds check, row FIFO    gre_translate    core
+4    slot allocation, plane choice, send to the link  gre_dispatch     core
+5    request skid buffer, ``req_`` valid              gre_plane_link   core
+6    tag allocation, request FIFO write               gre_port_tags    core
+7    request frame on ``mac_tx``                      gre_port_tx      port
+8    response header check, response FIFO write       gre_port_rx      port
+9    match, timer stop, beat assembly                 gre_port_asm     core
+10   beat request, choice, grant, output register     gre_merge        core
+11   chain and bank write registers, SRAM write       gre_merge        core
+12   commit of the row's slots                        gre_reorder      core
+13   retirement read, skid entries, ``host_``         gre_reorder      core
 ===  ===============================================  ===============  =========
+
+The latencies of the top's steps are listed in the following table, in core
+cycles. The partition's steps and the crossings are not included.
+
+===================================================  ==========================
+Step                                                 Cycles
+===================================================  ==========================
+command accepted to the queue entry written          1 (port register)
+command seen to command taken by the index fetch     1
+index SRAM read to index in the output buffer        2
+key lookup, fill or invalidate, accepted to answer   3
+index taken to row offered to the dispatcher         4
+row taken to ``req_valid`` at the partition          2
+beat choice to SRAM write                            6
+beat request to ``beat_grant``, without a wait       2 (partitions 0, 1, 6, 7),
+                                                     3 (partitions 2 to 5)
+===================================================  ==========================
 
 Every core-side port of the partition is driven from a register or feeds a
 register with little logic, so that the partition boundary can take the budget
-of section 9.
+of section 9. At the top, the plane links and the merge's grant registers do
+the same at the other end of these wires.
 
 5 Memories
 ----------
@@ -490,8 +666,9 @@ sizes is 532 ns at 192-byte rows.
 
 In the line-rate runs the testbench's network answers each request after
 300 ns, spread by up to 30 ns. The round trip adds the frame time (at most
-42 ns) and about 30 ns in the crossings, the grant and the merge, so it stays
-near 400 ns, about 130 ns under the smallest covered round trip.
+42 ns) and about 30 ns in the crossings, the plane link, the grant and the
+merge, so it stays near 400 ns, about 130 ns under the smallest covered round
+trip.
 
 With ``TAGS`` at 32, the smallest accepted value, the tags limit 128-byte rows
 to 32 per plane and cover 369 ns. At 64 the store limits every size but
@@ -519,7 +696,9 @@ cycle every second cycle, and the write cycles of a bank are granted
 round-robin among at most eight partitions, so at most seven other beats go
 first, and the wait is at most 2 x 8 = 16 cycles. Stolen grants use cycles that
 no write-cycle grant wants, and they have their own round-robin order, so they
-do not lengthen this bound.
+do not lengthen this bound. ``beat_grant`` follows the choice by two cycles
+for partitions 0, 1, 6 and 7 and by three for partitions 2 to 5 (section 2.5),
+so a beat waits at most 19 core cycles from ``beat_req`` to its grant.
 
 6.5 Response FIFO
 ~~~~~~~~~~~~~~~~~
@@ -529,10 +708,10 @@ so the FIFO must never overflow. The assembler takes one word per core cycle,
 faster than words arrive, and stops only while its beat is complete and the
 hold register is still waiting for a grant.
 
-In normal operation a wait of 16 core cycles brings at most 11 words
-(16 x 853.333 / 1,280 = 10.7). The assembler, which is empty when the hold
+In normal operation a wait of 19 core cycles brings at most 13 words
+(19 x 853.333 / 1,280 = 12.7). The assembler, which is empty when the hold
 register fills, takes the next header and eight payload words of them. One
-worst-case wait therefore leaves at most 2 words in the FIFO, and the pointer
+worst-case wait therefore leaves at most 4 words in the FIFO, and the pointer
 synchronizer hides at most 2 more from the core side. Sustained waits stay
 short because each bank's load (0.296 to 0.410 beats per cycle in the table of
 section 6.1) is below its write rate of 0.5.
@@ -540,16 +719,16 @@ section 6.1) is below its write rate of 0.5.
 The single-bank case is the exception. When every second row of 128-byte rows
 is out of bounds, the failed rows take the odd slots and every read goes to
 bank 0, at 0.593 beats per cycle against the bank's 0.5 write cycles. Without
-stealing, each response FIFO gains about 0.1 word per core cycle, and
-overflows about 150 core cycles after the assembler and hold register have
-filled. With stealing, a partition whose FIFO holds 8 words may also use bank
-0's read cycles, which gives the bank up to one write per cycle. About one
-cycle in eleven must be stolen (0.093 per cycle). The 8 words above the
-threshold, less the 2 that the synchronizer hides, last 9 core cycles. From
-urgency to the assembler's next word takes 3 cycles of registers and at most
-2 cycles for each partition that is urgent at the same time, so three
-partitions can turn urgent together and be served by stolen cycles alone.
-More are also served by the write cycles within the bound of section 6.4.
+stealing, each response FIFO gains about 0.1 word per core cycle, and overflows
+about 150 core cycles after the assembler and hold register have filled. With
+stealing, a partition whose FIFO holds 8 words may also use bank 0's read
+cycles, which gives the bank up to one write per cycle. About one cycle in
+eleven must be stolen (0.093 per cycle). The 8 words above the threshold, less
+the 2 that the synchronizer hides, last 9 core cycles. From urgency to the
+assembler's next word takes 4 cycles of registers (5 for partitions 2 to 5) and
+at most 2 cycles for each partition that is urgent at the same time, so three
+partitions can turn urgent together and be served by stolen cycles alone. More
+are also served by the write cycles within the bound of section 6.4.
 
 Retirement loses the stolen cycles. In the single-bank case every good row is
 followed by a failed one, so retirement needs 1.19 slots per cycle and is the
@@ -667,7 +846,8 @@ Region              Place                                   Contents
 ==================  ======================================  ==============================================
 North channel       4.32 um under the north edge            MAC and port-clock input buffers
 Partition row       north edge, channels 2.16 to 12 um      ``u_port0`` (west) to ``u_port7`` (east), R0
-Merge band          13.5 um under the row, full width       chain registers, root, arbiter
+Merge band          13.5 um under the row, full width       chain registers, root, arbiter, plane
+                                                            links beside each partition's south edge
 Reorder row         centre, under the band                  eight macro pairs of about 43.4 um, 2 um apart
 West region         west of the reorder row                 register block, command queue, index fetch,
                                                             key cache, translation, dispatch, 5 SRAMs
@@ -676,10 +856,10 @@ South strip         under the reorder row                   ``host_`` pins under
 ==================  ======================================  ==============================================
 
 In pair k, slice k of bank 0 is flipped (MY), so that its pins face those of
-slice k of bank 1 across a 10 um channel. That channel holds the slice's write
-register, bank multiplexer and output registers. The SRAMs obstruct only M1 to
-M4, so M5 to M7 run over them. The command and AHB-Lite ports are on the west
-edge.
+slice k of bank 1 across a 10 um channel. That channel holds the slice's two
+bank write registers, read multiplexer and output registers. The SRAMs obstruct
+only M1 to M4, so M5 to M7 run over them. The command and AHB-Lite ports are on
+the west edge.
 
 7.4 Track count at a cut
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -705,8 +885,9 @@ The cut is therefore filled to 1,054 of 1,273 tracks (83%), before the top's
 M6 supply straps take their share. The floorplan script counts the free tracks
 and the crossing wires at every cut through the row and through the reorder
 row, and fails where a cut is filled beyond 90%. Over the reorder row the
-request buses (133 wires per partition) and the write buses from the root to
-each slice run on M6 above the SRAMs.
+request buses (two of 115 wires, one for each half of the row, with LIFETIME
+and five wires per plane link) and the write buses from the root to each slice
+run on M6 above the SRAMs.
 
 7.5 Pins
 ~~~~~~~~
