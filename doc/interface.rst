@@ -39,7 +39,38 @@ handshakes on both clocks (section 10).
 While a domain is in reset, no port of that domain accepts or offers a
 transfer: every ready and valid output of the domain is low (``cfg_hreadyout``
 aside, which stays high as AHB-Lite requires), and words on a
-MAC receive stream are dropped.
+MAC receive stream are dropped. ``cmd_ready``, ``dma_req_valid``,
+``dma_rsp_ready`` and ``host_valid`` fall as soon as ``core_rst_n`` is
+asserted, without waiting for a clock edge, so a core reset withdraws a DMA
+request or a host beat that is on offer.
+
+Each reset is released by synchronizers in its own domain. The domain leaves
+reset at the third rising edge of its clock after its reset port rises, or at
+the fourth when the rise falls within the synchronizers' setup window before
+the first edge, and it takes transfers from that edge. The first transfer at
+each port is listed in the following table, with edges counted from the rise
+of the domain's reset port.
+
+============  ==============  =========================================================
+Reset         Ports           First transfer after the reset
+============  ==============  =========================================================
+hresetn       ``cfg_``        An address phase sampled at the third ``hclk`` edge, or
+                              later, is served (the fourth in the setup-window case).
+                              One sampled earlier meets a slave still in reset, whose
+                              ``cfg_hreadyout`` is high. It ends at the next edge with
+                              OKAY, a write changes nothing and a read returns zero.
+core_rst_n    ``dma_rsp_``    ``dma_rsp_ready`` rises at the third ``core_clk`` edge, so
+                              the first return can be taken at the fourth.
+core_rst_n    ``cmd_``        ``cmd_ready`` rises only after CONTROL.enable has been
+                              written to 1, which needs an AHB access after the reset.
+core_rst_n    ``dma_req_``,   Requests and beats are offered only for commands
+              ``host_``       accepted after the reset.
+port_rst_n_N  ``macN_rx_``    Words sampled from the third ``port_clk_N`` edge on
+                              reach the parser. Frames that arrive before plane N is
+                              up are dropped, since no read of the plane is
+                              outstanding.
+port_rst_n_N  ``macN_tx_``    No frame is sent before plane N is up (section 10).
+============  ==============  =========================================================
 
 3 Top-level ports
 -----------------
@@ -72,7 +103,9 @@ registers and chain 56 its ``hclk`` registers.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A command is transferred in one cycle in which ``cmd_valid`` and
-``cmd_ready`` are both high. The fields are listed in the following table.
+``cmd_ready`` are both high. ``cmd_ready`` leaves a register and does not
+depend on ``cmd_valid``, so a command is taken in every cycle in which both are
+high. The fields are listed in the following table.
 
 =================  ===  =====  ===========================================================
 Port               Dir  Width  Description
@@ -111,10 +144,13 @@ dma_rsp_data       in   256    the block; index ``i`` of the block in bits 32i+3
 =================  ===  =====  ===========================================================
 
 Every request reads one 32-byte block, and the returns come in request order,
-one beat each. The engine keeps at most 64 requests outstanding. The DMA
-channel is reset by ``core_rst_n`` together with the engine and drops the
-returns of every request issued before the reset. The engine never raises
-``dma_rsp_ready`` while the core domain is in reset.
+one beat each. The engine keeps at most 64 requests outstanding. ``dma_rsp_ready`` leaves a register and does not
+depend on ``dma_rsp_valid``. The engine takes at most two returns in
+consecutive cycles and then holds ``dma_rsp_ready`` low while the earlier block
+is written into the index ring. The DMA channel is reset by ``core_rst_n``
+together with the engine and drops the returns of every request issued before
+the reset. The engine never raises ``dma_rsp_ready`` while the core domain is
+in reset.
 
 3.4 Host stream (host\_)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -136,7 +172,10 @@ host_error         out  1      the row failed; on every beat of the row
 host_tag           out  8      command tag
 =================  ===  =====  ===========================================================
 
-Row bytes beyond the row's byte count in its last beat read as zero. On a
+``host_valid`` and the fields leave registers, and ``host_ready`` is used in
+the cycle in which it is high, with no latency. A core reset ends the stream
+where it stands (section 10). Row bytes beyond the row's byte count in its last
+beat read as zero. On a
 beat with ``host_error`` high, ``host_data`` is not defined. A row fails when
 its index is out of bounds, its key was rejected, its row size is illegal,
 its read timed out, or its response frame ended with ``macN_rx_error`` or with
@@ -196,7 +235,9 @@ four-phase handshake and ends with wait states. An access of any size other
 than 32 bits, to an address with bits 1:0 not zero, or to an unmapped address,
 ends with a two-cycle ERROR response and changes nothing. An access to a
 core-domain register while the core domain is in reset, or before it has
-left reset, ends with an ERROR response.
+left reset, ends with an ERROR response and changes nothing. An access that a
+core reset meets during its handshake either takes effect and ends with OKAY,
+or ends with ERROR and changes nothing.
 
 4 Registers
 -----------
@@ -223,9 +264,11 @@ Offset   Name            Type  Domain  Reset        Fields
 0x034    DROP_COUNT      RO    core    0x00000000   response frames dropped, saturating
 =======  ==============  ====  ======  ===========  ==============================================
 
-CONTROL.enable must be 1 for ``cmd_ready`` to rise. A plane is used only while
-its bit of the plane enable mask is 1 and it is up. Clearing a plane's bit
-stops new reads on it. Reads already issued finish.
+CONTROL.enable must be 1 for ``cmd_ready`` to rise. A plane is given new reads
+only while its bit of the plane enable mask is 1 and it is up. Clearing a
+plane's bit stops new reads on it. Reads already issued finish, and so do the
+one or two reads that may already have been handed to the plane, which are
+sent as soon as the plane can take them (section 10).
 
 STATUS.miss is 1 while translation is stalled on a key that missed the key
 cache, and MISS_KEY then holds that key. STATUS.sync is 1 when every row
@@ -422,6 +465,8 @@ write and retirement read of one bank, one cycle       only with beat_urgent; th
 two partitions granted for one bank, one cycle         impossible: one grant per bank write cycle
 DMA return and core reset                              returns of earlier requests never enter
 AHB access to a core register during core reset        ERROR response; nothing is written
+core reset during the handshake of an AHB access       OKAY and done, or ERROR and nothing written
+read handed to a plane that then goes down             sent once the plane is up; later rows wait
 host_ready low while a beat is offered                 the beat and its fields hold
 =====================================================  =============================================
 
@@ -436,15 +481,21 @@ stated.
 Reset                         Effect
 ============================  ===========================================================================
 core_rst_n                    Commands, index ring, key cache valid and LRU bits, rows in flight, tags,
-                              registers and counters are cleared. The DMA drops its earlier returns.
-                              Each plane finishes the request frame it is sending, then stops, and
-                              drops response words until its handshake completes. Each plane then
-                              stays down for L plus one unit (L at its reset value). AHB accesses to core
-                              registers end with ERROR until the core domain is out of reset.
+                              registers and counters are cleared. ``cmd_ready``, ``dma_req_valid``,
+                              ``dma_rsp_ready`` and ``host_valid`` fall at once, so a DMA request or host
+                              beat on offer is withdrawn, and a row can end on ``host_`` without its last
+                              beat. The DMA drops its earlier returns. Each plane finishes the request
+                              frame it is sending, then stops, and drops response words until its
+                              handshake completes. Each plane then stays down for L plus one unit (L at
+                              its reset value). AHB accesses to core registers end with ERROR and change
+                              nothing until the core domain is out of reset.
 port_rst_n_N                  Plane N stops at once, its transmit frame is cut and its receive words
                               are dropped. Every outstanding read of plane N completes with the error
                               flag, and plane N stays down until its handshake completes and L plus
-                              one unit has passed. The other planes go on.
+                              one unit has passed. The one or two reads already handed to plane N and
+                              not yet taken by it wait, and are sent when plane N is up again. The
+                              other planes go on, but rows retire in index order, so retirement stops
+                              at the first waiting row until its read has completed.
 hresetn                       The AHB slave and ``cfg_irq`` are reset. An access whose handshake had
                               reached the core domain completes there; the result is not returned. All
                               core registers keep their values.
@@ -453,6 +504,6 @@ hresetn                       The AHB slave and ``cfg_irq`` are reset. An access
 Each crossing FIFO of a plane is reset from either domain's reset through a
 synchronized handshake, and neither side runs again until both have seen it.
 A reset of the core domain is acknowledged by the port side only after the
-transmit frame in progress has ended. After its reset ends, a domain accepts
-transfers from the first cycle after its synchronized reset is released, the
-core domain with ``cmd_ready`` subject to CONTROL.enable.
+transmit frame in progress has ended. After its reset ends, a domain takes
+transfers as section 2 states, the core domain with ``cmd_ready`` subject to
+CONTROL.enable.
