@@ -10,14 +10,19 @@ recomputing its budgets. Findings R1 to R12 come from the first review and
 R13 to R18 from the second, whose fixes changed the plan (row sizes, bank
 stealing, reset handshake, key-cache epoch, timers and Gray bounds). R19 and
 R20 were found while the sizes and margins of the specification were derived,
-and R21 to R26 by the protocol models.
+and R21 to R26 by the protocol models. R27 to R42 come from the top's first
+placement, which missed ``core_clk`` by about 1 ns at the slow corner on paths
+across the die, and from the testbench runs on the RTL. Their fixes changed
+the top's RTL, and the slacks quoted are those after the top's clock tree.
 The findings are listed in the following table, with the fix, or the reason
 for none, and the test or run that covers each.
 
-Runs are those of the top-level testbench (``workload``, ``rows128``,
-``drain``, ``sizes``, ``keys``, ``faults``, ``resets``, ``core_resets``,
-``backpressure``), and a case named in a run is one of the testbench cases of
-Torpoint-GRE protocol models, section 7. The protocol models are
+The top-level testbench has two runs, ``workload`` and ``resets``. The other
+names used below are phases of these runs: ``rows128`` and ``drain`` belong to
+``workload``, and ``sizes``, ``keys``, ``faults``, ``backpressure`` and
+``core_resets`` to ``resets``. A case named in a run is one of the testbench
+cases of Torpoint-GRE protocol models, section 7. The top placement run r5 is
+the placement of the top from the RTL with these fixes. The protocol models are
 ``model/gre_messages.m`` and ``model/gre_pipeline.m``, run by ``make model``,
 and each model variant, run by ``make model-variants``, is a model with one of
 its rules switched off that must give its counterexample. The floorplan check
@@ -285,3 +290,166 @@ targets, and sign-off checks are those of the sign-off command.
        register and grants no beat whose cycle is booked.
      - ``gre_pipeline.m`` variant ``no_arrival_booking``, ``workload`` (case
        ``mixed_latency_grants``)
+   * - R27
+     - The dispatcher's one register set drives the request bus (address, key,
+       byte count, slot) into all eight partitions across the die, and every
+       plane's ``req_ready`` reaches its plane choice. The paths from
+       ``u_dispatch`` to ``u_port0`` to ``u_port7`` miss by 843 to 1,180 ps.
+     - serious
+     - A plane link beside each partition holds a two-entry skid buffer with a
+       registered room flag and drives ``req_`` from registers. The dispatcher sends
+       from one register set per half of the row with a one-hot send, and its plane
+       choice reads only registered room, plane-up and mask bits. A row reaches
+       ``req_valid`` in two cycles, a plane takes at most one request in three
+       cycles, and a request handed to a link waits there while its plane is down.
+     - ``workload`` (all three throughput figures), ``resets`` (port resets in
+       mid-traffic), top placement run r5
+   * - R28
+     - The static LIFETIME register in ``u_cfg`` drives ``req_lifetime`` of every
+       partition across the die, -394 to -541 ps at ``u_port4`` to ``u_port7``.
+     - serious
+     - Each plane link keeps a registered copy. It follows a write one cycle late,
+       which is exact because LIFETIME changes only by a register write.
+     - ``resets`` (reads at a written LIFETIME, quiet periods after the core
+       resets), top placement run r5
+   * - R29
+     - ``stat_up``, ``stat_timeout`` and ``stat_drop`` of each partition run
+       across the die into the register block and the plane choice, up to
+       -1,800 ps before repair.
+     - serious
+     - The plane links register them beside the partitions. ``stat_up`` reaches
+       the plane choice through two registers and STATUS through three, and the
+       events reach their counters in five edges.
+     - ``workload`` and ``resets`` (counter checks, planes up after each reset), top
+       placement run r5
+   * - R30
+     - The chain-end full flags mask the 1,024-bit root in all eight slices, about
+       1,100 loads each (``west_end_full``, -1,027 ps), and the mid flags mask the
+       end registers' inputs, 568 loads (-551 ps).
+     - serious
+     - A chain register takes its beat and, one cycle later, the zero behind it,
+       so it reads zero when empty, and the end registers and the root are a plain
+       OR. Each 128-bit group and the field group keeps its own clear flag beside
+       its clock gate. The merge's checks hold out of reset only, since a beat
+       granted in the cycle of a core reset still leaves its partition at the first
+       reset edge.
+     - ``workload`` (merge checks of one-hot inputs at line rate), ``core_resets``
+       (core reset in mid-traffic), top placement run r5
+   * - R31
+     - ``beat_grant`` of each partition is driven from the arbiter's grant
+       pipeline across the band (``chosen[1][6]`` to ``u_port6``, -445 ps).
+     - serious
+     - Each partition's ``beat_grant`` leaves a register of its own, loaded from the
+       pipeline stage before it. A choice reaches the SRAM write in six cycles and
+       a beat request its grant one cycle later than before, the mask covers the
+       longer round trip, and a beat still reaches the SRAM on the 4th edge from
+       partition 0 and the 3rd from partition 3.
+     - ``workload`` (cases ``grant_round_trip`` and ``mixed_latency_grants``, the
+       single-bank case), top placement run r5
+   * - R32
+     - One write register per slice drives the pins of both macros of its pair
+       through the bank select (``write_bank`` to the macro pins, -873 ps over 2,130
+       endpoints).
+     - serious
+     - Each bank of a pair has its own write register (valid, address and data)
+       behind its own clock gate, loaded only for beats of its bank. The write into
+       the SRAM keeps its one cycle.
+     - ``workload``, ``resets`` (datapath phases), top placement run r5
+   * - R33
+     - ``host_ready`` runs from its pin into the output clock gates of all eight
+       slices (-861 ps).
+     - serious
+     - ``host_ready`` cannot be registered, because the host stream's valid/ready
+       rule allows no ready latency. It meets one AND-OR in front of each output
+       clock gate, whose other inputs come from registers, and the output register
+       is gated in groups of 32 bits. The integration notes state that the 50% input
+       budget is what the design needs.
+     - ``backpressure``, ``drain`` (``retire_gbps``), top placement run r5
+   * - R34
+     - ``host_data`` leaves the slices' output registers through an inverter,
+       since the kit's flops have only an inverted output (-385 ps), and
+       ``host_valid`` is an AND of the output flag with the reset.
+     - serious
+     - Every ``host_`` output leaves a register that drives only its pin and holds
+       the complement, so that its QN pin drives the pin. ``host_valid`` has its own
+       flop and one AND with the reset of a synchronizer beside the host pins, and
+       the error count takes its own copy of the fields.
+     - ``workload``, ``core_resets`` (``host_valid`` low from the reset's
+       assertion), top placement run r5
+   * - R35
+     - ``cmd_valid`` runs from its pin into the enables of the command queue's
+       clock gates (-538 ps).
+     - serious
+     - The command port is registered at the pins and the queue is written from
+       that copy. ``cmd_ready`` is a register that reserves an entry for each cycle
+       in which it is high, and commands reach the index fetch and translation one
+       cycle later.
+     - ``workload``, ``resets`` (commands after each reset), top placement run r5
+   * - R36
+     - ``dma_rsp_data`` runs from its pin into the return buffer (-470 ps), and
+       ``dma_rsp_ready`` is formed from that buffer's state.
+     - serious
+     - Returns are registered at the pins and ``dma_rsp_ready`` leaves a flop. At
+       most two returns are taken back to back, and the second waits in the port
+       register while the first block is written.
+     - ``rows128`` (``payload128_gbps`` at the stated DMA latency), ``core_resets``
+       (DMA returns in flight), top placement run r5
+   * - R37
+     - The index SRAMs' address and write data are selected at the macro pins by
+       the write step (``write_step`` to the data pins, -637 ps), and the index
+       fetch loads its issue registers under ``fetch_valid`` from the command queue
+       (-151 ps by the synthesis estimate).
+     - serious
+     - Every index SRAM pin is driven from a register beside its macro, so a read
+       returns in two cycles, and the output buffer holds four entries to keep one
+       index a cycle. The index fetch takes a command one cycle after it sees it.
+     - ``rows128``, ``sizes``, top placement run r5
+   * - R38
+     - The command queue's key drives the key cache's SRAM address and set-state
+       multiplexer (``exec_key`` to ``op_state``, -584 ps).
+     - serious
+     - An accepted operation lands in a register beside the SRAMs first, so a
+       lookup, fill or invalidate is answered in three cycles.
+     - ``keys``, top placement run r5
+   * - R39
+     - The row size from the command queue feeds a one-stage multiply
+       (``exec_row_bytes`` to ``product``, -652 ps), and ``row_ready`` reaches the
+       translation state (-424 ps).
+     - serious
+     - The command and its descriptor are copied beside the datapath, the multiply
+       is cut into partial sums and their sum, and a four-entry row FIFO with places
+       held for every index taken keeps every stage from stalling. A row is offered
+       four cycles after its index, and a command ends one cycle after its last
+       row.
+     - ``sizes`` (every legal row size), ``keys``, ``workload``, top placement run
+       r5
+   * - R40
+     - The dispatcher's idle flag is formed from ``pending_slots`` in the read path
+       of the register block (-381 ps).
+     - serious
+     - The idle flag is a register formed from the next counts, and the register
+       block reads registered copies of its status inputs, so STATUS and MISS_KEY
+       are one core cycle older.
+     - ``resets`` (register checks, STATUS.idle), ``keys`` (MISS_KEY), top placement
+       run r5
+   * - R41
+     - A core reset 1 ns into an AHB write of LIFETIME ends the write with ERROR,
+       yet LIFETIME then reads the written value, because the AHB side withdrew its
+       request after the core side had taken it.
+     - serious
+     - A raised request is never withdrawn. The core side answers every request as
+       done or refused, and refuses one that arrives while it is in reset, which
+       then writes nothing. The AHB side samples the core reset flag once more
+       before the request rises, which adds one ``hclk`` wait state to every access
+       of a core register.
+     - ``resets`` (core reset in each cycle of a register write, accesses during a
+       core reset)
+   * - R42
+     - An AHB write at the first ``hclk`` edge after ``hresetn`` rises meets the
+       slave still in reset, whose HREADYOUT is high, and is lost without an error.
+       The interface gave no edge count for the release.
+     - minor
+     - None in the design. The interface states the first transfer of every
+       domain: an address phase sampled at the third ``hclk`` edge after
+       ``hresetn`` rises, or later, is served.
+     - ``resets`` (accesses after each ``hclk`` reset)
