@@ -64,6 +64,22 @@ interface, section 10. After ``core_rst_n`` the planes come up only after the
 response lifetime L and one unit of 1,024 core cycles (11.36 us at the LIFETIME
 reset value). ``scan_mode`` holds every domain out of reset.
 
+A domain leaves reset at the third rising edge of its clock after its reset
+port rises, or at the fourth when the rise falls within the synchronizers'
+setup window before the first edge. The AHB-Lite master must therefore start
+no access whose address phase is sampled before the third ``hclk`` edge after
+``hresetn`` rises (the fourth edge is safe in every case). An earlier access
+meets a slave still in reset, whose ``cfg_hreadyout`` is high, and ends with
+OKAY without taking effect. The first transfer at each port is given in
+Torpoint-GRE interface, section 2.
+
+``cmd_ready``, ``dma_req_valid``, ``dma_rsp_ready`` and ``host_valid`` fall as
+soon as ``core_rst_n`` is asserted, without a clock edge, from synchronizers
+beside their pins. A core reset therefore withdraws a DMA request or a host
+beat that is on offer. The DMA channel is reset with the engine, and the host
+side must discard a row whose last beat has not arrived when ``core_rst_n`` is
+asserted.
+
 4 Duties of the neighbouring blocks
 -----------------------------------
 
@@ -93,6 +109,14 @@ The block relies on its neighbours for the following rules.
   read that then holds the tag.
 * Firmware that changes a key's descriptor waits for STATUS.sync before it
   reuses or frees the memory that the old descriptor named.
+* A read handed to plane N waits for plane N, and rows retire in index order.
+  A reset of ``port_rst_n_N`` during traffic therefore stops the host stream
+  at the first row that was handed to plane N and not yet taken by it, until
+  plane N is up again (its handshakes and L plus one unit). Firmware that takes
+  a plane out of service without this stall clears its bit of the plane enable
+  mask and waits longer than L plus one unit before the reset. By then every
+  read handed to the plane has been taken by it, and the reads still
+  outstanding at the reset complete with the error flag.
 
 5 Partition views
 -----------------
@@ -204,3 +228,17 @@ partition's internal clock latency from its Liberty view, so that the skew of
 ``core_clk`` through the hierarchy stays within 100 ps and its insertion delay
 within 595 ps. Each ``port_clk_N`` has 350 ps of insertion delay and 80 ps of
 skew.
+
+At the block's pins, the ``cmd_``, ``dma_`` and ``host_`` streams have 50% of
+the core period (426.7 ps) outside the block, and ``cfg_`` has 55% of the
+``hclk`` period. Inside, ``cmd_valid`` and the command fields, ``dma_rsp_valid``
+and ``dma_rsp_data`` go into registers beside their pins, and every
+``host_`` output leaves a register that drives only its pin. ``cmd_ready``,
+``dma_req_valid``, ``dma_rsp_ready`` and ``host_valid`` leave registers and pass
+one AND with the reset of their pin synchronizer. ``host_ready`` is the
+exception. It cannot be registered, since the host stream's valid/ready rule
+allows no ready latency, and it meets one AND-OR in front of each of the 32
+clock gates of the output register, spread under the whole reorder row. The
+50% input budget of ``host_ready`` is therefore what the design needs, and the
+host side must drive it from a register with no more than half the period
+spent outside the block.
