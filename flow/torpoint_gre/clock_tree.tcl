@@ -3,8 +3,8 @@
 # ============================================================================
 # The tree builder puts SRAMs on a macro tree of their own, which clocks them
 # well before the registers that feed them and costs hold buffers on every
-# input. Their clock pins leave the clock net here, and post_cts.tcl joins
-# each to the leaf net of its nearest ungated register.
+# input. Their clock pins leave the clock net here, and post_cts.tcl gives
+# each a buffer of its own on the net that feeds its nearest leaf buffer.
 
 set ::sram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {

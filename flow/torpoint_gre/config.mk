@@ -53,6 +53,7 @@ export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS      = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
+export POST_TAPCELL_TCL    = $(TOP_FLOW_DIR)/row_taps.tcl
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(TOP_FLOW_DIR)/track_count.tcl
 
@@ -69,19 +70,32 @@ export MACRO_PLACE_HALO    = 0 0
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export PLACE_DENSITY       = 0.55
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+
+# The regions set where each unit goes. The placer's routability mode read
+# the band's beat buses as 30 to 90 times its target, swelled the band's
+# cells and no longer converged; its timing mode weighted nets by a slack of
+# -10 ns before any repair. Both are off, and congestion is judged at the
+# global route.
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN      = 0
+# Chains are stitched on the final global placement: stitched on the first
+# one (without pins), their hops stretched across the die once the cells
+# moved, and repair strung buffers along them.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL      = $(TOP_FLOW_DIR)/repair_room.tcl
 export NUM_CORES           = 4
 
 # Wire values, clock nets on M5
-export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/common/wire_rc.tcl
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/wire_rc.tcl
 
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
 # The SRAMs' clock pins leave the clock net while the tree is built
-# (clock_tree.tcl) and join the leaf net of their nearest ungated register
-# after it (post_cts.tcl), so that they are clocked with the registers that
-# feed them and not on a macro tree of their own. The partitions stay on the tree, which balances
+# (clock_tree.tcl) and each gets a buffer of its own after it, fed from the
+# net above its nearest ungated leaf buffer (post_cts.tcl), so that they are
+# clocked with the registers that feed them and not on a macro tree of
+# their own. The partitions stay on the tree, which balances
 # them by the latency that their timing view gives.
 export CTS_BUF_LIST        = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL         = $(TOP_FLOW_DIR)/clock_tree.tcl

@@ -87,7 +87,8 @@ foreach left $srams {
 puts "Soft blockages in $gaps SRAM gaps"
 
 # Soft blockages beside and between the partitions and east of the reorder
-# row, which the plan leaves to routing; repair buffers may still go there
+# row, which the plan leaves to routing. Global placement may spread into
+# the partition row's; they are closed before repair (repair_room.tcl).
 set ports [port_partitions]
 set edges [list [lindex $region(core) 0]]
 foreach inst $ports {

@@ -36,28 +36,38 @@ proc pin_centre { iterm } {
 }
 
 # ------------------------------------------------------------------
-# SRAM clock pins to the leaf net of the nearest register
+# SRAM clock buffers beside the leaf buffers' level
 # ------------------------------------------------------------------
-set register_clocks {}
+# Each SRAM gets a clock buffer of its own at its clock pin, fed from the
+# net that feeds the nearest ungated leaf buffer. The SRAM is then clocked
+# one buffer below that net, as the registers under that leaf are. Hung on
+# a far leaf net instead, the reorder macros were clocked up to 935 ps late
+# and cost hold buffers on every input.
+set leaf_inputs {}
 foreach inst [$block getInsts] {
-  if { [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
-    set clock_pin [$inst findITerm CLK]
-    set net [$clock_pin getNet]
-    if { $net ne "NULL" } {
-      lappend register_clocks [list {*}[pin_centre $clock_pin] $net]
-    }
+  if { ![string match clkbuf_leaf_* [$inst getName]] } {
+    continue
+  }
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  if { $net ne "NULL" } {
+    lappend leaf_inputs [list {*}[pin_centre $input] $net]
   }
 }
 
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
+set count 0
 foreach entry $::sram_clocks {
   lassign $entry name root
-  set sram_pin [[$block findInst $name] findITerm clk]
+  set sram [$block findInst $name]
+  set sram_pin [$sram findITerm clk]
   lassign [pin_centre $sram_pin] x y
   set best ""
   set best_distance 0
-  foreach register $register_clocks {
-    lassign $register rx ry net
-    set distance [expr { abs($rx - $x) + abs($ry - $y) }]
+  foreach leaf $leaf_inputs {
+    lassign $leaf lx ly net
+    set distance [expr { abs($lx - $x) + abs($ly - $y) }]
     if { $best ne "" && $distance >= $best_distance } {
       continue
     }
@@ -71,12 +81,30 @@ foreach entry $::sram_clocks {
     }
   }
   if { $best eq "" } {
-    utl::error FLW 931 "no ungated register clock near SRAM $name"
+    utl::error FLW 931 "no ungated leaf buffer near SRAM $name"
   }
-  $sram_pin connect $best
-  utl::report [format "Clock tree: %s on %s, %.1f um from its register" $name [$best getName] \
-    [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
+
+  # The buffer stands just outside the macro edge that holds the pin
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_$count]
+  set clock_net [odb::dbNet_create $block sram_clock_net_$count]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $clock_net
+  $sram_pin connect $clock_net
+  set macro_box [$sram getBBox]
+  set clearance [expr { round(1.2 * $dbu) }]
+  if { abs($x - [$macro_box xMax]) < abs($x - [$macro_box xMin]) } {
+    set buffer_x [expr { [$macro_box xMax] + $clearance }]
+  } else {
+    set buffer_x [expr { [$macro_box xMin] - $clearance - [$buffer_master getWidth] }]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  utl::report [format "Clock tree: %s on its own buffer from %s, %.1f um from that leaf buffer" $name \
+    [$best getName] [expr { $best_distance / double($dbu) }]]
+  incr count
 }
+global_connect
 
 # ------------------------------------------------------------------
 # Constraints on the built tree and timing repair

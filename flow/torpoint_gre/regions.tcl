@@ -188,14 +188,30 @@ foreach name [registers_from $handshake_pins] {
   }
 }
 
-# So do the merge's other registers (stage flags), found under the hierarchy
-# that the chain registers share
+# So do the merge's other registers, found under the hierarchy that the
+# chain registers share, but for those that load only clock-gate enables or
+# partition pins (a word group's clear flag, a partition's grant): placed
+# free, each goes to its one load.
+proc loads_gates_or_blocks { name } {
+  foreach endpoint [get_fanout -from [output_pins $name] -endpoints_only] {
+    if { [get_property $endpoint is_port] } {
+      return 0
+    }
+    set master [[sta::sta_to_db_inst [get_cells -of_objects $endpoint]] getMaster]
+    if { ![$master isBlock] && ![string match ICG* [$master getName]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
 set merge_level [shared_hierarchy [concat $west_mid $east_mid]]
 if { $merge_level ne "" } {
   foreach cell [get_cells -filter "is_sequential == true" ${merge_level}*] {
     set name [get_full_name $cell]
     if { [lsearch -sorted $west_mid $name] < 0 && [lsearch -sorted $east_mid $name] < 0 \
-      && [lsearch -sorted $west_end $name] < 0 && [lsearch -sorted $east_end $name] < 0 } {
+      && [lsearch -sorted $west_end $name] < 0 && [lsearch -sorted $east_end $name] < 0 \
+      && ![loads_gates_or_blocks $name] } {
       lappend root $name
     }
   }
@@ -319,6 +335,30 @@ dict for { slice cells } $end_cells {
   }
 }
 
+# Plane links: each is the hierarchy of the registers behind its
+# partition's request pins, and sits in the band under those pins
+set link_levels {}
+for { set plane 0 } { $plane < 8 } { incr plane } {
+  set inst [lindex $partitions $plane]
+  set request_inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input && name =~ req_*"]
+  set level [shared_hierarchy [registers_into $request_inputs]]
+  if { $level eq "" } {
+    error "plane link $plane: the registers behind [$inst getName]'s request pins share no hierarchy"
+  }
+  lappend link_levels $level
+  set pin_x 0.0
+  set pin_count 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [string match req_* [[$iterm getMTerm] getName]] } {
+      set box [$iterm getBBox]
+      set pin_x [expr { $pin_x + [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] }]
+      incr pin_count
+    }
+  }
+  set link_registers [lmap cell [get_cells -filter "is_sequential == true" ${level}*] { get_full_name $cell }]
+  band_item link_$plane [with_logic $link_registers] [expr { $pin_x / $pin_count }]
+}
+
 # Boxes in the order of their aims, packed without overlap, each cluster
 # of touching boxes at the width-weighted mean of its members' aims
 proc cluster_left { cluster x_min x_max } {
@@ -349,6 +389,15 @@ foreach item [lsort -real -index 2 $band_items] {
   }
   lappend clusters $cluster
 }
+set band_used 0.0
+foreach item $band_items {
+  set band_used [expr { $band_used + [lindex $item 3] }]
+}
+if { $band_used > $band_x1 - $band_x0 } {
+  error [format "merge band: its groups need %.1f um at density %.2f, over the %.1f um of the band" \
+    $band_used $::region_density [expr { $band_x1 - $band_x0 }]]
+}
+puts [format "  band          %.1f of %.1f um in use" $band_used [expr { $band_x1 - $band_x0 }]]
 foreach cluster $clusters {
   lassign [cluster_left $cluster $band_x0 $band_x1] x
   foreach item $cluster {
@@ -387,16 +436,26 @@ if { [llength $control] == 0 } {
 }
 set control [with_logic $control]
 
-# The dispatcher is the hierarchy of the registers behind the partitions'
-# request valid pins
-set request_pins {}
-foreach inst $partitions {
-  lappend request_pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "name == req_valid"]
+# The dispatcher is the unit whose registers load most of the links'
+# registers
+foreach level $link_levels {
+  set link_registers [get_cells -filter "is_sequential == true" ${level}*]
+  foreach name [registers_into [data_pins $link_registers]] {
+    if { ![string match ${level}* $name] && [regexp {^([^.]+)\.} $name -> unit] } {
+      incr loads($unit)
+    }
+  }
 }
-set dispatch_level [shared_hierarchy [registers_into $request_pins]]
-if { $dispatch_level eq "" } {
-  error "dispatcher: the request valid registers share no hierarchy"
+set dispatch_unit ""
+foreach unit [array names loads] {
+  if { $dispatch_unit eq "" || $loads($unit) > $loads($dispatch_unit) } {
+    set dispatch_unit $unit
+  }
 }
+if { $dispatch_unit eq "" } {
+  error "dispatcher: no unit loads the plane links"
+}
+set dispatch_level $dispatch_unit.
 set dispatch [with_logic [lmap cell [get_cells -filter "is_sequential == true" ${dispatch_level}*] { get_full_name $cell }]]
 
 # The column is shared by area: the dispatcher on top, toward the root and
