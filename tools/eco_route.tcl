@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_route.tcl   Timing repair on the routed partition
+# eco_route.tcl   Timing repair on a routed level
 # ============================================================================
 # Runs after detailed routing (POST_DETAIL_ROUTE_TCL), ahead of fill. Each
 # round repairs setup, hold, slew and capacitance on extracted parasitics,
@@ -16,7 +16,7 @@ repair_routed_timing \
     -extract_args [list -ext_model_file $::env(ECO_RC_RULES)]
 
 # ----------------------------------------------------------------------------
-# Routed partition
+# Routed level
 # ----------------------------------------------------------------------------
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -13,3 +13,13 @@
 # the 100 ps through the hierarchy to the partitions' own trees.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list "$(CTS_BUF_LIST)" -max_skew 60
+
+# ----------------------------------------------------------------------------
+# ECO round after detailed routing
+# ----------------------------------------------------------------------------
+# As in the partition: the flow clears the repair margins before routing,
+# so the round takes them under names of its own.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/eco_route.tcl
+export ECO_SETUP_MARGIN      = $(SETUP_SLACK_MARGIN)
+export ECO_HOLD_MARGIN       = $(HOLD_SLACK_MARGIN)
+export ECO_RC_RULES          = $(RCX_RULES)
