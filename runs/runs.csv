@@ -9,3 +9,5 @@ r0,ea203ed,torpoint_gre,3_place,-960,,,,,
 r1,82eb086,torpoint_gre,3_place,-1052.1,-411021.8,-3.8,,,14047
 r2,82eb086,torpoint_gre,5_1_grt,-1180.1,-1407173.0,-406.5,3042487,,14361
 r3,82eb086-dirty,torpoint_gre,3_5_place_dp,,,,,,
+r4,bf0589b,torpoint_gre,3_5_place_dp,-1712.7,,,,,
+r5,bf0589b,torpoint_gre,3_place,39.1,0.0,-0.2,,,
