@@ -497,6 +497,19 @@ foreach endpoint [get_fanout -from [get_ports core_rst_n] -endpoints_only] {
 dict for { level names } $synchronizers {
   set names [lsort -unique $names]
   set targets [registers_from [output_pins $names]]
+
+  # A pin synchronizer resets no register of its own: it stays free,
+  # beside its gates
+  set reset_registers {}
+  foreach target $targets {
+    if { [lsearch -exact $names $target] < 0 } {
+      lappend reset_registers $target
+    }
+  }
+  if { [llength $reset_registers] == 0 } {
+    puts [format "  %-12s stays free" $level]
+    continue
+  }
   array unset votes
   foreach target $targets {
     if { [lsearch -exact $names $target] < 0 && [info exists ::group_of($target)] } {
