@@ -155,11 +155,14 @@ foreach pair [reorder_slices] {
 }
 
 # ------------------------------------------------------------------
-# Merge chains in the band: mid registers under the pair boundaries, the
-# chain ends at the centre, and between them a root register if the chain
-# ends do not feed the slices' write registers directly. Each stage is cut
-# into the 128-bit groups of the slices, laid out in slice order, so that
-# the bits of a slice run toward it from stage to stage.
+# Merge chains in the band: mid registers under the pair boundaries, each
+# slice's chain-end group above its slice, and the root (arbiter) at the
+# centre. Each stage is cut into the 128-bit groups of the slices, laid out
+# in slice order. With the ends above their slices, a cut through the band
+# crosses the west chain's words of the slices east of it and the east
+# chain's words of those west of it, one bus in all; with the ends at the
+# centre the band there carried both chains and the words back out to the
+# slices, and the global route overflowed over 54% of the die.
 # ------------------------------------------------------------------
 set partitions [port_partitions]
 for { set plane 0 } { $plane < 8 } { incr plane } {
@@ -295,8 +298,9 @@ for { set slice 0 } { $slice < 8 } { incr slice } {
 }
 
 # Band groups. Each stage aims at its place (mid stages under their pair
-# boundary, ends and root at the centre), and its slice groups aim a little
-# apart in slice order, so that packing lays them out in that order.
+# boundary, ends above their slices, root at the centre), and a stage's
+# slice groups aim a little apart in slice order, so that packing lays them
+# out in that order.
 foreach { stage left right } {west_mid 1 2 east_mid 5 6} {
   set left_box [[lindex $partitions $left] getBBox]
   set right_box [[lindex $partitions $right] getBBox]
@@ -331,7 +335,7 @@ dict for { slice cells } $end_cells {
   if { $slice eq "shared" } {
     band_item end_shared $cells $region(root_x)
   } else {
-    band_item end_$slice $cells [expr { $region(root_x) + 0.01 * ($slice - 3.5) }]
+    band_item end_$slice $cells $slice_x($slice)
   }
 }
 
