@@ -11,3 +11,4 @@ r2,82eb086,torpoint_gre,5_1_grt,-1180.1,-1407173.0,-406.5,3042487,,14361
 r3,82eb086-dirty,torpoint_gre,3_5_place_dp,,,,,,
 r4,bf0589b,torpoint_gre,3_5_place_dp,-1712.7,,,,,
 r5,bf0589b,torpoint_gre,3_place,39.1,0.0,-0.2,,,
+r6,ceb545c,torpoint_gre,5_1_grt,10.9,0.0,8.0,1105189,,
