@@ -370,10 +370,13 @@ module tb;
     port_rst_n[plane] = 1;
   endtask
 
+  // The slave leaves reset at the third hclk edge after hresetn rises, so the next access is
+  // started to have its address phase sampled at that edge, the first that is served
   task automatic hclk_reset(int cycles);
     hresetn = 0;
     #(cycles * 2.0 * hclk_half_ns);
     hresetn = 1;
+    repeat (2) @(posedge hclk);
   endtask
 
   // Every plane, and hclk if asked, asserted at once and released after its own cycles
@@ -399,6 +402,7 @@ module tb;
         #(started + cycles * 2.0 * hclk_half_ns - $realtime);
       end
       hresetn = 1;
+      repeat (2) @(posedge hclk);
     end
   endtask
 
@@ -1241,9 +1245,22 @@ module tb;
       #(80.0);
     end
 
-    // The hclk reset alone in mid-traffic, with an access in the first cycle after it
+    // The hclk reset alone in mid-traffic. A read sampled at the second edge after the release
+    // meets the slave still in reset and returns zero with OKAY, and one at the third is served.
     sequence_lock();
-    hclk_reset(4);
+    hresetn = 0;
+    repeat (4) @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1;
+    begin
+      logic [31:0] data;
+      int          response;
+      u_ahb.access(0, REG_CONTROL, '0, 3'd2, data, response);
+      if (response != 0 || data !== 32'h0) begin
+        fail("resets", $sformatf("read of CONTROL at the second hclk edge after reset: response %0d, %08h, expected OKAY and zero",
+                                 response, data));
+      end
+    end
     u_ahb.read_expect(REG_CONTROL, 32'h0000_FF01);
     sequence_unlock();
 
