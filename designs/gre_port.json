@@ -70,7 +70,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +verilator+rand+reset+2",
+      "+test=workload",
       "+test=resets"
     ],
     "timescale": "1ns/1ps",

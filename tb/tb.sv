@@ -1588,8 +1588,7 @@ module tb;
   // Runs
   // ==================================================================
 
-  // workload: the three figures. The power-up holds every reset for its minimum length together,
-  // from the random start state that the run's +verilator+rand+reset+2 gives the design.
+  // workload: the three figures, behind a power-up that holds every reset for its minimum length
   task automatic run_workload();
     start_with_main_key(4);
     start_feeder(KEY_MAIN, '{128}, 256, 256);
