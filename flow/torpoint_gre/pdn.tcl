@@ -8,17 +8,11 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M6 straps: a pair in the middle of the south strip and one in the north
-# channel, which have no other way up to the mesh
+# M6 straps: a pair in the middle of the south strip, which has no other
+# way up to the mesh
 set block [ord::get_db_block]
 set to_um [expr { 1.0 / [$block getDbUnitsPerMicron] }]
 set core_box [$block getCoreArea]
-set row_top 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq "gre_port" } {
-    set row_top [expr { max($row_top, [[$inst getBBox] yMax]) }]
-  }
-}
 set m6_pitch 10.8
 set m6_pair [expr { 2 * 0.288 + 0.096 }]
 set row_bottom [expr { [$core_box yMax] }]
@@ -28,7 +22,6 @@ foreach inst [$block getInsts] {
   }
 }
 set south_offset [expr { ($row_bottom - [$core_box yMin]) * $to_um / 2 - $m6_pair / 2 }]
-set north_offset [expr { (($row_top + [$core_box yMax]) / 2 - [$core_box yMin]) * $to_um - $m6_pair / 2 }]
 
 # Cell rails and straps as in the partition, but M5 at half its pitch: the
 # rails of the reorder store's control column and the south strip dropped
@@ -38,8 +31,6 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $south_offset
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $north_offset \
-  -number_of_straps 1
 
 # Mesh over the whole die. The M8 and M9 pitch holds the static drop under
 # the top's share at 50 um bumps with about 40 mW in each partition.

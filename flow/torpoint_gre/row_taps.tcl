@@ -1,5 +1,5 @@
 # ============================================================================
-# row_taps.tcl   No taps or row ends in the partition row
+# row_taps.tcl   No taps, row ends or north rows in the partition row
 # ============================================================================
 # The north channel, the side edges and the channels between the partitions
 # carry only wires, and repair_room.tcl closes them to cells before
@@ -20,3 +20,18 @@ foreach inst [$block getInsts] {
   }
 }
 utl::report "Partition row: $removed taps and row ends removed"
+
+# The rows above the partitions, in the 1.08 um north channel, go too:
+# they have no room for an M6 strap, so their rails could not reach the mesh
+set port_top 0
+foreach inst [port_partitions] {
+  set port_top [expr { max($port_top, [[$inst getBBox] yMax]) }]
+}
+set rows 0
+foreach row [$block getRows] {
+  if { [[$row getBBox] yMin] >= $port_top } {
+    odb::dbRow_destroy $row
+    incr rows
+  }
+}
+utl::report "Partition row: $rows rows above the partitions removed"
