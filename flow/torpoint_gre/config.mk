@@ -87,6 +87,17 @@ export NUM_CORES           = 4
 
 # Wire values, clock nets on M5
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/wire_rc.tcl
+export FASTROUTE_TCL         = $(TOP_FLOW_DIR)/global_route.tcl
+
+# The global route of this floorplan overflows (runs r6 to r8: about 1.2
+# million tracks, the merge band and the top of the reorder row at twice
+# their capacity). Until the floorplan gives the buses more tracks, the
+# route is taken through with its overflow and detailed routing stops after
+# its first passes, so that the layout and its sign-off show every miss.
+# Timing met after the tree, so the repair at global route is left out.
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 10 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR      = 1
+export DETAILED_ROUTE_END_ITERATION = 3
 
 # ------------------------------------------------------------------
 # Clock tree
