@@ -17,9 +17,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # ----------------------------------------------------------------------------
 # ECO round after detailed routing
 # ----------------------------------------------------------------------------
-# As in the partition: the flow clears the repair margins before routing,
-# so the round takes them under names of its own.
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/eco_route.tcl
-export ECO_SETUP_MARGIN      = $(SETUP_SLACK_MARGIN)
-export ECO_HOLD_MARGIN       = $(HOLD_SLACK_MARGIN)
-export ECO_RC_RULES          = $(RCX_RULES)
+# The partition's round (eco_route.tcl) routes the changed nets again to
+# completion. The top's detailed routing stops after three passes while its
+# global route overflows, so the top has no ECO round yet.
