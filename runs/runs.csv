@@ -12,3 +12,6 @@ r3,82eb086-dirty,torpoint_gre,3_5_place_dp,,,,,,
 r4,bf0589b,torpoint_gre,3_5_place_dp,-1712.7,,,,,
 r5,bf0589b,torpoint_gre,3_place,39.1,0.0,-0.2,,,
 r6,ceb545c,torpoint_gre,5_1_grt,10.9,0.0,8.0,1105189,,
+r7,ceb545c,torpoint_gre,5_1_grt,16.4,0.0,8.0,1198832,,
+r8,ceb545c,torpoint_gre,5_2_route,19.8,0.0,8.0,1187469,1734721,
+r9,ceb545c,torpoint_gre,5_1_grt,19.3,0.0,8.0,1017345,,
