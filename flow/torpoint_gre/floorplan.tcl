@@ -32,11 +32,8 @@ puts "Outline"
 puts [format "  partition         %8.2f x %7.2f um" $port_w $port_h]
 puts [format "  channel           %8.2f um" [expr { ($width - 2 * $::plan(side_edge) - 8 * $port_w) / 7 }]]
 puts [format "  die               %8.2f x %7.2f um  (%.3f : 1)" $width $height [expr { $width / $height }]]
-set sram_h [lindex [master_size fakeram_256x128] 1]
-set band [expr { floor(($height - $::plan(north_channel) - $port_h - $sram_h - $::plan(south_min)) / $::plan(row_height) + 1e-6) \
-  * $::plan(row_height) }]
-puts [format "  merge band        %8.2f um" $band]
-puts [format "  south strip       %8.2f um" [expr { $height - $::plan(north_channel) - $port_h - $band - $sram_h }]]
+puts [format "  south strip       %8.2f um" [expr { $height - $::plan(north_channel) - $port_h - $::plan(merge_band) \
+  - [lindex [master_size fakeram_256x128] 1] }]]
 puts [format "  top cells         %8.0f um2" $cell_area]
 puts [format "  top SRAMs         %8.0f um2" $sram_area]
 puts [format "  top region        %8.0f um2  (core less partition footprints)" $own_area]

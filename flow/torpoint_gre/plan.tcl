@@ -17,13 +17,6 @@ set ::plan(channel_max)    12.0
 set ::plan(merge_band)     18.36
 set ::plan(south_min)       4.32
 
-# Channels at the top of their range widen the row, and with it, at the set
-# aspect ratio, the die's height, which all goes to the merge band (about 30
-# um). With 7.65 um channels and an 18.36 um band, the top's cells filled
-# 79% of their rows and its routes overflowed over half the die (runs r6 to
-# r8).
-set ::plan(channel)        11.88
-
 # Reorder row: eight pairs, pins facing across the slice channel, and a
 # column in the middle for the store's valid bits, head and host control.
 # The dispatcher shares the column, because the retire loop runs from the
@@ -136,7 +129,7 @@ proc outline_size { } {
   lassign [master_size gre_port] port_w port_h
   lassign [master_size fakeram_256x128] sram_w sram_h
   set column [expr { $::plan(north_channel) + $port_h + $::plan(merge_band) + $sram_h + $::plan(south_min) }]
-  set row [expr { 2 * $::plan(side_edge) + 8 * $port_w + 7 * $::plan(channel) }]
+  set row [expr { 2 * $::plan(side_edge) + 8 * $port_w + 7 * $::plan(channel_min) }]
   set width [expr { max($row, $::plan(aspect) * $column) }]
   set width [snap_up $width [expr { 8 * $::plan(site_width) }]]
   set height [snap_up [expr { $width / $::plan(aspect) }] $::plan(row_height)]
@@ -168,13 +161,8 @@ proc plan_regions { } {
   }
   set region(root_x) [expr { $region(port_x,4) - $region(channel) / 2 }]
 
-  # The band takes what the column leaves, in whole rows
-  set band [expr { floor(($region(port_y) - $sram_h - $::plan(south_min)) / $::plan(row_height) + 1e-6) * $::plan(row_height) }]
-  if { $band < $::plan(merge_band) } {
-    error [format "outline: the merge band of %.2f um is under its %.2f um" $band $::plan(merge_band)]
-  }
   set region(band_top) $region(port_y)
-  set region(band_bottom) [expr { $region(port_y) - $band }]
+  set region(band_bottom) [expr { $region(port_y) - $::plan(merge_band) }]
   set region(row_top) $region(band_bottom)
   set region(row_bottom) [expr { $region(row_top) - $sram_h }]
   set region(south_top) $region(row_bottom)

@@ -155,17 +155,11 @@ foreach pair [reorder_slices] {
 }
 
 # ------------------------------------------------------------------
-# Merge chains in the band: mid registers under the pair boundaries 1/2
-# and 5/6, each chain's end register under the boundary 2/3 or 4/5, between
-# the two partitions that feed it straight, and the root (arbiter) at the
-# centre. Each stage is cut into the 128-bit groups of the slices, laid out
-# in slice order. The slices' write registers take the OR of both ends. A
-# cut through the centre then crosses the west end's words of the eastern
-# slices and the east end's words of the western ones, one bus in all. With
-# both ends at the centre the band there carried both chains in and the
-# words back out; with each slice's ends above the slice, partitions 2 to 5
-# sent their whole buses across the centre. Both overflowed the global
-# route (runs r6 to r9).
+# Merge chains in the band: mid registers under the pair boundaries, the
+# chain ends at the centre, and between them a root register if the chain
+# ends do not feed the slices' write registers directly. Each stage is cut
+# into the 128-bit groups of the slices, laid out in slice order, so that
+# the bits of a slice run toward it from stage to stage.
 # ------------------------------------------------------------------
 set partitions [port_partitions]
 for { set plane 0 } { $plane < 8 } { incr plane } {
@@ -276,16 +270,22 @@ proc logic_between { from to } {
 
 # Chain ends: both chains' groups of a slice together, with the OR that
 # joins them, so that one word runs from the band to each slice
-set end_cells {}
-foreach stage {west_end east_end} {
-  set ends [split_by_slice [set $stage]]
-  dict for { slice names } $ends {
-    foreach name $names {
-      set ::slice_of($name) $slice
-      set ::taken($name) 1
-    }
+set ends [split_by_slice [concat $west_end $east_end]]
+dict for { slice names } $ends {
+  foreach name $names {
+    set ::slice_of($name) $slice
   }
-  dict set end_cells $stage $ends
+}
+set end_cells {}
+dict for { slice names } $ends {
+  set cells $names
+  if { $slice ne "shared" } {
+    lappend cells {*}[logic_between $names $slice_registers($slice)]
+  }
+  foreach cell $cells {
+    set ::taken($cell) 1
+  }
+  dict set end_cells $slice $cells
 }
 
 # Slices: write and output registers in the channel of their pair
@@ -294,9 +294,9 @@ for { set slice 0 } { $slice < 8 } { incr slice } {
   set slice_x($slice) [expr { ([lindex $slice_box($slice) 0] + [lindex $slice_box($slice) 2]) / 2 }]
 }
 
-# Band groups. Each stage aims at its place (mid and end stages under their
-# pair boundary, root at the centre), and a stage's slice groups aim a
-# little apart in slice order, so that packing lays them out in that order.
+# Band groups. Each stage aims at its place (mid stages under their pair
+# boundary, ends and root at the centre), and its slice groups aim a little
+# apart in slice order, so that packing lays them out in that order.
 foreach { stage left right } {west_mid 1 2 east_mid 5 6} {
   set left_box [[lindex $partitions $left] getBBox]
   set right_box [[lindex $partitions $right] getBBox]
@@ -320,16 +320,18 @@ foreach stage {west_mid east_mid} {
   }
 }
 band_item root [with_logic $root] $region(root_x)
-foreach { stage left right } {west_end 2 3 east_end 4 5} {
-  set left_box [[lindex $partitions $left] getBBox]
-  set right_box [[lindex $partitions $right] getBBox]
-  set aim($stage) [microns [expr { ([$left_box xMax] + [$right_box xMin]) / 2 }]]
-  dict for { slice names } [dict get $end_cells $stage] {
-    foreach name $names {
-      unset ::taken($name)
+dict for { slice cells } $end_cells {
+  set names {}
+  foreach cell $cells {
+    if { [get_property [get_cells $cell] is_sequential] } {
+      lappend names $cell
     }
-    set order [expr { $slice eq "shared" ? 3.5 : $slice }]
-    band_item ${stage}_$slice [with_logic $names] [expr { $aim($stage) + 0.01 * ($order - 3.5) }]
+  }
+  set cells [lsort -unique [concat $cells [with_logic $names]]]
+  if { $slice eq "shared" } {
+    band_item end_shared $cells $region(root_x)
+  } else {
+    band_item end_$slice $cells [expr { $region(root_x) + 0.01 * ($slice - 3.5) }]
   }
 }
 
