@@ -363,7 +363,11 @@ drives ``scan_clk`` on every clock port, ``scan_en`` and ``scan_mode`` are 1,
 and only shift paths are timed. ``scan_mode`` holds every domain out of reset.
 No scan chain crosses a clock domain, so no lockup latch is needed. Clock gates
 are the kit's ICG behind ``gre_clock_gate``, with ``scan_en`` on the test
-enable.
+enable. The chains are stitched by location after global placement, each
+snaking through a slab of its clock's flops, so a hop is short and no chain
+ends on a synchronizer's first stage. At the top they are stitched on the
+final global placement: stitched on the first one (without pins), their hops
+reached across the die once the cells moved.
 
 3.3 Reset structure
 ~~~~~~~~~~~~~~~~~~~
@@ -769,7 +773,7 @@ A_port      partition standard-cell area                    first synthesis
 A_top       top standard-cell area                          first synthesis
 A_sram      top SRAM area                                   25,281 um2
 u           starting utilization                            0.52
-n, b, s     north channel, merge band, south strip          4.32, 13.5, 4.32 um
+n, b, s     north channel, merge band, south strip          1.08, 18.36, 4.32 um
 r           reorder row (fakeram_256x128 height)            84 um
 c, e        channel between partitions, side edge           2.16 to 12, 4.32 um
 ==========  ==============================================  ====================
@@ -827,11 +831,13 @@ torpoint_gre    41,465 (own)     6,639 um2       18,000 planned. The four 1,024-
 TAGS = 48 is kept although 64 comes nearer the estimate, because the larger
 partition leaves the top's own region further from 52% (section 7.1) while the
 testbench's network round trip is covered either way. With A_port = 3,402 um2
-the partition footprint is 60.6 x 111.0 um at 52%. The column is then 4.32 +
-110.97 + 15.12 + 84 + 4.56 = 218.97 um, the die 546.9 x 219.0 um, the channels
-between partitions 7.65 um, and the top's own region starts at
-(6,661 + 25,281) / 65,144 = 49.0%. This misses the 52% target, and the miss
-is listed as open. A partition of about 63.7 x 105.5 um with 2.16 um channels
+the partition footprint is 60.6 x 111.0 um at 52%. The column is then 1.08 +
+110.97 + 18.36 + 84 + 4.56 = 218.97 um, the die 546.9 x 219.0 um, the channels
+between partitions 7.65 um, and the top's own region started at
+(6,661 + 25,281) / 65,144 = 49.0%. With the plane links, pin registers and
+per-bank slice registers that timing called for, the top's cells take 8,009
+um2 at synthesis and the region starts at (8,009 + 25,281) / 65,144 = 51.1%.
+This misses the 52% target, and the miss is listed as open. A partition of about 63.7 x 105.5 um with 2.16 um channels
 would bring the top to about 54%, but it shortens the partition and needs a
 taller merge band for the track count of section 7.4, so it is left to the
 next floorplan iteration.
@@ -844,9 +850,11 @@ The regions of the die are listed in the following table, from north to south.
 ==================  ======================================  ==============================================
 Region              Place                                   Contents
 ==================  ======================================  ==============================================
-North channel       4.32 um under the north edge            MAC and port-clock input buffers
-Partition row       north edge, channels 2.16 to 12 um      ``u_port0`` (west) to ``u_port7`` (east), R0
-Merge band          13.5 um under the row, full width       chain registers, root, arbiter, plane
+North channel       1.08 um under the north edge            no rows; the MAC pins face the partitions'
+                                                            own, and each port_clk_N has one sink
+Partition row       north edge, channels 2.16 to 12 um      ``u_port0`` (west) to ``u_port7`` (east), R0;
+                                                            no cells in the channels
+Merge band          18.36 um under the row, full width      chain registers, root, arbiter, plane
                                                             links beside each partition's south edge
 Reorder row         centre, under the band                  eight macro pairs of about 43.4 um, 2 um apart
 West region         west of the reorder row                 register block, command queue, index fetch,
@@ -860,6 +868,13 @@ slice k of bank 1 across a 10 um channel. That channel holds the slice's two
 bank write registers, read multiplexer and output registers. The SRAMs obstruct
 only M1 to M4, so M5 to M7 run over them. The command and AHB-Lite ports are on
 the west edge.
+
+The channels beside, between and above the partitions carry only wires. The
+taps and row ends of their rows are removed, and once global placement has
+placed the units in their regions, the channels are closed by hard
+placement blockages and the regions are released, so that repair and clock
+buffers stand south of the row beside the cells that they serve. Scan chains
+are stitched by location on that final global placement (section 3.2).
 
 7.4 Track count at a cut
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -875,13 +890,13 @@ cells and M8 to the supply.
 Tracks at a cut through a partition          Height    Tracks
 ===========================================  ========  ======
 reserved M6 over the partition (one third)   120 um    625
-merge band, M4 (48 nm pitch)                 13.5 um   281
-merge band, M6 (64 nm pitch)                 13.5 um   210
-north channel, M4 and M6                     4.32 um   157
-total                                                  1,273
+merge band, M4 (48 nm pitch)                 18.36 um  382
+merge band, M6 (64 nm pitch)                 18.36 um  286
+north channel, M4 and M6                     1.08 um   38
+total                                                  1,331
 ===========================================  ========  ======
 
-The cut is therefore filled to 1,054 of 1,273 tracks (83%), before the top's
+The cut is therefore filled to 1,054 of 1,331 tracks (79%), before the top's
 M6 supply straps take their share. The floorplan script counts the free tracks
 and the crossing wires at every cut through the row and through the reorder
 row, and fails where a cut is filled beyond 90%. Over the reorder row the
@@ -923,7 +938,9 @@ abstract SRAM model, so the drop at the SRAMs is an estimate.
 four branches: the west region, the reorder row, the merge band and the
 partition row. Each ``port_clk_N`` enters above its partition and reaches only
 it. The SRAMs' clock pins hang on the register tree, not on a separate macro
-tree. The tree targets are listed in the following table.
+tree: each SRAM has a clock buffer of its own beside its clock pin, fed from
+the net above its nearest ungated leaf buffer, so that it is clocked one
+buffer below that net, as the registers under the leaf are. The tree targets are listed in the following table.
 
 =====================  =================  ===========  =====================
 Clock                  Insertion delay    Skew         Port registers
