@@ -453,3 +453,20 @@ targets, and sign-off checks are those of the sign-off command.
        domain: an address phase sampled at the third ``hclk`` edge after
        ``hresetn`` rises, or later, is served.
      - ``resets`` (accesses after each ``hclk`` reset)
+   * - R43
+     - The top's global route overflows with every arrangement of the merge band
+       tried: by 0.89 to 1.20 million tracks, over half of the die above what
+       detailed routing can fill, the band's centre at about 29 times its capacity.
+       The beat buses of partitions 2 to 5 and of both mid chain registers meet in
+       the band's centre, where the repeaters that their length needs (about 70,000
+       repair buffers in all) hold them on M2 to M6, and the top's cells fill 78% of
+       their rows. A detailed route taken through the overflow stopped at 1.7
+       million violations.
+     - critical
+     - Open. The floorplan's own track count (section 7.4) passes, so it counts too
+       few wires: the buses' fan-out into the chain ends and the repeaters are not
+       in it. A wider die with a 30 um band gained only 15% and left the region at
+       42% utilization. The merge needs fewer or shorter horizontal buses, for
+       example each partition's beat joined to its chain right under the partition
+       so that every cut carries one bus, and the top more tracks over the row.
+     - top runs r6 to r11 (global route), r8 (detailed route)
