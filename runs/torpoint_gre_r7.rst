@@ -59,3 +59,21 @@ partitions that feed it straight (2/3 for the west chain, 4/5 for the east
 chain), and the slices' write registers take the OR of the two ends, so
 that a cut through the centre crosses one bus: the west end's words of the
 eastern slices and the east end's words of the western ones.
+
+5 r10 and r11
+-------------
+
+r10 placed each chain's end register under the boundary between the two
+partitions that feed it straight (2/3 and 4/5). The floorplan's own track
+count stopped it before placement: 1,294 wires on 1,361 tracks (95%) at the
+centre cut of the reorder row, over its 90% limit.
+
+r11 (commit 6355294) returned to 7.65 um channels (die 546.9 x 219.0 um,
+region at 51.1%) with both chain ends at the centre, the 18.36 um band and
+the layer settings of r8. After the tree, setup was met at +23.3 ps and hold
+at +8.0 ps with 4,469 hold buffers; core_clk registers lay 86.4 ps apart by
+the timer (latency 226 to 415 ps). Placement repair inserted 39,366 buffers
+and the repair after the tree 32,668, and detailed placement read 78.2%. The
+global route overflowed by 888,595 tracks (69.7% of the resources in use,
+52.9% of the die above 100%), the lowest of these runs, and the top stays
+without a routed layout. The design review's R43 holds the finding.
