@@ -73,6 +73,7 @@ module tb;
   realtime       core_half_ns;
   realtime       hclk_half_ns = 1.25;
   realtime       port_half_ns [PLANES] = '{0.640, 0.640, 0.640, 0.640, 0.640, 0.640, 0.640, 0.640};
+  realtime       port_edge_ns [PLANES];
 
   string         test_name;
   int unsigned   seed;
@@ -237,6 +238,10 @@ module tb;
       end
     end
 
+    always @(posedge port_clk[n]) begin
+      port_edge_ns[n] = $realtime;
+    end
+
     tb_plane #(
       .PLANE (n)
     ) u_plane (
@@ -364,7 +369,18 @@ module tb;
     core_reset_release();
   endtask
 
+  // A reset that falls on a clock edge may act at that edge or the next, while the transmit check
+  // allows one edge, so the fall is kept 20 ps clear of the plane's rising edges
+  task automatic clear_of_port_edge(int plane);
+    realtime since;
+    since = $realtime - port_edge_ns[plane];
+    if (since < 0.02 || since > 2.0 * port_half_ns[plane] - 0.02) begin
+      #(0.04);
+    end
+  endtask
+
   task automatic port_reset(int plane, int cycles);
+    clear_of_port_edge(plane);
     port_rst_n[plane] = 0;
     #(cycles * 2.0 * port_half_ns[plane]);
     port_rst_n[plane] = 1;
@@ -382,6 +398,7 @@ module tb;
   // Every plane, and hclk if asked, asserted at once and released after its own cycles
   task automatic port_resets_together(int cycles, bit with_hclk);
     realtime started;
+    clear_of_port_edge(0);
     started = $realtime;
     for (int p = 0; p < PLANES; p++) begin
       port_rst_n[p] = 0;
@@ -1237,11 +1254,22 @@ module tb;
     #(500.0);
 
     // Each port reset alone in mid-traffic, with a frame arriving in the first cycle after it;
-    // every other one at the minimum length
+    // every other one at the minimum length. A request frame waits on the paused MAC when the
+    // reset comes, so the reset cuts a frame on offer. The later planes may wait until the
+    // earlier ones are up again, since rows parked on a plane that is down stop retirement and,
+    // once the store is full, dispatch.
     for (int p = 0; p < PLANES; p++) begin
       inject_at_release[p] = 1;
+      tx_pause[p]          = 1;
+      for (int i = 0; i < 600 && mac_tx_valid[p] !== 1'b1; i++) begin
+        #(5.0);
+      end
+      if (mac_tx_valid[p] !== 1'b1) begin
+        fail("resets", $sformatf("no request frame waits on plane %0d for its reset", p));
+      end
       #(0.01 * $urandom_range(0, 128));
       port_reset(p, (p % 2 == 0) ? 4 : $urandom_range(5, 24));
+      tx_pause[p] = 0;
       #(80.0);
     end
 
