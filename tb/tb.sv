@@ -1430,23 +1430,27 @@ module tb;
     start_feeder(KEY_MAIN, '{128, 512}, 20, 60);
     #(500.0);
 
-    // Plane 0 holds a request on a paused MAC across the reset (model case quiet_after_core_reset);
-    // responses in flight come back within their lifetime, with DMA returns in flight too
+    // Planes 0 and 7 hold a request on a paused MAC across the reset (model case
+    // quiet_after_core_reset), so their request FIFOs finish the reset handshake after the core
+    // domain has left reset. Responses in flight come back within their lifetime, with DMA returns
+    // in flight too.
     firmware_on           = 0;
     count_checks          = 0;
     hold_after_core_reset = 1;
     tx_pause[0]           = 1;
-    for (int i = 0; i < 100 && mac_tx_valid[0] !== 1'b1; i++) begin
+    tx_pause[PLANES - 1]  = 1;
+    for (int i = 0; i < 100 && (mac_tx_valid[0] !== 1'b1 || mac_tx_valid[PLANES - 1] !== 1'b1); i++) begin
       #(5.0);
     end
-    if (mac_tx_valid[0] !== 1'b1) begin
-      fail("resets", "no request frame waits on plane 0 for the core reset");
+    if (mac_tx_valid[0] !== 1'b1 || mac_tx_valid[PLANES - 1] !== 1'b1) begin
+      fail("resets", "no request frame waits on plane 0 or 7 for the core reset");
     end
     fork
       core_reset($urandom_range(4, 40));
       begin
         #(40.0);
-        tx_pause[0] = 0;
+        tx_pause[0]          = 0;
+        tx_pause[PLANES - 1] = 0;
       end
     join
 
