@@ -706,6 +706,12 @@ module tb;
   // ------------------------------------------------------------------
   localparam logic [31:0] KEY_MAIN = 32'h0A11_C001;
 
+  // Keys of sets 200, 201 and 221 (key bits 7:0), and of a set that only the invalidates use
+  localparam logic [31:0] KEY_SET200 = 32'h0200_00C8;
+  localparam logic [31:0] KEY_SET201 = 32'h0201_00C9;
+  localparam logic [31:0] KEY_SET221 = 32'h0221_00DD;
+  localparam logic [31:0] KEY_SPARE  = 32'h0000_5A5A;
+
   function automatic regime_c main_regime();
     return make_regime(52'h0_0123_4000_0000, 24'h10_0000);
   endfunction
@@ -990,6 +996,7 @@ module tb;
     logic [31:0] status;
     logic [31:0] key;
     logic [31:0] none[$];
+    logic [31:0] set_keys[$] = '{KEY_SET201, KEY_SET221, KEY_SET200};
     realtime     invalidate_ns;
 
     // Steps run one after another, so the DMA and the network answer quickly here
@@ -1128,6 +1135,20 @@ module tb;
       wait_drained(30000.0);
     end
     miss_log.delete();
+
+    // Each set keeps its valid and replacement bits across the fills, invalidates and lookups of
+    // other sets. Every lookup here follows an invalidate in another set, whose cleared way would
+    // show in a set that took another set's update.
+    fill_key(KEY_SET200, make_regime(52'h0_00C8_0000_0000, 24'h10_0000));
+    fill_key(KEY_SET201, make_regime(52'h0_00C9_0000_0000, 24'h10_0000));
+    fill_key(KEY_SET221, make_regime(52'h0_00DD_0000_0000, 24'h10_0000));
+    foreach (set_keys[k]) begin
+      fill_key(KEY_SPARE, make_regime(52'h0_005A_0000_0000, 24'h10_0000));
+      invalidate_key(KEY_SPARE);
+      u_cmd.send(make_command(set_keys[k], 128 + 64 * k, 4));
+      wait_drained(30000.0);
+    end
+    expect_misses(none, "sets kept across other sets' fills, invalidates and lookups");
     check_counters();
     dma_latency_cycles = 400;
     round_trip_ns      = 300.0;
@@ -1473,9 +1494,16 @@ module tb;
     firmware_on = 1;
     wait_planes_up(8'hFF, 20000.0);
     hold_after_core_reset = 0;
+
+    // The core resets cleared the valid bits, so a key filled before them misses
+    miss_log.delete();
+    u_cmd.send(make_command(KEY_SET200, 128, 4));
     #(400.0);
     feeder_on = 0;
     wait_drained(20000.0);
+    if (!(KEY_SET200 inside {miss_log})) begin
+      fail("resets", $sformatf("key %08h, filled before the core resets, hits after them", KEY_SET200));
+    end
   endtask
 
   // ==================================================================
