@@ -896,6 +896,31 @@ module tb;
   endtask
 
   // ------------------------------------------------------------------
+  // More commands than the engine keeps in flight, each with its own tag and row size
+  // ------------------------------------------------------------------
+  // A held host stream lets short commands fill every entry of the engine's sixteen commands in
+  // flight. Each burst then retires while the next commands wait for room, and the two bursts
+  // together move the oldest command through every entry.
+  task automatic phase_commands();
+    int sizes[$] = '{128, 192, 256, 320, 384, 448, 512};
+
+    dma_latency_cycles = 20;
+    round_trip_ns      = 150.0;
+    for (int burst = 0; burst < 2; burst++) begin
+      host_mode = 2;
+      for (int c = 0; c < 24; c++) begin
+        u_cmd.send(make_command(KEY_MAIN, sizes[(c + 3 * burst) % sizes.size()], $urandom_range(1, 3)));
+      end
+      #(600.0);
+      host_mode = 0;
+      wait_drained(20000.0);
+    end
+    check_counters();
+    dma_latency_cycles = 400;
+    round_trip_ns      = 300.0;
+  endtask
+
+  // ------------------------------------------------------------------
   // Registers at their reset values, read back, ERROR responses
   // ------------------------------------------------------------------
   task automatic check_registers();
@@ -1525,6 +1550,7 @@ module tb;
   localparam int PHASE_CORE_RESETS = 12;
   localparam int PHASE_REGISTERS = 13;
   localparam int PHASE_SINGLE_BANK = 14;
+  localparam int PHASE_COMMANDS = 15;
 
   task automatic run_phase(int phase);
     $display("phase %0d at %0.1f ns", phase, $realtime);
@@ -1644,6 +1670,14 @@ module tb;
     end
   end
 
+  initial begin
+    forever begin
+      wait (phase_go == PHASE_COMMANDS);
+      phase_commands();
+      phase_go = 0;
+    end
+  end
+
   // ==================================================================
   // Runs
   // ==================================================================
@@ -1677,6 +1711,7 @@ module tb;
 
     // Datapath
     run_phase(PHASE_SIZES);
+    run_phase(PHASE_COMMANDS);
     run_phase(PHASE_KEYS);
     run_phase(PHASE_FAULTS);
     run_phase(PHASE_BACKPRESSURE);
@@ -1705,6 +1740,7 @@ module tb;
       "faults":       phase = PHASE_FAULTS;
       "backpressure": phase = PHASE_BACKPRESSURE;
       "single_bank":  phase = PHASE_SINGLE_BANK;
+      "commands":     phase = PHASE_COMMANDS;
       default: begin
         fail("tb", $sformatf("unknown run %s", name));
         return;
