@@ -181,12 +181,16 @@ $(eval $(call equivalence,gre_port,$(PORT_SOURCES),$(PORT_PLACED_NETLIST),core_c
 # sign-off of both levels, and the floorplan and own-check self-tests.
 CI_OUT = $(BUILD)/ci
 
+# Mutants and coverage run on the top, whose draw holds the partition's
+# modules too; the partition's own draw runs in make signoff
+CI_JOBS ?= 8
+
 .PHONY: ci ci-bench ci-models ci-early ci-checks
 
 ci: ci-bench ci-models port-def port-check port-equiv ci-early ci-checks
 
 ci-bench:
-	signoff run signoff/torpoint_gre.toml --only lock,design,bench --out $(CI_OUT)/bench
+	signoff run signoff/torpoint_gre.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/bench
 	signoff run signoff/gre_port.toml --only lock,design --out $(CI_OUT)/port_design
 
 ci-models:
