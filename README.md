@@ -10,56 +10,68 @@ ASAP7 kit at 1.171875 GHz as two levels: the port partition `gre_port`,
 hardened once and placed eight times, and the top `torpoint_gre`, which holds
 the front end, the beat merge, the 64 KB reorder store and all 21 SRAMs.
 
-![gre_port final layout](doc/images/gre_port.png)
+![torpoint_gre after the clock tree](doc/images/torpoint_gre.png)
 
-The picture shows the final layout of `gre_port` (60.6 x 111.0 um), with the
-horizontal M6 bands that the top keeps for its buses over the partition row.
+The picture shows the top `torpoint_gre` (546.9 x 219.0 um) after its clock
+tree in run r11: the eight partitions along the north edge, the merge band
+under them, the reorder store's sixteen SRAMs in facing pairs and the front
+end with its five SRAMs in the west, under the M7 to M9 supply mesh. The
+partition's own layout is in [doc/images/gre_port.png](doc/images/gre_port.png).
 
 ## Status
 
-The design is **not signed off**. The partition `gre_port` is routed to GDS
-and its sign-off run ends SIGNOFF OPEN: timing, clocks, electrical rules,
-routing, DRC (no class beyond a stock block's), LVS, equivalence and the RTL
-match pass, and the open items are those that need the top's bench to pass.
-The top `torpoint_gre` is floorplanned, placed and has a clock tree, but its
-timing is about 1.2 ns short at the slow corner on one-cycle paths that cross
-the die (the dispatcher's broadcast request bus and the merge's chain-end
-flags), and its global route overflowed, so it has no routed layout and no
-sign-off run yet. The bench runs on the full RTL: its workload and datapath runs pass
-and the workload run gives all three throughput figures above their goals.
-The resets run fails on three findings of the design (a refused register
-write that still takes effect across a core reset, a core register cleared by
-an hclk reset, and the merge's own assertion after a mid-traffic core reset). Every open item stands in `signoff/pending` with
-its figure and cause, and `runs/` holds the records.
+The design is **not signed off**, and the RTL is **not frozen**.
 
-The RTL is not frozen yet.
+The partition `gre_port` is routed to GDS. Its sign-off run with today's bench
+passes timing in both modes at SS, TT and FF, clocks, electrical rules,
+placement, routing, the power grid and static IR drop, DRC (no class beyond a
+stock block's), LVS, equivalence, the RTL match, crossings, the bench,
+coverage (99.1% of lines, 98.0% of branches) and mutants (26 of 30, 16 of 20
+in control logic). Netlist simulation is open: from a random start the top's
+own plane-link assertion fires before the bench's resets have acted.
+
+The top `torpoint_gre` is placed with its clock tree built, and setup and hold
+are met there on placement wires. It does not route: its global route
+overflows by 0.9 to 1.2 million tracks in every arrangement of the merge band
+tried (runs r6 to r11, design review R43), and a detailed route taken through
+the overflow stopped at 1.7 million violations. It therefore has no GDS, and
+its sign-off run judges only the RTL and the bench: design, bench and
+coverage pass; netlist simulation fails from random starts (a bench start-up
+issue, as above), and the mutants' control bar was missed (12 of 20) before
+the bench gained cases for the survivors. The RTL stays open to the merge
+change that routing needs, so it is not frozen.
+
+The bench has two runs, `workload` and `resets`, about 30 s together in the
+sign-off build; both pass, and the workload gives all three throughput
+figures above their goals. Every open item stands in `signoff/pending` with
+its figure and cause, and `runs/` holds the records.
 
 ## Targets and results
 
 The following table holds the specification's targets against the figures
-measured so far. Partition figures come from run r6 of `runs/runs.csv`
-(commit ceed418, sign-off run of the final layout, `runs/gre_port_r4.rst`).
-Top figures come from runs r1 and r2 of the top (commit 82eb086, placement and
-clock tree, `runs/torpoint_gre_r2.rst`). Bench figures come from
-`signoff run signoff/torpoint_gre.toml --only lock,design,bench` at commit
-3ef4231 (`runs/bench_r1.rst`).
+measured so far. Partition figures come from the sign-off run of the routed
+partition (layout of run r6 in `runs/runs.csv`, commit ceed418) with the bench
+of commit e4ab572. Top figures come from run r11 (commit 6355294, after the
+clock tree on placement wires, `runs/torpoint_gre_r7.rst`). Bench figures come
+from that partition sign-off run.
 
 | Target | Limit | gre_port | torpoint_gre |
 |---|---|---|---|
-| setup WNS, SS 0.63 V 100 C, 5% OCV | >= 0 | +51.2 ps (func), +476.5 ps (shift) | -1,180 ps at the clock tree, placement wires (open) |
-| hold WNS, SS / TT / FF | >= 0 | +34.3 / +18.2 / +8.3 ps (func) | -406 ps at FF after the tree (open) |
-| clock skew | 80 ps per partition domain, 100 ps through the hierarchy | 12.3 ps | core_clk 168 ps between top registers (open) |
-| insertion delay | 350 ps port_clk, 595 ps core_clk | 163 ps, 200 ps | core_clk 221 to 502 ps |
-| hold buffers | < 8% partition, < 10% top of cell area | 4.37% | not routed |
+| setup WNS, SS 0.63 V 100 C, 5% OCV | >= 0 | +51.2 ps (func), +476.5 ps (shift) | +23.3 ps after the tree, placement wires (not routed) |
+| hold WNS, SS / TT / FF | >= 0 | +34.3 / +18.2 / +8.3 ps (func) | +8.0 ps at FF after the tree (not routed) |
+| clock skew | 80 ps per partition domain, 100 ps through the hierarchy | 44.4 ps (sign-off) | core_clk 86.4 ps between registers by the timer after the tree |
+| insertion delay | 350 ps port_clk, 595 ps core_clk | 145 ps, 180 ps (SS) | core_clk 226 to 415 ps |
+| hold buffers | < 8% partition, < 10% top of cell area | 4.37% | 4,469 buffers after the tree; not measured on a final layout |
 | SLVT share | <= 35% of cells | 0.36% | not routed |
-| starting utilization | 52% | 52.0% | 49.0% (open) |
+| starting utilization | 52% | 52.0% | 51.1% (open) |
 | channels between partitions | <= 12 um | - | 7.65 um |
-| static IR drop | 0.75% partition, 2.25% top | 0.40% (flow's estimate; sign-off open) | 1.67% VDD, 2.08% VSS (estimate) |
+| static IR drop | 0.75% partition, 2.25% top | 0.197% (sign-off, workload power 5.0 mW) | not routed |
 | DRC, LVS | no class beyond a stock block's | pass | not routed |
-| payload, 512-byte rows | >= 760 Gb/s | 768.4 Gb/s (bench, workload run) | |
-| payload, 128-byte rows | >= 697 Gb/s | 751.2 Gb/s (bench, workload run) | |
+| global route | no overflow | 2 (routed clean) | 888,595 tracks (open) |
+| payload, 512-byte rows | >= 760 Gb/s | 776.4 Gb/s (bench, workload run) | |
+| payload, 128-byte rows | >= 697 Gb/s | 713.0 Gb/s (bench, workload run) | |
 | retirement | >= 1,176 Gb/s | 1,196.7 Gb/s (bench, workload run) | |
-| cells | 50,000 / 36,000 (limits) | 18,069 at synthesis | 41,465 of its own at synthesis |
+| cells | 50,000 / 36,000 (limits) | 18,069 at synthesis | about 49,000 of its own at synthesis (open) |
 
 ## Building
 
@@ -106,7 +118,7 @@ channels, flat timing across the hierarchy, a four-state reset simulation and a
 scan shift through every chain. Each of them was seen to fail on a bad input
 (`make check-selftest`, inputs in `tests/cases/`).
 
-The following were not run at this commit: coverage and mutants (the resets
-run fails), the top's whole sign-off run, flat timing, and the top's scan
-shift, hold-buffer and SLVT checks (no routed top). Mutants join CI once the
-bench passes, and coverage once the RTL is frozen.
+The following were not run on the top, which has no routed layout: its
+layout sign-off (timing, clocks, electrical rules, power, IR drop, DRC, LVS,
+equivalence), flat timing, and its scan shift, hold-buffer, SLVT and clock
+checks. Coverage and mutants of the top run in `make ci`.
