@@ -13,10 +13,10 @@ module tb;
   // ------------------------------------------------------------------
   logic          core_clk   = 0;
   logic          hclk       = 0;
-  logic          core_rst_n = 0;
-  logic          hresetn    = 0;
+  logic          core_rst_n = 1;
+  logic          hresetn    = 1;
   logic          port_clk   [PLANES];
-  logic          port_rst_n [PLANES];
+  logic          port_rst_n [PLANES] = '{default: 1'b1};
   logic          scan_en    = 0;
   logic          scan_mode  = 0;
   logic [56:0]   scan_in    = '0;
@@ -230,8 +230,7 @@ module tb;
   // ------------------------------------------------------------------
   for (genvar n = 0; n < PLANES; n++) begin : gen_plane
     initial begin
-      port_clk[n]   = 0;
-      port_rst_n[n] = 0;
+      port_clk[n] = 0;
       #(0.05);
       forever begin
         #(port_half_ns[n]) port_clk[n] = ~port_clk[n];
@@ -423,10 +422,18 @@ module tb;
     end
   endtask
 
-  // Every domain in reset from time zero, each released after its own count of cycles
+  // Every domain in reset from 10 ps, each released after its own count of cycles. The raw resets
+  // start high and fall ahead of the first clock edge, because a synchronizer clears only on that
+  // falling edge and would otherwise keep its start state up to a clock edge.
   task automatic power_up(int cycles);
     for (int p = 0; p < PLANES; p++) begin
       quiet_begin(p, 0.0);
+    end
+    #(0.01);
+    core_rst_n = 0;
+    hresetn    = 0;
+    for (int p = 0; p < PLANES; p++) begin
+      port_rst_n[p] = 0;
     end
     fork
       begin
