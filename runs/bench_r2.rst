@@ -14,13 +14,13 @@ together, and the datapath cases joined the resets run, one power-up fewer.
 The two runs are listed in the following table (sign-off build, loaded
 machine).
 
-==========  ===========  ==========  =========================================
-run         simulated    wall time   contents
-==========  ===========  ==========  =========================================
-workload    27.5 us      7.8-11.2 s  payload and payload128 figures, drain
-resets      58 us        18.6-18.7 s registers, sizes, keys, faults, each reset
-                                     alone and together, commands, hclk cases
-==========  ===========  ==========  =========================================
+==========  ===========  ============  =========================================
+run         simulated    wall time     contents
+==========  ===========  ============  =========================================
+workload    27.5 us      7.8-11.2 s    payload and payload128 figures, drain
+resets      58 us        18.6-18.7 s   registers, sizes, keys, faults, each reset
+                                       alone and together, commands, hclk cases
+==========  ===========  ============  =========================================
 
 Before, three runs took about 95 s. The throughput figures moved by less than
 0.3% over seeds 1 to 4 (payload 775.2 to 778.5, payload128 710.7 to 713.9,
