@@ -11,3 +11,7 @@ gre_port,setup_slack_ns,0.051228
 gre_port,synth_cells,18069
 gre_port,timed_endpoints,37440
 gre_port,wire_length_um,161172
+torpoint_gre,bench_payload128_gbps,712.2
+torpoint_gre,bench_payload_gbps,772.8
+torpoint_gre,bench_retire_gbps,1196.7
+torpoint_gre,synth_cells,49222
