@@ -16,3 +16,4 @@ r7,ceb545c,torpoint_gre,5_1_grt,16.4,0.0,8.0,1198832,,
 r8,ceb545c,torpoint_gre,5_2_route,19.8,0.0,8.0,1187469,1734721,
 r9,ceb545c,torpoint_gre,5_1_grt,19.3,0.0,8.0,1017345,,
 r11,6355294,torpoint_gre,5_1_grt,23.3,0.0,8.0,888595,,
+r7,c70b992,gre_port,signoff,51.2,0.0,5.0,2,0,4573.7

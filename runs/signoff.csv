@@ -1,4 +1,7 @@
 name,figure,value
+gre_port,bench_payload128_gbps,713
+gre_port,bench_payload_gbps,776.4
+gre_port,bench_retire_gbps,1196.7
 gre_port,cell_area_um2,4573.7
 gre_port,core_area_um2,6539.33
 gre_port,die_area_um2,6723.45
@@ -7,6 +10,7 @@ gre_port,exceptions,24
 gre_port,hold_slack_ns,0.004959
 gre_port,max_delays_ns,2.13333
 gre_port,period_ns,0.853333
+gre_port,power_mw,5.00708
 gre_port,setup_slack_ns,0.051228
 gre_port,synth_cells,18069
 gre_port,timed_endpoints,37440
