@@ -98,29 +98,50 @@ module gre_merge
   end
 
   // ------------------------------------------------------------------
+  // Chain joins
+  // ------------------------------------------------------------------
+  // Each partition's bus joins its chain in an OR of its own under the
+  // partition, so that a cut through the band crosses one chain. The join
+  // outputs are kept as nets, because an OR of three buses would pull two
+  // of them to one place.
+  (* keep *) bus_t west_join1;
+  (* keep *) bus_t west_join2;
+  (* keep *) bus_t west_join3;
+  (* keep *) bus_t east_join6;
+  (* keep *) bus_t east_join5;
+  (* keep *) bus_t east_join4;
+
+  assign west_join1 = bus[0] | bus[1];
+  assign west_join2 = west_mid | bus[2];
+  assign west_join3 = west_join2 | bus[3];
+  assign east_join6 = bus[7] | bus[6];
+  assign east_join5 = east_mid | bus[5];
+  assign east_join4 = east_join5 | bus[4];
+
+  // ------------------------------------------------------------------
   // West chain: 0 and 1, then 2 and 3
   // ------------------------------------------------------------------
   gre_merge_stage #(
-    .INPUTS (2),
+    .INPUTS (1),
     .WIDTH  (BUS_BITS)
   ) u_west_mid (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .load     (west_mid_enter),
-    .beat_in  ({bus[1], bus[0]}),
+    .beat_in  (west_join1),
     .beat_out (west_mid)
   );
 
   gre_merge_stage #(
-    .INPUTS (3),
+    .INPUTS (1),
     .WIDTH  (BUS_BITS)
   ) u_west_end (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .load     (west_end_enter),
-    .beat_in  ({bus[3], bus[2], west_mid}),
+    .beat_in  (west_join3),
     .beat_out (west_end)
   );
 
@@ -128,26 +149,26 @@ module gre_merge
   // East chain: 7 and 6, then 5 and 4
   // ------------------------------------------------------------------
   gre_merge_stage #(
-    .INPUTS (2),
+    .INPUTS (1),
     .WIDTH  (BUS_BITS)
   ) u_east_mid (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .load     (east_mid_enter),
-    .beat_in  ({bus[6], bus[7]}),
+    .beat_in  (east_join6),
     .beat_out (east_mid)
   );
 
   gre_merge_stage #(
-    .INPUTS (3),
+    .INPUTS (1),
     .WIDTH  (BUS_BITS)
   ) u_east_end (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .load     (east_end_enter),
-    .beat_in  ({bus[4], bus[5], east_mid}),
+    .beat_in  (east_join4),
     .beat_out (east_end)
   );
 
@@ -174,6 +195,15 @@ module gre_merge
   assert property (@(posedge clk) disable iff (!rst_n) bus_busy == beat_due)
     else $error("beat buses busy %b, granted beats due %b", bus_busy, beat_due);
 
+  // Every OR of the chains sees at most one beat
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({bus_busy[0], bus_busy[1]}))
+    else $error("west head join: partitions 0 and 1 both drive");
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({|west_mid, bus_busy[2], bus_busy[3]}))
+    else $error("west joins: mid register %b, partitions 2 and 3 %b", |west_mid, bus_busy[3:2]);
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({bus_busy[7], bus_busy[6]}))
+    else $error("east head join: partitions 7 and 6 both drive");
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({|east_mid, bus_busy[5], bus_busy[4]}))
+    else $error("east joins: mid register %b, partitions 5 and 4 %b", |east_mid, bus_busy[5:4]);
   assert property (@(posedge clk) disable iff (!rst_n) !((|west_end) && (|east_end)))
     else $error("root inputs not one-hot");
 
