@@ -127,7 +127,7 @@ The views of ``gre_port`` that the top uses are listed in the following table.
 View               Contents
 =================  ============================================================
 LEF                outline, pins, obstructions on M1 to M6 outside the
-                   reserved M6 bands, supply pins on M6
+                   reserved M6 region, supply pins on M6
 Liberty            one timing model for each of the slow and fast corners,
                    each written with only that corner's libraries loaded, from
                    an SDC that leaves out the clock ports' driving cell
@@ -137,9 +137,9 @@ GDS                merged into the top's GDS
 SDC                ``func`` and ``shift`` modes, in ps and fF
 =================  ============================================================
 
-The LEF must leave the reserved M6 bands open and must not obstruct M7 or
+The LEF must leave the reserved M6 region open and must not obstruct M7 or
 above. An abstract that covers every layer on which the partition has shapes
-would close the bands that the top's buses need.
+would close the region that the top's buses need.
 
 6 Pin sides
 -----------
@@ -174,8 +174,8 @@ other ``host_*``                                          south, under the centr
 -------
 
 The block has one supply net pair, VDD and VSS. The partition has rails on M1
-and M2 and straps on M5 and M6, and its supply pins are its M6 straps between
-the reserved bands. The top has the same rails and straps, and a mesh on M7,
+and M2 and straps on M5 and M6, and its supply pins are its M6 straps north
+of the reserved region. The top has the same rails and straps, and a mesh on M7,
 M8 and M9 over the whole die, joined to the partitions' M6 pins and to the
 SRAMs' M4 pins. The chip connects to the M9 mesh. M8 and M9 carry supply only.
 
@@ -208,12 +208,12 @@ Each partition's chains pass through its six scan pins on the west edge, and
 
 The partition routes M1 to M6, the top routes to M7, and M8 and M9 carry
 supply only. The top reserves a third of the partition's horizontal M6 tracks
-for its beat buses, which run over the partition row. The reserved tracks lie
-in bands at the top of each period of about 10.8 um, where the period divides
-the partition's height exactly and each band is a third of it. A partition
-120 um tall has eleven bands of 3.64 um every 10.91 um, 625 of its 1,875 M6
-tracks. The partition's M6 supply straps sit in the middle of the free two
-thirds, and M7 above the partition belongs to the top.
+for its beat chains, which run east to west under and over the south part of
+the partition row. The reserved tracks are the south third of the partition,
+next to the merge band, so that the top's wires reach them across the
+partition's south edge. The 110.97 um partition leaves 36.99 um, 577 of its
+1,733 M6 tracks, to the top. The partition's M6 supply straps lie in the north
+two thirds, and M7 above the partition belongs to the top.
 
 10 Timing at the boundaries
 ---------------------------

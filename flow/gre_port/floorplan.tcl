@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl   Partition floorplan: reserved M6 bands, scan flops
+# floorplan.tcl   Partition floorplan: reserved M6 region, scan flops
 # ============================================================================
 # Runs after the floorplan is initialized (POST_FLOORPLAN_TCL).
 
@@ -11,29 +11,24 @@ set die_width  [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 
 # ----------------------------------------------------------------------------
-# Reserved M6 bands
+# Reserved M6 region
 # ----------------------------------------------------------------------------
-# The top's beat chains and request buses cross the partition row east to
-# west on M6, so the top third of every band period is obstructed here and
-# left to the top. The period divides the die height exactly, so the bands
-# hold one third of the M6 tracks. The supply straps sit in the middle of the
-# free two thirds (pdn.tcl).
-set band_count  [expr {max(1, round($die_height / 10.8))}]
-set band_pitch  [expr {$die_height / $band_count}]
-set band_height [expr {$band_pitch / 3.0}]
-
-for {set band 0} {$band < $band_count} {incr band} {
-    set band_top    [expr {($band + 1) * $band_pitch}]
-    set band_bottom [expr {$band_top - $band_height}]
-    create_obstruction -layer M6 -region [list 0 $band_bottom $die_width $band_top]
-}
+# The top's beat chains run east to west under the partition row, in the
+# merge band and on M6 over the partitions. The south third of the die is
+# obstructed on M6 here and left to the top. It adjoins the band, so the
+# top's wires reach it across the south edge; bands spread over the height
+# left the top's router most of them out of reach (top run r17: the band
+# nearest the edge full, the fourth a quarter used). The supply straps lie
+# in the north two thirds (pdn.tcl).
+set reserved_top [expr {$die_height / 3.0}]
+create_obstruction -layer M6 -region [list 0 0 $die_width $reserved_top]
 
 # Track count
-set m6_pitch    [expr {[[[$block getTech] findLayer M6] getPitch] / double($dbu)}]
-set m6_tracks   [expr {int($die_height / $m6_pitch)}]
-set band_tracks [expr {int($band_count * $band_height / $m6_pitch)}]
-utl::report "M6 bands: $band_count of [format %.3f $band_height] um every [format %.3f $band_pitch] um,\
-    $band_tracks of $m6_tracks horizontal tracks left to the top"
+set m6_pitch        [expr {[[[$block getTech] findLayer M6] getPitch] / double($dbu)}]
+set m6_tracks       [expr {int($die_height / $m6_pitch)}]
+set reserved_tracks [expr {int($reserved_top / $m6_pitch)}]
+utl::report "M6 reserved: south [format %.3f $reserved_top] um,\
+    $reserved_tracks of $m6_tracks horizontal tracks left to the top"
 
 # ----------------------------------------------------------------------------
 # Scan flops

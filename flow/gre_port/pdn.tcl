@@ -9,35 +9,36 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------
-# M6 straps between the reserved bands
+# M6 straps above the reserved region
 # ----------------------------------------------------------------------------
-# The straps follow the M6 obstructions of the floorplan: one VDD and VSS
-# pair in the middle of each free stretch, so no strap enters a band. The
-# straps are the partition's supply pins.
+# The floorplan leaves the south third of M6 to the top, so the VDD and VSS
+# pairs start 1 um above it and repeat every 10.8 um to the north edge. The
+# straps are the partition's supply pins. The south third reaches them over
+# the M5 straps.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
-set bands {}
+set reserved {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[[$box getTechLayer] getName] eq "M6"} {
-        lappend bands [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        lappend reserved [expr {[$box yMax] / double($dbu)}]
     }
 }
-set bands [lsort -real -index 0 $bands]
-if {[llength $bands] < 2} {
-    utl::error FLW 901 "pdn.tcl needs the M6 bands of the floorplan, found [llength $bands]"
+if {[llength $reserved] != 1} {
+    utl::error FLW 901 "pdn.tcl needs the one reserved M6 region of the floorplan, found [llength $reserved]"
 }
-
-set band_pitch  [expr {[lindex $bands 1 0] - [lindex $bands 0 0]}]
-set band_height [expr {[lindex $bands 0 1] - [lindex $bands 0 0]}]
+set reserved_top [lindex $reserved 0]
 
 set m6_width   0.288
 set m6_spacing 0.096
+set m6_pitch   10.8
 set pair_width [expr {2 * $m6_width + $m6_spacing}]
-set gap_middle [expr {[lindex $bands 0 0] - ($band_pitch - $band_height) / 2.0}]
-set m6_offset  [expr {$gap_middle - $pair_width / 2.0 - [$core yMin] / double($dbu)}]
+set core_y0    [expr {[$core yMin] / double($dbu)}]
+set core_y1    [expr {[$core yMax] / double($dbu)}]
+set m6_offset  [expr {$reserved_top - $core_y0 + 1.0}]
+set m6_count   [expr {int(($core_y1 - $core_y0 - $m6_offset - $pair_width) / $m6_pitch) + 1}]
 
 # ----------------------------------------------------------------------------
 # Standard-cell grid
@@ -50,7 +51,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # static drop was 0.94%, over the partition's share of 0.75%
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
-    -pitch $band_pitch -offset $m6_offset
+    -pitch $m6_pitch -offset $m6_offset -number_of_straps $m6_count
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
