@@ -209,9 +209,12 @@ request, still high in those cycles, is not granted twice.
 
 The merge is built as two chains running toward the centre of the row, west
 (partitions 0 to 3) and east (partitions 7 to 4), so that a cut through the row
-crosses one beat bus. Chain registers sit under the pair boundaries 1/2 and 5/6
-and at each chain's end beside the root, and the root feeds the two bank write
-registers of each reorder slice. A chain register takes its beat and, one
+crosses one beat bus. Each partition's bus joins its chain in an OR of its own
+right under the partition (partition 0 in that of partition 1, and 7 in that of
+6), and the join outputs are kept as nets through synthesis, because one OR of
+three buses would pull two of them to one place. Chain registers sit under the
+pair boundaries 1/2 and 5/6 and at each chain's end beside the root, and the
+root feeds the two bank write registers of each reorder slice. A chain register takes its beat and, one
 cycle later, the zero that its inputs then carry, so it reads zero whenever it
 holds no beat. The chain-end registers and the root are therefore a plain OR
 with no mask. Each 128-bit group and the field group of a chain register has
@@ -921,7 +924,7 @@ pins on the west edge.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both levels have rails on M1 and M2 and straps on M5 and M6. The partition's
-supply pins are its M6 straps outside the reserved bands. The top adds a mesh on
+supply pins are its M6 straps north of the reserved region. The top adds a mesh on
 M7, M8 and M9 over the whole die, joined to the partitions' M6 pins and to the
 SRAMs' M4 pins. M8 and M9 carry supply only.
 

@@ -41,9 +41,14 @@ export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(GRE_PORT_VIEWS)/gre_port_slow.lib
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(GRE_PORT_VIEWS)/gre_port_fast.lib
 
-# The platform's bars on small cells, and DFFHQx4, which has no scan twin.
-# Scan flops and clock gates are in use, so they stay free.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+# The platform's bars on small cells, but for the hold buffers HB1 to HB4,
+# and DFFHQx4, which has no scan twin. Scan flops and clock gates are in
+# use, so they stay free. The MAC inputs need about 75 ps of hold delay at
+# the fast corner in the north channel's few rows (section 7.3 of the
+# specification), which two or three HB4xp67 give.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+                                 AOI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* OAI31xp67_ASAP7* \
+                                 DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
 # ------------------------------------------------------------------
 # Floorplan
@@ -55,7 +60,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
 export POST_TAPCELL_TCL    = $(TOP_FLOW_DIR)/row_taps.tcl
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL        = $(TOP_FLOW_DIR)/track_count.tcl
+export POST_PDN_TCL        = $(TOP_FLOW_DIR)/post_pdn.tcl
 
 # Keep-outs: rows are cut 1.08 um round every macro. macros.tcl places every
 # macro, and the stock macro placer's halos would soft-block whole slice
@@ -83,6 +88,10 @@ export GPL_TIMING_DRIVEN      = 0
 # moved, and repair strung buffers along them.
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL      = $(TOP_FLOW_DIR)/repair_room.tcl
+
+# With the hold buffers free, the smallest buffer would be HB1xp67
+export BUFFER_PORTS_ARGS   = -buffer_cell BUFx2_ASAP7_75t_R
+
 export NUM_CORES           = 4
 
 # Wire values, clock nets on M5
@@ -95,7 +104,7 @@ export FASTROUTE_TCL         = $(TOP_FLOW_DIR)/global_route.tcl
 # route is taken through with its overflow and detailed routing stops after
 # its first passes, so that the layout and its sign-off show every miss.
 # Timing met after the tree, so the repair at global route is left out.
-export GLOBAL_ROUTE_ARGS            = -congestion_iterations 10 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 50 -critical_nets_percentage 0 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR      = 1
 export DETAILED_ROUTE_END_ITERATION = 3
 

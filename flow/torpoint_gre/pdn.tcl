@@ -8,20 +8,29 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M6 straps: a pair in the middle of the south strip, which has no other
-# way up to the mesh
+# M6 straps: a pair in the middle of the south strip and one in the middle
+# of the north channel's rows, which have no other way up to the mesh. The
+# pitch is the one nearest 10.8 um that puts a pair in both.
 set block [ord::get_db_block]
 set to_um [expr { 1.0 / [$block getDbUnitsPerMicron] }]
 set core_box [$block getCoreArea]
-set m6_pitch 10.8
 set m6_pair [expr { 2 * 0.288 + 0.096 }]
 set row_bottom [expr { [$core_box yMax] }]
+set port_top [expr { [$core_box yMin] }]
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq "fakeram_256x128" } {
-    set row_bottom [expr { min($row_bottom, [[$inst getBBox] yMin]) }]
+  switch -- [[$inst getMaster] getName] {
+    fakeram_256x128 { set row_bottom [expr { min($row_bottom, [[$inst getBBox] yMin]) }] }
+    gre_port        { set port_top [expr { max($port_top, [[$inst getBBox] yMax]) }] }
   }
 }
-set south_offset [expr { ($row_bottom - [$core_box yMin]) * $to_um / 2 - $m6_pair / 2 }]
+set south_centre [expr { ($row_bottom - [$core_box yMin]) * $to_um / 2 }]
+set north_rows [expr { ($port_top - [$core_box yMin]) * $to_um + $::env(MACRO_ROWS_HALO_Y) }]
+set north_centre [expr { ($north_rows + ([$core_box yMax] - [$core_box yMin]) * $to_um) / 2 }]
+set m6_count [expr { round(($north_centre - $south_centre) / 10.8) }]
+set m6_pitch [expr { round(1000 * ($north_centre - $south_centre) / $m6_count) / 1000.0 }]
+set south_offset [expr { $south_centre - $m6_pair / 2 }]
+utl::report [format "M6 straps: pitch %.3f um, pairs centred at %.3f and %.3f um above the core" \
+  $m6_pitch $south_centre [expr { $south_centre + $m6_count * $m6_pitch }]]
 
 # Cell rails and straps as in the partition, but M5 at half its pitch: the
 # rails of the reorder store's control column and the south strip dropped

@@ -20,12 +20,35 @@ proc on_track { layer_name x } {
   return [expr { double($origin + $track * $step) / $dbu }]
 }
 
-# Planes: MAC streams, clock and reset above each partition
+# Planes: MAC streams, clock and reset above each partition. Each of these
+# ports leads straight to a partition pin and stands exactly above it, on
+# its layer, so that the net is one short wire across the north channel.
+proc partition_pin { port } {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getInst] getMaster] eq [[lindex [instances_of gre_port] 0] getMaster] } {
+      return [list [$iterm getInst] [$iterm getMTerm]]
+    }
+  }
+  return {}
+}
+
+set partitions [port_partitions]
 for { set plane 0 } { $plane < 8 } { incr plane } {
   set x0 $region(port_x,$plane)
   set x1 [expr { $x0 + $region(port_w) }]
-  place_pin -pin_name port_clk_$plane -layer M5 -location [list [on_track M5 [expr { ($x0 + $x1) / 2 }]] $region(height)]
-  set_io_pin_constraint -pin_names [get_ports [list mac${plane}_* port_rst_n_$plane]] -region [edge_span top $x0 $x1]
+  foreach port [get_ports [list mac${plane}_* port_clk_$plane port_rst_n_$plane]] {
+    set name [get_full_name $port]
+    lassign [partition_pin $name] inst mterm
+    if { $inst eq "" || $inst ne [lindex $partitions $plane] } {
+      error "port $name does not lead to a pin of partition $plane"
+    }
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set layer [[$box getTechLayer] getName]
+    set x [expr { $x0 + [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] }]
+    place_pin -pin_name $name -layer $layer -location [list [on_track $layer $x] $region(height)] -force_to_die_boundary
+  }
 }
 
 # Host stream: each slice's data under its macro pair, the rest under the centre
@@ -44,7 +67,7 @@ set_io_pin_constraint -pin_names $host_control \
   -region [edge_span bottom $region(pair_x,3) [expr { $region(pair_x,4) + $region(pair_w) }]]
 
 # Core clock and reset at the south edge centre
-place_pin -pin_name core_clk -layer M5 -location [list [on_track M5 $region(root_x)] 0]
+place_pin -pin_name core_clk -layer M5 -location [list [on_track M5 $region(root_x)] 0] -force_to_die_boundary
 set_io_pin_constraint -pin_names [get_ports core_rst_n] -region [edge_span bottom [expr { $region(root_x) - 2 }] [expr { $region(root_x) + 2 }]]
 
 # DMA on the south edge, under the west region, so its buses do not run

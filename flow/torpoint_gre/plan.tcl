@@ -10,11 +10,11 @@
 # aspect ratio that holds the row with its channels and this column.
 set ::plan(aspect)          2.5
 set ::plan(core_margin)     0.54
-set ::plan(north_channel)   1.08
+set ::plan(north_channel)   3.24
 set ::plan(side_edge)       4.32
 set ::plan(channel_min)     2.16
 set ::plan(channel_max)    12.0
-set ::plan(merge_band)     18.36
+set ::plan(merge_band)     28.08
 set ::plan(south_min)       4.32
 
 # Reorder row: eight pairs, pins facing across the slice channel, and a

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] plan.tcl]
 array set region [plan_regions]
 
 # Cell density that sizes each region
-set ::region_density 0.5
+set ::region_density 0.4
 
 # ------------------------------------------------------------------
 # Registers by connectivity
@@ -66,8 +66,9 @@ proc beat_registers { inst } {
   return [registers_from $pins]
 }
 
-# Registers with the logic in front of their data pins and their clock
-# gates, leaving out cells that an earlier group took
+# Registers with the logic in front of their data pins, their output
+# inverters and their clock gates, leaving out cells that an earlier group
+# took
 proc with_logic { registers } {
   set pins [get_pins -of_objects [get_cells $registers] \
     -filter "direction == input && is_clock == false && name != SE && name != SI"]
@@ -78,7 +79,21 @@ proc with_logic { registers } {
       lappend cells [get_full_name $cell]
     }
   }
+  # A scan flop has only QN, so most registers drive an inverter, which
+  # stays beside them
   set block [ord::get_db_block]
+  foreach name $registers {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if { [$load isInputSignal] && [string match INV* [[[$load getInst] getMaster] getName]] } {
+          lappend cells [[$load getInst] getName]
+        }
+      }
+    }
+  }
   foreach name $registers {
     set clock_net [[[$block findInst $name] findITerm CLK] getNet]
     if { $clock_net eq "NULL" } {
@@ -165,6 +180,45 @@ set partitions [port_partitions]
 for { set plane 0 } { $plane < 8 } { incr plane } {
   set first($plane) [beat_registers [lindex $partitions $plane]]
 }
+# Chain joins: the OR gates that each partition's beat pins load. Partition
+# 0 joins partition 1's gates and partition 7 partition 6's. They are taken
+# here, ahead of the chain registers whose logic they feed.
+proc beat_loads { inst } {
+  set loads {}
+  set pins [get_pins -of_objects [get_cells [$inst getName]] \
+    -filter "direction == output && name =~ beat_* && name != beat_req && name != beat_bank && name != beat_urgent"]
+  foreach pin $pins {
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if { ![get_property $cell is_sequential] && ![[[sta::sta_to_db_inst $cell] getMaster] isBlock] } {
+        lappend loads [get_full_name $cell]
+      }
+    }
+  }
+  return [lsort -unique $loads]
+}
+
+for { set plane 1 } { $plane < 7 } { incr plane } {
+  set join($plane) [beat_loads [lindex $partitions $plane]]
+  if { [llength $join($plane)] == 0 } {
+    error "merge chain: no join gates under partition $plane"
+  }
+  foreach cell $join($plane) {
+    set ::taken($cell) 1
+  }
+}
+foreach { head next } {0 1 7 6} {
+  set outside {}
+  foreach cell [beat_loads [lindex $partitions $head]] {
+    if { [lsearch -sorted $join($next) $cell] < 0 } {
+      lappend outside $cell
+    }
+  }
+  if { [llength $outside] } {
+    error "merge chain: partition $head loads [llength $outside] gates outside partition $next's joins"
+  }
+}
+
 set west_mid [common $first(0) $first(1)]
 set west_end [common $first(2) $first(3)]
 set east_end [common $first(5) $first(4)]
@@ -224,8 +278,11 @@ foreach stage {west_mid west_end east_end east_mid} {
   }
 }
 
+# The joins take a strip along the top of the band, under their
+# partitions' pins; the other groups share the rest of its height.
+set join_strip 2.7
 set band_low [expr { $region(band_bottom) + $::env(MACRO_ROWS_HALO_Y) }]
-set band_high [expr { $region(band_top) - $::env(MACRO_ROWS_HALO_Y) }]
+set band_high [expr { $region(band_top) - $::env(MACRO_ROWS_HALO_Y) - $join_strip }]
 set band_height [expr { $band_high - $band_low }]
 
 # Registers by the slice that their bits reach; bits that reach several
@@ -308,6 +365,11 @@ set band_min_width 4.32
 set band_items {}
 proc band_item { name cells aim } {
   upvar band_items band_items band_height band_height band_min_width band_min_width
+  # A cell belongs to the first item that lists it: the end registers' logic
+  # cones reach back through the joins to the mid registers' inverters.
+  foreach cell $cells {
+    set ::taken($cell) 1
+  }
   if { [llength $cells] } {
     lappend band_items [list $name $cells $aim [expr { max($band_min_width, [band_width $cells $band_height]) }]]
   }
@@ -405,6 +467,11 @@ foreach cluster $clusters {
     place_group $name $cells $x $band_low [expr { $x + $width }] $band_high
     set x [expr { $x + $width }]
   }
+}
+
+for { set plane 1 } { $plane < 7 } { incr plane } {
+  place_group join_$plane $join($plane) $region(port_x,$plane) $band_high \
+    [expr { $region(port_x,$plane) + $region(port_w) }] [expr { $band_high + $join_strip }]
 }
 
 # ------------------------------------------------------------------

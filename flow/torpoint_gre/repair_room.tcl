@@ -25,7 +25,8 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# Hard blockages beside, between and above the partitions
+# Hard blockages beside and between the partitions; the north channel's
+# rows stay open for the MAC ports' buffers
 set core_x0 [lindex $region(core) 0]
 set core_x1 [lindex $region(core) 2]
 set core_y1 [lindex $region(core) 3]
@@ -36,15 +37,21 @@ foreach inst $partitions {
   lappend edges [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]]
 }
 lappend edges $core_x1
+set port_top [[[lindex $partitions 0] getBBox] yMax]
+set north_rows $core_y1
+foreach row [$block getRows] {
+  set row_y [[$row getBBox] yMin]
+  if { $row_y >= $port_top && [$row getSiteCount] * [[$row getSite] getWidth] > [[[lindex $partitions 0] getBBox] getDX] } {
+    set north_rows [expr { min($north_rows, [microns $row_y]) }]
+  }
+}
 set blockages 0
 foreach { west east } $edges {
   if { $east > $west } {
-    create_blockage -region [list $west $zone_y0 $east $core_y1]
+    create_blockage -region [list $west $zone_y0 $east $north_rows]
     incr blockages
   }
 }
-create_blockage -region [list $core_x0 [microns [[[lindex $partitions 0] getBBox] yMax]] $core_x1 $core_y1]
-incr blockages
 utl::report "Partition row: $blockages hard blockages"
 
 # ------------------------------------------------------------------
