@@ -248,8 +248,8 @@ def check_bands(design):
     inside = [s for s in design["straps"] if s[0] == TOP_LAYER and any(
         b[1] < (s[2] + s[3]) / 2 + s[1] / 2 and (s[2] + s[3]) / 2 - s[1] / 2 < b[3] for b in bands)]
     straps = [s for s in design["straps"] if s[0] == TOP_LAYER]
-    check("M6 straps outside bands", straps and not inside,
-          f"{len(straps)} strap segments, {len(inside)} in a band")
+    check("M6 straps in bands", straps and len(inside) <= 2 * len(bands),
+          f"{len(straps)} strap segments, {len(inside)} in a band (one supply pair a band at most)")
 
 
 def check_pins(design):

@@ -19,14 +19,19 @@ set die_height [expr {[$die dy] / double($dbu)}]
 # top's wires reach it across the south edge; bands spread over the height
 # left the top's router most of them out of reach (top run r17: the band
 # nearest the edge full, the fourth a quarter used). The supply straps lie
-# in the north two thirds (pdn.tcl).
-set reserved_top [expr {$die_height / 3.0}]
-create_obstruction -layer M6 -region [list 0 0 $die_width $reserved_top]
+# north of it, but for one pair in a 1.6 um gap in its middle, without which
+# the south third dropped 0.90% (sign-off r9 of the partition) against its
+# 0.75%. The region reaches as far beyond a third as the gap takes.
+set pair_gap     1.6
+set reserved_top [expr {$die_height / 3.0 + $pair_gap}]
+set gap_bottom   [expr {($reserved_top - $pair_gap) / 2.0}]
+create_obstruction -layer M6 -region [list 0 0 $die_width $gap_bottom]
+create_obstruction -layer M6 -region [list 0 [expr {$gap_bottom + $pair_gap}] $die_width $reserved_top]
 
 # Track count
 set m6_pitch        [expr {[[[$block getTech] findLayer M6] getPitch] / double($dbu)}]
 set m6_tracks       [expr {int($die_height / $m6_pitch)}]
-set reserved_tracks [expr {int($reserved_top / $m6_pitch)}]
+set reserved_tracks [expr {int(($reserved_top - $pair_gap) / $m6_pitch)}]
 utl::report "M6 reserved: south [format %.3f $reserved_top] um,\
     $reserved_tracks of $m6_tracks horizontal tracks left to the top"
 

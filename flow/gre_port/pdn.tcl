@@ -12,9 +12,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M6 straps above the reserved region
 # ----------------------------------------------------------------------------
 # The floorplan leaves the south third of M6 to the top, so the VDD and VSS
-# pairs start 1 um above it and repeat every 10.8 um to the north edge. The
-# straps are the partition's supply pins. The south third reaches them over
-# the M5 straps.
+# pairs start 1 um above it and repeat every 10.8 um to the north edge, with
+# one more pair in the middle of the south third. The straps are the
+# partition's supply pins.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -23,13 +23,15 @@ set reserved {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[[$box getTechLayer] getName] eq "M6"} {
-        lappend reserved [expr {[$box yMax] / double($dbu)}]
+        lappend reserved [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
 }
-if {[llength $reserved] != 1} {
-    utl::error FLW 901 "pdn.tcl needs the one reserved M6 region of the floorplan, found [llength $reserved]"
+set reserved [lsort -real -index 0 $reserved]
+if {[llength $reserved] != 2} {
+    utl::error FLW 901 "pdn.tcl needs the two parts of the reserved M6 region of the floorplan, found [llength $reserved]"
 }
-set reserved_top [lindex $reserved 0]
+set reserved_top [lindex $reserved 1 1]
+set gap_middle   [expr {([lindex $reserved 0 1] + [lindex $reserved 1 0]) / 2.0}]
 
 set m6_width   0.288
 set m6_spacing 0.096
@@ -52,6 +54,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
     -pitch $m6_pitch -offset $m6_offset -number_of_straps $m6_count
+# One pair in the gap in the middle of the reserved region
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
+    -pitch $m6_pitch -offset [expr {$gap_middle - $pair_width / 2.0 - $core_y0}] -number_of_straps 2
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
