@@ -280,7 +280,7 @@ foreach stage {west_mid west_end east_end east_mid} {
 
 # The joins take a strip along the top of the band, under their
 # partitions' pins; the other groups share the rest of its height.
-set join_strip 2.7
+set join_strip 5.4
 set band_low [expr { $region(band_bottom) + $::env(MACRO_ROWS_HALO_Y) }]
 set band_high [expr { $region(band_top) - $::env(MACRO_ROWS_HALO_Y) - $join_strip }]
 set band_height [expr { $band_high - $band_low }]
