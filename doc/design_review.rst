@@ -457,16 +457,38 @@ targets, and sign-off checks are those of the sign-off command.
      - The top's global route overflows with every arrangement of the merge band
        tried: by 0.89 to 1.20 million tracks, over half of the die above what
        detailed routing can fill, the band's centre at about 29 times its capacity.
-       The beat buses of partitions 2 to 5 and of both mid chain registers meet in
-       the band's centre, where the repeaters that their length needs (about 70,000
-       repair buffers in all) hold them on M2 to M6, and the top's cells fill 78% of
-       their rows. A detailed route taken through the overflow stopped at 1.7
-       million violations.
+       A detailed route taken through the overflow stopped at 1.7 million
+       violations.
      - critical
-     - Open. The floorplan's own track count (section 7.4) passes, so it counts too
-       few wires: the buses' fan-out into the chain ends and the repeaters are not
-       in it. A wider die with a 30 um band gained only 15% and left the region at
-       42% utilization. The merge needs fewer or shorter horizontal buses, for
-       example each partition's beat joined to its chain right under the partition
-       so that every cut carries one bus, and the top more tracks over the row.
-     - top runs r6 to r11 (global route), r8 (detailed route)
+     - Reduced, open. The causes found in runs r12 to r21 and their fixes: ORs of
+       three beat buses placed between partitions (one kept OR per partition,
+       in a strip under it); the MAC inputs' hold delay taken from buffers in
+       the band (R44); mid registers' inverters placed at the centre (kept with
+       their registers, one band group a cell); the partition's reserved M6
+       spread over its height out of the router's reach (its south third
+       instead); too few tracks in the band (28.08 um). The overflow fell to
+       17,818 tracks and the detailed route to 9,404 violations, where the join
+       strip meets the plane links and the chain ends. The band's groups there
+       need more room.
+     - top runs r12 to r23 (global and detailed route)
+   * - R44
+     - A partition clocks its MAC registers about 75 ps after its ``port_clk``
+       pin at the fast corner, which its timing view charges to the hold time of
+       every MAC input. The top's MAC inputs have no minimum delay outside, so
+       each needs that much hold delay between the die pin and the partition
+       pin. The north channel had no rows, and the repair put up to eight
+       buffers on each input in the band, 110 um away (15,182 buffers on r11).
+     - serious
+     - The north channel is 3.24 um with rows 1.08 um above the partitions,
+       each MAC and port clock port stands exactly above its partition pin, and
+       the port buffers and two or three HB4xp67 hold cells of each input stand
+       there.
+     - top runs r14 to r23 (hold after the tree at the fast corner)
+   * - R45
+     - With the partition's reserved M6 in its south third only, its cells
+       there reach the M6 supply straps over 37 um of M5, and the partition's
+       static drop rose to 0.90% against its 0.75% share.
+     - serious
+     - One supply pair in a 1.6 um gap in the middle of the reserved region,
+       which reaches 1.6 um further north so that the top keeps its tracks.
+     - ``ir`` of the partition's sign-off

@@ -776,7 +776,7 @@ A_port      partition standard-cell area                    first synthesis
 A_top       top standard-cell area                          first synthesis
 A_sram      top SRAM area                                   25,281 um2
 u           starting utilization                            0.52
-n, b, s     north channel, merge band, south strip          1.08, 18.36, 4.32 um
+n, b, s     north channel, merge band, south strip          3.24, 28.08, 4.32 um
 r           reorder row (fakeram_256x128 height)            84 um
 c, e        channel between partitions, side edge           2.16 to 12, 4.32 um
 ==========  ==============================================  ====================
@@ -834,16 +834,17 @@ torpoint_gre    41,465 (own)     6,639 um2       18,000 planned. The four 1,024-
 TAGS = 48 is kept although 64 comes nearer the estimate, because the larger
 partition leaves the top's own region further from 52% (section 7.1) while the
 testbench's network round trip is covered either way. With A_port = 3,402 um2
-the partition footprint is 60.6 x 111.0 um at 52%. The column is then 1.08 +
-110.97 + 18.36 + 84 + 4.56 = 218.97 um, the die 546.9 x 219.0 um, the channels
-between partitions 7.65 um, and the top's own region started at
-(6,661 + 25,281) / 65,144 = 49.0%. With the plane links, pin registers and
-per-bank slice registers that timing called for, the top's cells take 8,009
-um2 at synthesis and the region starts at (8,009 + 25,281) / 65,144 = 51.1%.
-This misses the 52% target, and the miss is listed as open. A partition of about 63.7 x 105.5 um with 2.16 um channels
-would bring the top to about 54%, but it shortens the partition and needs a
-taller merge band for the track count of section 7.4, so it is left to the
-next floorplan iteration.
+the partition footprint is 60.6 x 111.0 um at 52%. With a 1.08 um north
+channel and an 18.36 um band the die was 546.9 x 219.0 um, the channels
+7.65 um, and the top's own region started at (8,009 + 25,281) / 65,144 =
+51.1%. That band could not be routed (design review R43): the merge chains
+need more horizontal tracks than it has, and the MAC inputs need hold delay
+in rows at the north edge. The north channel is therefore 3.24 um with rows
+and the band 28.08 um. The column is 3.24 + 110.97 + 28.08 + 84 + 4.56 =
+230.85 um, the die 576.72 x 230.85 um (133,136 um2), the channels 11.91 um,
+just under the 12 um limit, and the top's region starts at (8,168 + 25,281)
+/ 78,453 = 42.6%. This misses the 52% target, and the miss is listed as
+open.
 
 7.3 Regions
 ~~~~~~~~~~~
@@ -853,12 +854,15 @@ The regions of the die are listed in the following table, from north to south.
 ==================  ======================================  ==============================================
 Region              Place                                   Contents
 ==================  ======================================  ==============================================
-North channel       1.08 um under the north edge            no rows; the MAC pins face the partitions'
-                                                            own, and each port_clk_N has one sink
+North channel       3.24 um under the north edge            rows 1.08 um above the partitions: the MAC
+                                                            and port clock ports stand above their
+                                                            partition pins, with their port buffers
+                                                            and hold delays
 Partition row       north edge, channels 2.16 to 12 um      ``u_port0`` (west) to ``u_port7`` (east), R0;
                                                             no cells in the channels
-Merge band          18.36 um under the row, full width      chain registers, root, arbiter, plane
-                                                            links beside each partition's south edge
+Merge band          28.08 um under the row, full width      join ORs in a strip at its top under each
+                                                            partition; chain registers, root, arbiter,
+                                                            plane links beside each partition's edge
 Reorder row         centre, under the band                  eight macro pairs of about 43.4 um, 2 um apart
 West region         west of the reorder row                 register block, command queue, index fetch,
                                                             key cache, translation, dispatch, 5 SRAMs
@@ -872,11 +876,15 @@ bank write registers, read multiplexer and output registers. The SRAMs obstruct
 only M1 to M4, so M5 to M7 run over them. The command and AHB-Lite ports are on
 the west edge.
 
-The channels beside, between and above the partitions carry only wires. The
-taps and row ends of their rows are removed, and once global placement has
-placed the units in their regions, the channels are closed by hard
-placement blockages and the regions are released, so that repair and clock
-buffers stand south of the row beside the cells that they serve. Scan chains
+The channels beside and between the partitions carry only wires. The taps
+and row ends of their rows are removed, and once global placement has placed
+the units in their regions, the channels are closed by hard placement
+blockages and the regions are released, so that repair and clock buffers
+stand south of the row beside the cells that they serve. The north
+channel's rows stay open. Each partition clocks its MAC registers about 75
+ps after its ``port_clk`` pin at the fast corner, and the MAC inputs have no
+minimum delay outside, so each input needs that much hold delay, which two or
+three HB4xp67 cells give right at the pin. Scan chains
 are stitched by location on that final global placement (section 3.2).
 
 7.4 Track count at a cut
@@ -886,21 +894,24 @@ The beat buses run east-west along the row. A vertical cut through a partition
 crosses one beat bus of 1,038 wires (data, slot, write, commit, count and
 error) and the four handshake wires of each partition between the cut and the
 root, at most 16. The top owns the horizontal tracks on M4 and M6 that are
-listed in the following table for a partition 120 um tall, with M2 left to the
-cells and M8 to the supply.
+listed in the following table, with M2 left to the cells and M8 to the supply.
 
 ===========================================  ========  ======
 Tracks at a cut through a partition          Height    Tracks
 ===========================================  ========  ======
-reserved M6 over the partition (one third)   120 um    625
-merge band, M4 (48 nm pitch)                 18.36 um  382
-merge band, M6 (64 nm pitch)                 18.36 um  286
-north channel, M4 and M6                     1.08 um   38
-total                                                  1,331
+reserved M6, the partition's south third     36.99 um  577
+merge band, M4 (48 nm pitch)                 28.08 um  585
+merge band, M6 (64 nm pitch)                 28.08 um  438
+north channel, M4 and M6                     3.24 um   118
+total                                                  1,718
 ===========================================  ========  ======
 
-The cut is therefore filled to 1,054 of 1,331 tracks (79%), before the top's
-M6 supply straps take their share. The floorplan script counts the free tracks
+The cut is therefore filled to 1,054 of 1,718 tracks (61%), before the top's
+M6 supply straps take their share. This count leaves out the slice words
+from the root and the wires from translation to the dispatcher, which also
+run along the band (300 to 700 wires at a cut in run r15), and the cells'
+own wiring in the band. The global route is therefore the judge of the
+band (runs r12 to r21). The floorplan script counts the free tracks
 and the crossing wires at every cut through the row and through the reorder
 row, and fails where a cut is filled beyond 90%. Over the reorder row the
 request buses (two of 115 wires, one for each half of the row, with LIFETIME

@@ -17,3 +17,17 @@ r8,ceb545c,torpoint_gre,5_2_route,19.8,0.0,8.0,1187469,1734721,
 r9,ceb545c,torpoint_gre,5_1_grt,19.3,0.0,8.0,1017345,,
 r11,6355294,torpoint_gre,5_1_grt,23.3,0.0,8.0,888595,,
 r7,c70b992,gre_port,signoff,51.2,0.0,5.0,2,0,4573.7
+r12,854e393-dirty,torpoint_gre,5_1_grt,,,-96.5,846581,,
+r13,854e393-dirty,torpoint_gre,5_1_grt,,,-96.5,478490,,
+r14,854e393-dirty,torpoint_gre,5_1_grt,19.9,0.0,8.0,399002,,
+r15,854e393-dirty,torpoint_gre,5_1_grt,9.5,0.0,8.0,211900,,
+r16,854e393-dirty,torpoint_gre,5_1_grt,,,,356638,,
+r17,854e393-dirty,torpoint_gre,5_1_grt,19.0,0.0,8.0,151022,,
+r18,854e393-dirty,torpoint_gre,5_2_route,25.0,0.0,8.0,94141,53680,
+r19,854e393-dirty,torpoint_gre,5_1_grt,3.2,0.0,8.0,90119,,
+r20,beda990,torpoint_gre,5_1_grt,17.0,0.0,8.0,75685,,
+r21,beda990-dirty,torpoint_gre,5_2_route,2.7,0.0,7.9,17818,9404,
+r22,beda990-dirty,torpoint_gre,5_1_grt,20.4,0.0,8.0,19354,,
+r8,1f77db8,gre_port,6_final,39.4,0.0,8.0,,0,
+r9,b891bfe,gre_port,6_final,45.2,0.0,8.2,,0,
+r10,181ffce,gre_port,signoff,42.9,0.0,6.0,,0,4565.6

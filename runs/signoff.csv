@@ -1,20 +1,20 @@
 name,figure,value
-gre_port,bench_payload128_gbps,713
-gre_port,bench_payload_gbps,776.4
+gre_port,bench_payload128_gbps,712.2
+gre_port,bench_payload_gbps,772.8
 gre_port,bench_retire_gbps,1196.7
-gre_port,cell_area_um2,4573.7
+gre_port,cell_area_um2,4565.55
 gre_port,core_area_um2,6539.33
 gre_port,die_area_um2,6723.45
 gre_port,excepted_endpoints,1308
 gre_port,exceptions,24
-gre_port,hold_slack_ns,0.004959
+gre_port,hold_slack_ns,0.006007
 gre_port,max_delays_ns,2.13333
 gre_port,period_ns,0.853333
-gre_port,power_mw,5.00708
-gre_port,setup_slack_ns,0.051228
+gre_port,power_mw,4.82121
+gre_port,setup_slack_ns,0.042903
 gre_port,synth_cells,18069
 gre_port,timed_endpoints,37440
-gre_port,wire_length_um,161172
+gre_port,wire_length_um,161141
 torpoint_gre,bench_payload128_gbps,712.2
 torpoint_gre,bench_payload_gbps,772.8
 torpoint_gre,bench_retire_gbps,1196.7

@@ -1,4 +1,4 @@
-torpoint_gre r12 to r21: making room for the merge chains
+torpoint_gre r12 to r22: making room for the merge chains
 =========================================================
 
 These runs took the top from placement to the global route after each
@@ -28,6 +28,9 @@ r17    merge band 24.84 um, joins at the top again                     151,022  
 r18    the partition's reserved M6 is its south third                  94,141      162%       +25.0/+8.0    5,540
 r19    band groups at 30% density, 50 rounds, no timing weight         90,119      317%       +3.2/+8.0     5,712
 r20    merge band 28.08 um, groups at 40%                              75,685      151%       +17.0/+8.0    5,219
+r21    join strip 5.4 um, global-route adjustments 0.25 (M2), 0.20     17,818      147%       +2.7/+7.9     5,811
+       (M3), 0.15 (M4), 0.05 (M5 to M7)
+r22    join strip 8.1 um, groups at 45% (not kept)                     19,354      144%       +20.4/+8.0    5,673
 =====  ==============================================================  ==========  =========  ============  ===========
 
 2 Findings
@@ -64,10 +67,18 @@ next to the band, and r17 and r20 made the band taller.
 3 Detailed routing
 ------------------
 
-The detailed router was run on r18: after 160,527 violations in its first
-pass it reached 53,680 after five and stopped (DRT-9910, DRT-9976: the
-layout does not close), and the flow ended on unrouted nets. No routed
-layout was written.
+The detailed router was run on r18, r20 and r21. On r18 it went from
+160,527 violations after its first pass to 53,680 after five and stopped
+(DRT-9910, DRT-9976: the layout does not close), and the flow ended on
+unrouted nets. On r20 it followed the same course (144,653, 190,637,
+96,301, 60,028, 56,649) and was stopped. On r21 it went from 98,586 to
+9,404 in five rounds and stopped (DRT-9984: the count fell from 9,166 to
+9,153 in 16 passes). Of r21's violations, 4,526 lie between x = 220 and 240
+um, 1,215 between 340 and 360 um and 1,167 between 120 and 140 um, all in
+the top 10 um of the band and the partitions' edge: where the join strip
+meets the plane links 3 and 4 and the chain ends, and the east end of
+partition 1's joins. By kind, 4,031 end-of-line keep-outs, 2,080 shorts and
+1,669 end-of-line spacings; by layer M4 3,017, M2 1,806 and M6 1,419.
 
 4 Cost
 ------
