@@ -68,8 +68,8 @@ PORT_LEF         ?= $(PORT_VIEWS)/gre_port.lef
 PORT_FLOW_LOGS   ?= $(BUILD)/gre_port/orfs/logs/asap7/gre_port/base
 TOP_FLOW_LOGS    ?= $(BUILD)/torpoint_gre/orfs/logs/asap7/torpoint_gre/base
 # The ECO round on the routed database repairs hold too (5_2_route.log)
-PORT_REPAIR_LOGS ?= $(PORT_FLOW_LOGS)/4_1_cts.log $(PORT_FLOW_LOGS)/5_1_grt.log $(PORT_FLOW_LOGS)/5_2_route.log
-TOP_REPAIR_LOGS  ?= $(TOP_FLOW_LOGS)/4_1_cts.log $(TOP_FLOW_LOGS)/5_1_grt.log
+PORT_REPAIR_LOGS ?= $(PORT_FLOW_LOGS)/2_1_floorplan.log $(PORT_FLOW_LOGS)/4_1_cts.log $(PORT_FLOW_LOGS)/5_1_grt.log $(PORT_FLOW_LOGS)/5_2_route.log
+TOP_REPAIR_LOGS  ?= $(TOP_FLOW_LOGS)/2_1_floorplan.log $(TOP_FLOW_LOGS)/4_1_cts.log $(TOP_FLOW_LOGS)/5_1_grt.log $(TOP_FLOW_LOGS)/5_2_route.log
 
 PORT_LEFS = $(ASAP7_LEFS)
 TOP_LEFS  = $(ASAP7_LEFS) $(SRAM_LEFS) $(PORT_LEF)

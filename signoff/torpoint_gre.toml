@@ -73,6 +73,24 @@ load_ff    = 5
 # ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["dma_req_addr[0]", "dma_req_addr[1]", "dma_req_addr[2]", "dma_req_addr[3]", "dma_req_addr[4]"]
+reason = "every DMA request reads one 32-byte block, so bits 4:0 of its address are zero (interface, DMA port)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_index_addr[0]", "cmd_index_addr[1]", "cmd_index_addr[2]", "cmd_index_addr[3]", "cmd_index_addr[4]"]
+reason = "the index vector is 32-byte aligned and bits 4:0 of its address are ignored (interface, command port)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_htrans[0]"]
+reason = "NONSEQ and SEQ both start an access and IDLE and BUSY none, so only HTRANS[1] is read (interface, AHB-Lite port)"
+
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

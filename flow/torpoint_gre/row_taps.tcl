@@ -13,7 +13,9 @@ array set region [plan_regions]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set zone_bottom [expr { round(($region(band_top) - $::env(MACRO_ROWS_HALO_Y)) * $dbu) }]
+# Rows just under the partition row keep their taps: they stay open to
+# cells, and their fill needs the wells tapped (sign-off of top run r23)
+set zone_bottom [expr { round($region(band_top) * $dbu) }]
 set port_top 0
 foreach inst [port_partitions] {
   set port_top [expr { max($port_top, [[$inst getBBox] yMax]) }]
