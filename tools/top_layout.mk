@@ -18,5 +18,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # ECO round after detailed routing
 # ----------------------------------------------------------------------------
 # The partition's round (eco_route.tcl) routes the changed nets again to
-# completion. The top's detailed routing stops after three passes while its
-# global route overflows, so the top has no ECO round yet.
+# completion. The top's detailed routing does not close yet (it ends with
+# some thousands of violations in the merge band), and an ECO round would
+# route again into them, so the top has none yet.
