@@ -31,3 +31,4 @@ r22,beda990-dirty,torpoint_gre,5_1_grt,20.4,0.0,8.0,19354,,
 r8,1f77db8,gre_port,6_final,39.4,0.0,8.0,,0,
 r9,b891bfe,gre_port,6_final,45.2,0.0,8.2,,0,
 r10,181ffce,gre_port,signoff,42.9,0.0,6.0,,0,4565.6
+r23,181ffce,torpoint_gre,6_final,-363.9,-99500,-23.9,13427,4072,13199.8
