@@ -74,7 +74,8 @@ ps.
 4 Not run
 ---------
 
-DRC, netlist simulation, IR drop, routing, clocks, sdc, constrained,
-exceptions and levels of the sign-off command had not finished when the
-session's time ran out, and flat timing, the top's scan shift and its
-four-state reset check were not run on this layout.
+DRC and netlist simulation of the sign-off command were not run on this
+layout, and its IR drop, routing, clocks, sdc, constrained, exceptions and
+levels checks had not finished when these records were written. Flat
+timing, the top's scan shift and its four-state reset check were not run on
+this layout.
