@@ -52,7 +52,7 @@ setup (-363.9 ps at SS) and hold (-23.9 ps at FF) on that route, shift-mode
 output hold at the hclk ports and scan outputs, the reset crossings into the
 partitions, and taps in the row pieces under the partition row's channels
 (a flow fix is committed, not yet seen on a layout). Each stands in
-`signoff/pending` with its figure. The RTL stays open to the band's last
+`signoff/pending` with its figure (`runs/torpoint_gre_r23.rst`). The RTL stays open to the band's last
 routing fixes, so it is not frozen.
 
 The bench has two runs, `workload` and `resets`, about 30 s together in the
