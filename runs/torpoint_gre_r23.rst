@@ -43,6 +43,7 @@ macros       pass (but the stale row)
 grid         pass (but the stale row)
 corners      pass (but the stale row)
 power        pass (but the stale row)
+ir           pass (but the stale row): 0.93% on VDD, 0.83% on VSS, over 53 M9 pin shapes each
 antenna      nothing to judge in the kit (but the stale row)
 structure    5 constant DMA address bits and 6 unread input bits not listed; now under [[allow]]
 placement    416 fill cells on wells without taps, in row pieces under the partition row
@@ -75,7 +76,7 @@ ps.
 ---------
 
 DRC and netlist simulation of the sign-off command were not run on this
-layout, and its IR drop, routing, clocks, sdc, constrained, exceptions and
-levels checks had not finished when these records were written. Flat
+layout, and its routing, clocks, sdc, constrained, exceptions and levels
+checks had not finished when these records were written. Flat
 timing, the top's scan shift and its four-state reset check were not run on
 this layout.

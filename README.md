@@ -46,7 +46,7 @@ is not closed and the layout is not clean. The top's layout checks were run on
 that layout (sign-off command, all but bench, coverage, mutants, netlist
 simulation and DRC, which are not run on it; the bench, coverage and mutants
 pass on the same RTL in `make ci`). Passing there: size, equivalence, the
-RTL match, the macros, the power grid, corners and power. Open there: the
+RTL match, the macros, the power grid, corners, power and static IR drop (0.93%). Open there: the
 route's shorts and one open net (LVS, parasitics), slew behind them,
 setup (-363.9 ps at SS) and hold (-23.9 ps at FF) on that route, shift-mode
 output hold at the hclk ports and scan outputs, the reset crossings into the
@@ -85,7 +85,7 @@ from the partition's sign-off run.
 | SLVT share | <= 35% of cells | 0.34% | 3.54% |
 | starting utilization | 52% | 52.0% | 42.6% (open) |
 | channels between partitions | <= 12 um | - | 11.91 um |
-| static IR drop | 0.75% partition, 2.25% top | 0.254% (sign-off, workload power 4.82 mW) | not measured on r23 in time |
+| static IR drop | 0.75% partition, 2.25% top | 0.254% (sign-off, workload power 4.82 mW) | 0.93% VDD, 0.83% VSS (sign-off on r23, estimate: typical-only SRAM views) |
 | DRC, LVS | no class beyond a stock block's | pass | not clean: 4,072 router violations (open) |
 | routing | no overflow, no router violations | 0 violations | global route 13,427 tracks over, 4,072 router violations (open) |
 | payload, 512-byte rows | >= 760 Gb/s | 772.8 Gb/s (bench, workload run) | |
