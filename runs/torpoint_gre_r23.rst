@@ -51,6 +51,7 @@ crossings    1,014 crossings of port_rst_n_N into the partitions unlisted; core_
 lvs          493 shorts, 1 open net of 98,596, 17 n-wells without taps
 parasitics   the open net has partial parasitics at SS, TT and FF
 electrical   876 pins over the slew limit at SS (up to 1.87 ns); cfg_hsize[2] without a port buffer
+routing      the routing check counts the router's violations (4,964 lines in its list, by rule and layer: corner and end-of-line spacing, cut and metal shorts) and the open net
 slack        setup -363.9 ps (SS, 899 endpoints), -46.6 ps (TT); hold -23.9 ps (FF), -10.6 ps (TT); shift output hold -173.7 ps at SS
 ===========  ==========================================================================
 
@@ -76,7 +77,7 @@ ps.
 ---------
 
 DRC and netlist simulation of the sign-off command were not run on this
-layout, and its routing, clocks, sdc, constrained, exceptions and levels
-checks had not finished when these records were written. Flat
+layout, and its clocks, sdc, constrained, exceptions and levels checks had
+not finished when these records were written. Flat
 timing, the top's scan shift and its four-state reset check were not run on
 this layout.
