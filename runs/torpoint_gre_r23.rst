@@ -78,6 +78,6 @@ ps.
 
 DRC and netlist simulation of the sign-off command were not run on this
 layout, and its clocks, sdc, constrained, exceptions and levels checks had
-not finished when these records were written. Flat
+not finished when the run was stopped after 66 minutes. Flat
 timing, the top's scan shift and its four-state reset check were not run on
 this layout.
