@@ -7,13 +7,25 @@
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
-# The tester drives scan_clk on every clock port.
+# The tester drives scan_clk on every clock port. It is declared once for
+# each port, with one waveform, so that each port's budget counts from the
+# tree of its own port, as in the functional mode: scan_clk on core_clk,
+# scan_clk_hclk on hclk and scan_clk_port_N on port_clk_N. The clocks are
+# not grouped, so every path between them is timed as a path of one clock.
+# With one clock name on every port, the budgets of the hclk and MAC ports
+# counted from the mean arrival of the core tree, 180 ps later than the hclk
+# registers' at the fast corner (run r23).
 set scan_period 10000.0
 
-create_clock -name scan_clk -period $scan_period [get_ports {core_clk hclk port_clk_*}]
+create_clock -name scan_clk      -period $scan_period [get_ports core_clk]
+create_clock -name scan_clk_hclk -period $scan_period [get_ports hclk]
+for {set plane 0} {$plane < 8} {incr plane} {
+    create_clock -name scan_clk_port_$plane -period $scan_period [get_ports port_clk_$plane]
+}
 
-set_clock_uncertainty -setup 100 [get_clocks scan_clk]
-set_clock_uncertainty -hold  10  [get_clocks scan_clk]
+set scan_clocks [get_clocks {scan_clk scan_clk_hclk scan_clk_port_*}]
+set_clock_uncertainty -setup 100 $scan_clocks
+set_clock_uncertainty -hold  10  $scan_clocks
 
 # ----------------------------------------------------------------------------
 # On-chip variation
@@ -42,25 +54,52 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 source /opt/signoff/sdc.tcl
 
-set scan_clock [at_mean_arrival scan_clk]
-
 # ----------------------------------------------------------------------------
 # Scan and functional ports
 # ----------------------------------------------------------------------------
 # The chains' ends get half the shift period. The functional ports are not
 # observed while shifting; they get the same budget, which keeps every path
-# from and to them timed.
+# from and to them timed. Each port counts from the clock of its domain:
+# chains 6N to 6N+3 and 48 to 55 are on core_clk, 6N+4 and 6N+5 on
+# port_clk_N and chain 56 on hclk (interface, scan port).
 set scan_outside [expr {0.50 * $scan_period}]
 
-set inputs  [get_ports {cmd_valid cmd_index_addr* cmd_rows* cmd_key* cmd_row_bytes* cmd_tag* dma_req_ready
-                         dma_rsp_valid dma_rsp_data* host_ready cfg_hsel cfg_haddr* cfg_htrans* cfg_hwrite
-                         cfg_hsize* cfg_hwdata* cfg_hready mac*_rx_* mac*_tx_ready scan_in*}]
-set outputs [all_outputs]
+proc shift_budget {clock inputs outputs} {
+    set outside [at_mean_arrival $clock]
+    if {[llength $inputs]} {
+        set_input_delay  {*}$outside -max $::scan_outside $inputs
+        set_input_delay  {*}$outside -min 0               $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$outside -max $::scan_outside $outputs
+        set_output_delay {*}$outside -min 0               $outputs
+    }
+}
 
-set_input_delay  {*}$scan_clock -max $scan_outside $inputs
-set_input_delay  {*}$scan_clock -min 0             $inputs
-set_output_delay {*}$scan_clock -max $scan_outside $outputs
-set_output_delay {*}$scan_clock -min 0             $outputs
+set core_scan {}
+for {set chain 0} {$chain < 57} {incr chain} {
+    if {$chain >= 48 && $chain < 56 || $chain < 48 && $chain % 6 < 4} {
+        lappend core_scan $chain
+    }
+}
+set core_scan_in  [get_ports [lmap chain $core_scan {format "scan_in\[%d\]" $chain}]]
+set core_scan_out [get_ports [lmap chain $core_scan {format "scan_out\[%d\]" $chain}]]
+
+shift_budget scan_clk \
+    [concat [get_ports {cmd_valid cmd_index_addr* cmd_rows* cmd_key* cmd_row_bytes* cmd_tag* dma_req_ready
+                        dma_rsp_valid dma_rsp_data* host_ready}] $core_scan_in] \
+    [concat [get_ports {cmd_ready dma_req_valid dma_req_addr* dma_rsp_ready host_valid host_data* host_last
+                        host_bytes* host_end host_error host_tag*}] $core_scan_out]
+shift_budget scan_clk_hclk \
+    [get_ports {cfg_hsel cfg_haddr* cfg_htrans* cfg_hwrite cfg_hsize* cfg_hwdata* cfg_hready scan_in[56]}] \
+    [get_ports {cfg_hreadyout cfg_hrdata* cfg_hresp cfg_irq scan_out[56]}]
+for {set plane 0} {$plane < 8} {incr plane} {
+    set first [expr {6 * $plane + 4}]
+    set second [expr {6 * $plane + 5}]
+    shift_budget scan_clk_port_$plane \
+        [get_ports "mac${plane}_rx_* mac${plane}_tx_ready scan_in\[$first\] scan_in\[$second\]"] \
+        [get_ports "mac${plane}_tx_valid mac${plane}_tx_data* mac${plane}_tx_last scan_out\[$first\] scan_out\[$second\]"]
+}
 
 # ----------------------------------------------------------------------------
 # Raw resets

@@ -363,7 +363,14 @@ cycles.
 
 The design has two modes, ``func`` and ``shift``. In ``shift`` the tester
 drives ``scan_clk`` on every clock port, ``scan_en`` and ``scan_mode`` are 1,
-and only shift paths are timed. ``scan_mode`` holds every domain out of reset.
+and only shift paths are timed. At the top, the shift constraints declare
+that clock once for each clock port, with one waveform and no clock groups:
+``scan_clk`` on ``core_clk``, ``scan_clk_hclk`` on ``hclk`` and
+``scan_clk_port_N`` on ``port_clk_N``. Each port's budget then counts from
+the tree of its own domain, as in ``func``; under one name, the ``hclk``
+and MAC ports counted from the mean arrival of the ``core_clk`` tree, which
+reaches its registers up to 180 ps later than the ``hclk`` tree at the fast
+corner, and 1,057 outputs missed hold in shift (run r23). ``scan_mode`` holds every domain out of reset.
 No scan chain crosses a clock domain, so no lockup latch is needed. Clock gates
 are the kit's ICG behind ``gre_clock_gate``, with ``scan_en`` on the test
 enable. The chains are stitched by location after global placement, each
