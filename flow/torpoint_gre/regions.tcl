@@ -114,6 +114,31 @@ proc with_logic { registers } {
   return $free
 }
 
+# with_logic, less the cells that only foreign registers feed: a row mux
+# in front of the dispatcher's registers that reads another unit's registers
+# alone is placed free, so that it stays with the wide side (run r24: the
+# translator's 200 row bits crossed the west half of the die to the
+# dispatcher's column, where their mux sat)
+proc own_logic { registers } {
+  set reached {}
+  foreach cell [get_fanout -from [output_pins $registers] -only_cells] {
+    dict set reached [get_full_name $cell] 1
+  }
+  set block [ord::get_db_block]
+  set kept {}
+  set freed 0
+  foreach name [with_logic $registers] {
+    set master [[$block findInst $name] getMaster]
+    if { [dict exists $reached $name] || [get_property [get_cells $name] is_sequential] || [string match ICG* [$master getName]] } {
+      lappend kept $name
+    } else {
+      incr freed
+    }
+  }
+  puts [format "  %d cells fed only by other units' registers stay free" $freed]
+  return $kept
+}
+
 proc cell_area { cells } {
   set area 0.0
   foreach cell $cells {
@@ -523,7 +548,7 @@ if { $dispatch_unit eq "" } {
   error "dispatcher: no unit loads the plane links"
 }
 set dispatch_level $dispatch_unit.
-set dispatch [with_logic [lmap cell [get_cells -filter "is_sequential == true" ${dispatch_level}*] { get_full_name $cell }]]
+set dispatch [own_logic [lmap cell [get_cells -filter "is_sequential == true" ${dispatch_level}*] { get_full_name $cell }]]
 
 # The column is shared by area: the dispatcher on top, toward the root and
 # the partitions' request pins, the store's control below, toward the host
