@@ -75,6 +75,14 @@ export MACRO_PLACE_HALO    = 0 0
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export PLACE_DENSITY       = 0.55
+# A site of padding on each side of every cell, in global and detailed
+# placement. In run r23 the band's groups packed at the target in its upper
+# two thirds and the tree, hold and slew buffers took them to 85 to 90%,
+# where the detailed router left its violations; with the padding, global
+# routing overflowed 265 tracks against 12,001 without it (runs r25, r26).
+# A target of 0.40 instead spread the cells and doubled the overflow (r24).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # The regions set where each unit goes. The placer's routability mode read
 # the band's beat buses as 30 to 90 times its target, swelled the band's
