@@ -17,7 +17,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # ----------------------------------------------------------------------------
 # ECO round after detailed routing
 # ----------------------------------------------------------------------------
-# The partition's round (eco_route.tcl) routes the changed nets again to
-# completion. The top's detailed routing does not close yet (it ends with
-# some thousands of violations in the merge band), and an ECO round would
-# route again into them, so the top has none yet.
+# With the band's cells padded, the router leaves a handful of markers (two
+# in r26) and the slack of the routed wires, which the round of
+# eco_top.tcl takes up. The flow clears the repair margins before routing,
+# so the round takes them under names of its own.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/eco_top.tcl
+export ECO_SETUP_MARGIN      = $(SETUP_SLACK_MARGIN)
+export ECO_HOLD_MARGIN       = $(HOLD_SLACK_MARGIN)
+export ECO_RC_RULES          = $(RCX_RULES)
+export TOP_FLOW_DIR
