@@ -120,12 +120,17 @@ port-clean:
 # (gre_port.lef, gre_port_slow.lib, gre_port_fast.lib, gre_port_typical.lib).
 TOP_RESULTS = $(call flow_results,torpoint_gre)
 
-$(eval $(call flow_inputs,torpoint_gre,$(TOP_SDC),$(wildcard flow/torpoint_gre/* flow/common/*)))
+$(eval $(call flow_inputs,torpoint_gre,$(TOP_SDC),$(wildcard flow/torpoint_gre/* flow/common/*) tools/top_layout.mk tools/eco_top.tcl tools/eco_route.tcl))
 
 # Clock tree with the SRAMs on the register tree, repair on the built tree,
 # global and detailed routing, fill and the final report, then the final
 # DEF and GDS
 TOP_FINAL = $(BUILD)/torpoint_gre/final
+
+# The top's layout is repeatable at a fixed thread count: placement differs
+# between counts. Its recorded runs (r26 on) used five.
+TOP_THREADS ?= 5
+top-final top-final-views top-%: private THREADS = $(TOP_THREADS)
 
 .PHONY: top-final top-final-views top-clean
 
@@ -136,6 +141,8 @@ top-final: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 top-final-views:
 	$(call flow_script,torpoint_gre,$(TOP_CONFIG),flow/common/write_def.tcl, \
 	    STAGE=6_final DEF_FILE=$(abspath $(TOP_FINAL)/torpoint_gre.def))
+	$(call flow_script,torpoint_gre,$(TOP_CONFIG),flow/common/write_def.tcl, \
+	    STAGE=3_place DEF_FILE=$(abspath $(BUILD)/torpoint_gre/placed/torpoint_gre.def))
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/torpoint_gre.gds
 
 top-%: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
