@@ -469,8 +469,12 @@ targets, and sign-off checks are those of the sign-off command.
        instead); too few tracks in the band (28.08 um). The overflow fell to
        17,818 tracks and the detailed route to 9,404 violations, where the join
        strip meets the plane links and the chain ends. The band's groups there
-       need more room.
-     - top runs r12 to r23 (global and detailed route)
+       need more room. After the tree, hold and slew repair, the band's groups
+       stood at 75 to 90% cell density in its upper two thirds while its lower
+       third held 0 to 25%; with one site of padding on each side of every
+       cell, the overflow fell to 265 tracks and the detailed route to two
+       markers (r26).
+     - top runs r12 to r26 (global and detailed route)
    * - R44
      - A partition clocks its MAC registers about 75 ps after its ``port_clk``
        pin at the fast corner, which its timing view charges to the hold time of
@@ -492,3 +496,18 @@ targets, and sign-off checks are those of the sign-off command.
      - One supply pair in a 1.6 um gap in the middle of the reserved region,
        which reaches 1.6 um further north so that the top keeps its tracks.
      - ``ir`` of the partition's sign-off
+   * - R46
+     - Routed, the top misses setup by up to 218 ps at SS on 581 endpoints, all
+       single-cycle paths across the die: the translator's row pointer and
+       command key to the dispatcher's intake (about 200 um), the dispatcher's
+       request fields to plane links 2 and 3, the configuration's plane mask
+       and lifetime to the dispatcher and link 7, and the west chain's mid to
+       end registers. The repair after the tree prices wires at M4 and saw
+       them as met (-16.8 ps); neither the ECO round on the routed wires nor a
+       repair on the global routes closed them.
+     - critical
+     - Open. Each of these paths needs a register stage in the RTL (a copy of
+       the request fields beside each link, the configuration's static fields
+       registered beside their readers, the translator's output registered at
+       the column), with the latency that the bench then checks.
+     - top runs r26 to r30 (``slack`` of the top's sign-off on r26)

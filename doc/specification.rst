@@ -894,6 +894,14 @@ minimum delay outside, so each input needs that much hold delay, which two or
 three HB4xp67 cells give right at the pin. Scan chains
 are stitched by location on that final global placement (section 3.2).
 
+Each unit's group takes its registers and the logic in front of them, but
+the dispatcher's leaves out the logic that only other units' registers feed
+(the translator's row multiplexer), which placement then puts beside its
+wide inputs. Every cell has one site of padding on each side in global and
+detailed placement, at a target density of 0.55: without it, the band's
+groups stood at 75 to 90% after the tree, hold and slew repair, where the
+router could not finish (design review R43).
+
 7.4 Track count at a cut
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
