@@ -107,40 +107,6 @@ foreach entry $::sram_clocks {
 global_connect
 
 # ------------------------------------------------------------------
-# Port buffers kept
-# ------------------------------------------------------------------
-# The setup repair removed the port buffers of seven cfg_haddr inputs in
-# r26, which sign-off's electrical check asks for at every port. The
-# buffers that the flow put at the ports are kept from removal and resizing.
-set kept 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { [regexp {^(input|output)[0-9]+$} [$inst getName]] } {
-      $inst setDoNotTouch 1
-      incr kept
-    }
-  }
-}
-utl::report "Port buffers kept from repair: $kept"
-
-# ------------------------------------------------------------------
 # Constraints on the built tree and timing repair
 # ------------------------------------------------------------------
-# The functional constraints hold scan_en at 0, which leaves the chains'
-# shift paths out of the flow's view; the chain inputs' hold then missed by
-# up to 99.9 ps in sign-off's shift mode (r26). Here scan_en is left free,
-# so that hold repair sees those paths too (sign-off's modes still hold it
-# by case analysis).
-set ::clock_tree_built 1
-source $::env(GRE_SDC)
-unset_case_analysis [get_ports scan_en]
-
-estimate_parasitics -placement
-repair_timing_helper
-detailed_placement
-check_placement -verbose
+source [file join [file dirname [info script]] .. common post_cts.tcl]
