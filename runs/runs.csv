@@ -32,3 +32,11 @@ r8,1f77db8,gre_port,6_final,39.4,0.0,8.0,,0,
 r9,b891bfe,gre_port,6_final,45.2,0.0,8.2,,0,
 r10,181ffce,gre_port,signoff,42.9,0.0,6.0,,0,4565.6
 r23,181ffce,torpoint_gre,6_final,-363.9,-99500,-23.9,13427,4072,13199.8
+r24,b720b1c-dirty,torpoint_gre,5_1_grt,,,,23236,,
+r25,b720b1c-dirty,torpoint_gre,5_1_grt,,,,12001,,
+r26,4d0f93c,torpoint_gre,6_final,-218.3,-37609,7.9,265,2,13223.3
+r27,b720b1c-dirty,torpoint_gre,5_1_grt,,,,5001,,
+r28,acee64d-dirty,torpoint_gre,5_1_grt,,,,265,,
+r29,acee64d-dirty,torpoint_gre,5_1_grt,-304.0,,-71.8,,,
+r30,acee64d-dirty,torpoint_gre,5_1_grt,,,,7042,,
+r31,82a1621,torpoint_gre,5_2_route,-73.1,,,4358,1635,

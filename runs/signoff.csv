@@ -18,4 +18,16 @@ gre_port,wire_length_um,161141
 torpoint_gre,bench_payload128_gbps,712.2
 torpoint_gre,bench_payload_gbps,772.8
 torpoint_gre,bench_retire_gbps,1196.7
-torpoint_gre,synth_cells,49222
+torpoint_gre,cell_area_um2,13223.3
+torpoint_gre,core_area_um2,132265
+torpoint_gre,die_area_um2,133136
+torpoint_gre,excepted_endpoints,1024
+torpoint_gre,exceptions,28
+torpoint_gre,hold_slack_ns,-0.099913
+torpoint_gre,max_delays_ns,4.63333
+torpoint_gre,period_ns,0.853333
+torpoint_gre,power_mw,165.143
+torpoint_gre,setup_slack_ns,-0.203491
+torpoint_gre,synth_cells,51063
+torpoint_gre,timed_endpoints,86415
+torpoint_gre,wire_length_um,2.01073e+06

@@ -49,8 +49,10 @@ r28    r26 with the flow's repair at global routing         repair_design put 21
 r29    r26 with setup repair only on the global routes      worst setup -486.4 ps on the global routes'
        (grt_repair.tcl, 30 ps margin)                       parasitics, -304.0 ps after the repair and
                                                             hold -71.8 ps; not taken further
-r30    r26 with a 150 ps setup margin in the repair after   see below
-       the tree
+r30    r26 with a 150 ps setup margin in the repair after   14,242 buffers more (+2.1% area) and overflow
+       the tree                                             7,042 tracks; stopped at global routing
+r31    r26 with the port buffers kept from repair and       setup after the tree -73.1 ps, overflow 4,358
+       scan_en left free in the flow's repair               tracks; see section 6
 =====  ===================================================  ==============================================
 
 3 r26: routed, and its ECO round
@@ -93,3 +95,64 @@ configuration plane mask to the dispatcher            6          -218.5
   obstructed, against r26's two markers.
 - tools/eco_top.tcl: the ECO round of the partition on the top's routed
   database, ahead of keep_route.tcl.
+
+sram_edges.tcl was taken back: in the first run from a clean build with it
+(commit 759eaef), detailed routing stopped at once (DRT-0073), since the
+bottom strip shut in the read-data pin rd_out[0] of a key cache SRAM.
+r26's database, whose scripts equal commit 4d0f93c's but for comments,
+stands as the top's layout. Its placement and tree ran at five threads, as
+the top's make targets now pin; its routing stage ran at ten.
+
+5 Sign-off of r26
+-----------------
+
+The sign-off command ran on r26's layout in full (commit 63d5c2a, 67 min at
+12 cores; ``runs/torpoint_gre_r26_signoff.txt``). It ends SIGNOFF FAIL with
+24 checks passing: lock, size, placement, structure, design, bench, grid,
+coverage, equivalence, the RTL match, crossings, macros, netlist simulation,
+parasitics, corners, LVS, power (165.1 mW), mutants, static IR drop (0.93% on
+VDD, 0.83% on VSS), exceptions, clocks, constrained, sdc and goals.
+
+===========  =====================================================================
+Check        Result on r26
+===========  =====================================================================
+routing      open: the two M4 spacing markers beside the SRAMs' clock pins
+slack        open: setup -203.5 ps at SS in func (475 of 40,955 endpoints), met at
+             TT and FF; func hold met at every corner; shift hold -99.9 ps (SS) to
+             -86.1 ps (FF) at scan_in[48] and a few chain inputs (4 to 11 endpoints)
+electrical   open: 740 pins over the 320 ps slew limit at SS (113 at FF), up to
+             1.70 ns; seven cfg_haddr inputs with no port buffer
+drc          fail, on a pending row only: the kit's deck found nothing in the 279 of
+             the die's 1,392 windows that it ran on; 358,254 markers in the 16 rules
+             that stock blocks break too are not judged. The row is removed.
+levels       fail: the partition's own passing run (r10, on this GDS and RTL) was
+             not under the top's build folder; with it there, levels passes
+             (``--only levels``)
+===========  =====================================================================
+
+The project's own checks on r26: hold buffers 3.73% of standard-cell area
+(6,698 buffers) pass, SLVT 4.21% passes, the scan shift through all 57
+chains (87,704 flops, partitions' final netlists included) passes with no
+bit wrong, the four-state reset check of the top passes (83 control outputs
+known 200 cycles after reset), utilization fails (42.6% against 52%, widest
+channel 11.99 um) and the clock tree fails: core_clk skew 214.1 ps at SS
+and 145.0 ps at FF against 100 ps, between the SRAM clock pins of reorder
+slice 5 and of the index ring, insertion 489.2 ps (within 595 ps), tree
+slew at most 130.8 ps. Flat timing across the hierarchy gave setup -203.5
+ps and hold +18.5 ps at SS; its TT and FF corners did not finish (the run
+took 41 minutes a corner and was stopped).
+
+6 r31: port buffers kept and scan_en free in the repair
+------------------------------------------------------
+
+Against r26's two open items of the repair after the tree (seven cfg_haddr
+inputs without a port buffer, shift hold at the chain inputs), r31 kept the
+3,505 port buffers from removal and resizing and left scan_en free of its
+case analysis during that repair (commit 82a1621), from a clean build at
+five threads. The kept host_ready buffer left setup after the tree at -73.1
+ps (-16.8 in r26), with 5,895 hold buffers, and global routing overflowed
+4,358 tracks (265); detailed routing went from 62,928 violations to 1,635
+in six rounds, where r26 had closed to two in four minutes. The change was
+taken back (commit a7fb140); the port buffers need a narrower keep (the
+inputs whose buffers the repair removed) and the chain inputs their hold
+repair in a mode of their own.
