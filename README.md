@@ -13,11 +13,11 @@ the front end, the beat merge, the 64 KB reorder store and all 21 SRAMs.
 ![torpoint_gre after detailed routing](doc/images/torpoint_gre.png)
 
 The picture shows the top `torpoint_gre` (576.72 x 230.85 um) after detailed
-routing in run r23 (commit 181ffce), with 4,072 router violations left: the
-eight partitions along the north edge, the merge band under them, the reorder
-store's sixteen SRAMs in facing pairs and the front end with its five SRAMs in
-the west, under the M7 to M9 supply mesh. The partition's own layout is in
-[doc/images/gre_port.png](doc/images/gre_port.png).
+routing and its ECO round in run r26 (the flow of commit 4d0f93c), with two
+router markers left: the eight partitions along the north edge, the merge
+band under them, the reorder store's sixteen SRAMs in facing pairs and the
+front end with its five SRAMs in the west, under the M7 to M9 supply mesh.
+The partition's own layout is in [doc/images/gre_port.png](doc/images/gre_port.png).
 
 ## Status
 
@@ -29,69 +29,75 @@ PASS, with timing in both modes at SS, TT and FF, clocks, electrical rules,
 placement, routing, the power grid and static IR drop, DRC (no class beyond a
 stock block's), LVS, equivalence, the RTL match, crossings, the bench,
 netlist simulation from random starts, coverage (99.1% of lines, 98.0% of
-branches) and mutants (26 of 30, 16 of 20 in control logic) passing. Its
-reserved third of M6 for the top now lies along its south edge, next to the
-top's merge band.
+branches) and mutants (26 of 30, 16 of 20 in control logic) passing.
 
-The top `torpoint_gre` is placed with its clock tree built, and setup and hold
-are met after the tree. Its global route went from an overflow of 888,595
-tracks (r11) to 13,427 (r23) by one OR per partition join, rows in the north
-channel for the MAC inputs' port buffers and hold delay, a 28.08 um merge
-band, the partition's reserved M6 along its south edge and global-route
-settings (design review R43 to R45, `runs/torpoint_gre_r12.rst`). Run r23
-(commit 181ffce) is the first that reaches a routed database and a GDS: the
-detailed router ends with 4,072 violations (DRT-9910) in the top of the band,
-where the join strip meets the plane links and the chain ends, so the route
-is not closed and the layout is not clean. The top's layout checks were run on
-that layout (sign-off command, all but bench, coverage, mutants, netlist
-simulation and DRC, which are not run on it; the bench, coverage and mutants
-pass on the same RTL in `make ci`). Passing there: size, equivalence, the
-RTL match, the macros, the power grid, corners, power and static IR drop (0.93%). Open there: the
-route's shorts and one open net (LVS, parasitics), slew behind them,
-setup (-363.9 ps at SS) and hold (-23.9 ps at FF) on that route, shift-mode
-output hold at the hclk ports and scan outputs, the reset crossings into the
-partitions, and taps in the row pieces under the partition row's channels
-(a flow fix is committed, not yet seen on a layout). Each stands in
-`signoff/pending` with its figure (`runs/torpoint_gre_r23.rst`). The RTL stays open to the band's last
-routing fixes, so it is not frozen.
+The top `torpoint_gre` is routed to GDS (run r26, `runs/torpoint_gre_r24.rst`)
+and **not signed off**. With one site of padding on each side of every cell,
+its global route overflows 265 tracks (10,217 in r23) and detailed routing
+with its ECO round ends with two markers (4,072 in r23): metal spacing on M4
+beside the clock pins of two front-end SRAMs. The sign-off command ran on
+that layout in full (commit 63d5c2a, `runs/torpoint_gre_r26_signoff.txt`) and
+ends SIGNOFF FAIL with 24 checks passing, among them LVS, equivalence, the RTL
+match, crossings, netlist simulation, the bench, coverage, mutants, power,
+static IR drop, clocks and the constraint checks. Open there:
 
-The bench has two runs, `workload` and `resets`, about 30 s together in the
-sign-off build; both pass, and the workload gives all three throughput
-figures above their goals. On the top's RTL of commit 854e393, coverage is
-98.9% of lines and 97.2% of branches, and 26 of 30 mutants (18 of 20 in
-control logic) are killed; the survivors are a mid register's clear flag
-held at 1, a commit mask bit held at 0, the partition's response-ready term
-held at 1, the arbiter's bank index inverted, the steal pointer's order
-among urgent planes (which the interface leaves free) and a slice reset
-held inactive. They still need better tests. Every open item stands in `signoff/pending` with
-its figure and cause, and `runs/` holds the records.
+- setup -203.5 ps at SS on 475 endpoints (met at TT and FF): single-cycle
+  paths across the die, from the translator to the dispatcher, the
+  dispatcher to plane links 2 and 3, the configuration to the dispatcher and
+  link 7, and the west chain's mid to end registers. They need a register
+  stage in the RTL (design review R46), so the RTL is not frozen;
+- 740 pins over the slew limit at SS on the nets of those paths, and seven
+  `cfg_haddr` inputs whose port buffers the repair removed;
+- shift hold at a few chain inputs (-99.9 ps), which the flow's repair did
+  not see with scan_en held at 0;
+- the two routing markers.
+
+DRC failed only on a stale pending row (the deck found nothing in the
+windows it ran on), and levels only because the partition's passing run was
+not under the top's build folder (it passes with it there). A run r31 that
+kept the port buffers and left scan_en free in the repair after the tree
+routed far worse and was taken back. Each open item stands in
+`signoff/pending` with its figure. The top's flow at the head of the
+repository equals r26's but for comments.
+
+The bench has two runs, `workload` and `resets`; both pass, and the
+workload gives all three throughput figures above their goals. In the
+sign-off run on r26 (RTL of commit 854e393), coverage is 98.9% of lines and
+97.2% of branches, and 26 of 30 mutants (19 of 20 in control logic) are
+killed. The survivors are a mid register's clear flag held at 1, the
+partition's response-ready term held at 1, the arbiter's bank index
+inverted, a tag deadline bit held at 1 and the steal pointer's request term
+held at 1. CI's own run draws other mutants and also leaves a commit mask
+bit held at 0, a slice reset held inactive, a response FIFO's read request
+held at 0 and a readable bit held at 1 alive (26 of 30, 16 of 20). They
+still need better tests.
 
 ## Targets and results
 
 The following table holds the specification's targets against the figures
 measured so far. Partition figures come from its sign-off run r10 (layout of
-run r9, commit 181ffce, `runs/gre_port_r8.rst`). Top figures come from run
-r23 (commit 181ffce): the flow's slack after the clock tree, the router's
-counts, and the project's own checks on its routed layout. Bench figures come
-from the partition's sign-off run.
+run r9, commit 181ffce, `runs/gre_port_r8.rst`). Top figures come from the
+sign-off run on r26's layout (commit 63d5c2a) and the project's own checks on
+that layout. Bench figures come from the same sign-off run.
 
 | Target | Limit | gre_port | torpoint_gre |
 |---|---|---|---|
-| setup WNS, SS 0.63 V 100 C, 5% OCV | >= 0 | +42.9 ps (func), +479.4 ps (shift) | -363.9 ps on the unclosed route (open); +17.9 ps after the tree in the flow |
-| hold WNS, SS / TT / FF | >= 0 | +32.4 / +16.9 / +7.9 ps (func), +6.0 ps (shift, FF) | FF -23.9 ps, TT -10.6 ps on the unclosed route (open); +8.0 ps at FF after the tree in the flow |
-| clock skew | 80 ps per partition domain, 100 ps through the hierarchy | 42.5 ps (sign-off) | core_clk 179.9 ps at SS (open, SRAM clock pins of slices 5 and 6) |
-| insertion delay | 350 ps port_clk, 595 ps core_clk | 140 ps, 171 ps (SS) | core_clk 472.7 ps (SS) |
-| hold buffers | < 8% partition, < 10% top of cell area | 4.33% (2,633 buffers) | 3.07% (5,313 buffers) |
-| SLVT share | <= 35% of cells | 0.34% | 3.54% |
+| setup WNS, SS 0.63 V 100 C, 5% OCV | >= 0 | +42.9 ps (func), +479.4 ps (shift) | -203.5 ps (func, open; met at TT and FF) |
+| hold WNS, SS / TT / FF | >= 0 | +32.4 / +16.9 / +7.9 ps (func), +6.0 ps (shift, FF) | func met at every corner; shift -99.9 ps at SS, -86.1 ps at FF at chain inputs (open) |
+| clock skew | 80 ps per partition domain, 100 ps through the hierarchy | 42.5 ps (sign-off) | core_clk 214.1 ps at SS, 145.0 ps at FF (open, SRAM clock pins) |
+| insertion delay | 350 ps port_clk, 595 ps core_clk | 140 ps, 171 ps (SS) | core_clk 489.2 ps (SS) |
+| hold buffers | < 8% partition, < 10% top of cell area | 4.33% (2,633 buffers) | 3.73% (6,698 buffers) |
+| SLVT share | <= 35% of cells | 0.34% | 4.21% |
 | starting utilization | 52% | 52.0% | 42.6% (open) |
-| channels between partitions | <= 12 um | - | 11.91 um |
-| static IR drop | 0.75% partition, 2.25% top | 0.254% (sign-off, workload power 4.82 mW) | 0.93% VDD, 0.83% VSS (sign-off on r23, estimate: typical-only SRAM views) |
-| DRC, LVS | no class beyond a stock block's | pass | not clean: 4,072 router violations (open) |
-| routing | no overflow, no router violations | 0 violations | global route 13,427 tracks over, 4,072 router violations (open) |
+| channels between partitions | <= 12 um | - | 11.99 um |
+| static IR drop | 0.75% partition, 2.25% top | 0.254% (sign-off, workload power 4.82 mW) | 0.93% VDD, 0.83% VSS (sign-off, 165.1 mW; estimate: typical-only SRAM views) |
+| DRC, LVS | no class beyond a stock block's | pass | deck clean in the windows it ran on; LVS pass |
+| routing | no overflow, no router violations | 0 violations | global route 265 tracks over, 2 router markers (open) |
+| scan shift | every chain | 6 chains pass | 57 chains, 87,704 flops, no bit wrong |
 | payload, 512-byte rows | >= 760 Gb/s | 772.8 Gb/s (bench, workload run) | |
 | payload, 128-byte rows | >= 697 Gb/s | 712.2 Gb/s (bench, workload run) | |
 | retirement | >= 1,176 Gb/s | 1,196.7 Gb/s (bench, workload run) | |
-| cells | 50,000 / 36,000 (limits) | 18,069 at synthesis | 51,092 at synthesis (size check passes) |
+| cells | 50,000 / 36,000 (limits) | 18,069 at synthesis | 51,063 at synthesis (size check passes) |
 
 ## Building
 
@@ -101,7 +107,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Output goes to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (20 min 21 s in a clean checkout at commit 02cf66d, from `.ci/run` with an empty HOME): bench, coverage and mutants of the top on the RTL, the partition through placement with its floorplan check and equivalence, early sign-off of both levels, reference-model tests, the checks' self-tests |
+| `make ci` | the test command (20 min 6 s in a clean checkout at commit 82a1621, from `.ci/run` with an empty HOME; later commits change the top's flow scripts, which CI does not run, and documents): bench, coverage and mutants of the top on the RTL, the partition through placement with its floorplan check and equivalence, early sign-off of both levels, reference-model tests, the checks' self-tests |
 | `make port-place`, `make top-place` | a level through placement |
 | `make port-final`, `make top-final` | a level to its final DEF, GDS and abstract |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks |
@@ -138,8 +144,9 @@ channels, flat timing across the hierarchy, a four-state reset simulation and a
 scan shift through every chain. Each of them was seen to fail on a bad input
 (`make check-selftest`, inputs in `tests/cases/`).
 
-On the top's routed layout of r23 the hold-buffer (3.07%) and SLVT (3.54%)
-checks pass, and the utilization (42.6% against 52%) and clock-tree (core_clk
-skew 179.9 ps against 100 ps) checks fail. Not run on the top: flat timing,
-which needs a closed route, its scan shift and its four-state reset check on
-the final netlist, netlist simulation and DRC in the sign-off command.
+On the top's layout of r26 the hold-buffer (3.73%) and SLVT (4.21%) checks,
+the scan shift through all 57 chains and the four-state reset check pass;
+utilization (42.6% against 52%) and the clock tree (core_clk skew 214.1 ps
+against 100 ps) fail. Flat timing across the hierarchy gave setup -203.5 ps
+and hold +18.5 ps at SS; its TT and FF corners took over 40 minutes each and
+were stopped, so flat timing is not complete at every corner.
