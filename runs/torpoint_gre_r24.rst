@@ -138,9 +138,21 @@ known 200 cycles after reset), utilization fails (42.6% against 52%, widest
 channel 11.99 um) and the clock tree fails: core_clk skew 214.1 ps at SS
 and 145.0 ps at FF against 100 ps, between the SRAM clock pins of reorder
 slice 5 and of the index ring, insertion 489.2 ps (within 595 ps), tree
-slew at most 130.8 ps. Flat timing across the hierarchy gave setup -203.5
-ps and hold +18.5 ps at SS; its TT and FF corners did not finish (the run
-took 41 minutes a corner and was stopped).
+slew at most 130.8 ps. Flat timing across the hierarchy (both final netlists, each partition
+copy's parasitics by path; the partition's from its sign-off run r10), run
+one corner at a time in parallel (about 40 minutes a corner), fails on
+r26's setup and skew, as listed in the following table.
+
+======  =============  ============  =================  ======================
+Corner  Setup WNS ps   Hold WNS ps   core_clk skew ps   port_clk skew, latency
+======  =============  ============  =================  ======================
+SS      -203.5         +18.5         214.1              9.9 ps, 158.5 ps
+TT      +63.3          +14.4         170.8              7.7 ps, 117.0 ps
+FF      +157.2         +4.8          145.0              8.2 ps, 94.8 ps
+======  =============  ============  =================  ======================
+
+A first flat run, with all three corners in one call, was stopped after its
+slow corner when its build folder link changed under it.
 
 6 r31: port buffers kept and scan_en free in the repair
 ------------------------------------------------------

@@ -147,6 +147,7 @@ scan shift through every chain. Each of them was seen to fail on a bad input
 On the top's layout of r26 the hold-buffer (3.73%) and SLVT (4.21%) checks,
 the scan shift through all 57 chains and the four-state reset check pass;
 utilization (42.6% against 52%) and the clock tree (core_clk skew 214.1 ps
-against 100 ps) fail. Flat timing across the hierarchy gave setup -203.5 ps
-and hold +18.5 ps at SS; its TT and FF corners took over 40 minutes each and
-were stopped, so flat timing is not complete at every corner.
+against 100 ps) fail. Flat timing across the hierarchy fails at SS (setup
+-203.5 ps) and on core_clk skew (214.1 ps at SS, 145.0 ps at FF) and passes
+setup and hold at TT and FF (hold +4.8 ps at FF); the partitions' port_clk
+trees show 8 to 10 ps of skew and at most 158.5 ps of latency.
