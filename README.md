@@ -70,7 +70,23 @@ inverted, a tag deadline bit held at 1 and the steal pointer's request term
 held at 1. CI's own run draws other mutants and also leaves a commit mask
 bit held at 0, a slice reset held inactive, a response FIFO's read request
 held at 0 and a readable bit held at 1 alive (26 of 30, 16 of 20). They
-still need better tests.
+still need better tests. A second draw of mutants (`--seed 2`), run as a
+review on the RTL of branch `r46-pipeline`, catches only 22 of 30 (73%, against
+the 85% bar) and 17 of 20 in control logic. Nine of its eleven survivors
+lie in units that branch leaves as they are here (key cache set state and
+update, the port's owed-drop and tag match terms, the request FIFO's
+handshake, the bridge's write-data load, the merge's mid-full reset, the
+reorder store's readable bit), so the bench has the same gaps on this RTL.
+
+The register stages that design review R46 asks for are on branch
+`r46-pipeline`, not merged and not laid out: the plane mask and LIFETIME
+copied in the dispatcher, an arrival register at each plane link's request
+input, and the translator-to-dispatcher transfer by credit with registers at
+both ends (a row reaches the intake two cycles later, a plane takes at most
+one request in four cycles). The bench passes there (payload 773.3,
+payload128 713.0, retirement 1,199.1 Gb/s), with coverage 98.9% and 97.2%,
+mutants 26 of 30 and 19 of 20 in the default draw, and the four-state reset
+check. The merge chains' mid-to-end step is left as it is.
 
 ## Targets and results
 
