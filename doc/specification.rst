@@ -124,7 +124,10 @@ is empty. Every wire between a partition and the west region
 therefore starts and ends at a flop.
 
 The plane choice reads only registers: the links' room flags, the planes-up
-copies and the plane enable mask, all registered again in the dispatcher. A
+copies and the plane enable mask, all registered again in the dispatcher. The
+plane enable mask and LIFETIME are copied once in the dispatcher, in the
+centre column, on their way from the register block, so that neither crosses
+the die in one cycle (design review R46). A
 row is taken only when some plane is open, and its request reaches that
 plane's link in the next cycle, so no request waits in the dispatcher. The
 request fields leave from one register set per half of the row (``g_half[0]``
@@ -152,7 +155,8 @@ link's room to the plane choice                  2 cycles
 ``stat_up`` to the plane choice                  2 registers
 ``stat_up`` to STATUS bits 15:8                  3 registers, then the read
 ``stat_timeout``, ``stat_drop`` to the counters  5 edges
-LIFETIME to ``req_lifetime``                     1 register
+CONTROL plane enable mask to the plane choice    2 registers
+LIFETIME to ``req_lifetime``                     2 registers
 ===============================================  ================================
 
 Command data (tag, row size, end of command) is not kept per slot. A FIFO of

@@ -23,6 +23,7 @@ module gre_dispatch
 
   // Configuration and status
   input  logic [PLANES-1:0]          plane_mask,
+  input  logic [LIFETIME_BITS-1:0]   lifetime,
   output logic                       sync_done,
   output logic [PLANES-1:0]          planes_up,
   output logic [3:0]                 timeout_events,
@@ -36,6 +37,7 @@ module gre_dispatch
   output logic [1:0][KEY_BITS-1:0]   send_key,
   output logic [1:0][BYTES_BITS-1:0] send_bytes,
   output logic [1:0][SLOT_BITS-1:0]  send_slot,
+  output logic [LIFETIME_BITS-1:0]   send_lifetime,
   input  logic [PLANES-1:0]          plane_up,
   input  logic [PLANES-1:0]          plane_timeout,
   input  logic [PLANES-1:0]          plane_drop,
@@ -214,6 +216,7 @@ module gre_dispatch
   // choice reads registered state only. A link's room is seen two cycles
   // late, so a plane is passed over for the two cycles after a send to it.
   logic [PLANES-1:0] plane_eligible;
+  logic [PLANES-1:0] plane_enabled;
   logic [PLANES-1:0] plane_open;
   logic [PLANES-1:0] plane_choice;
   logic [PLANES-1:0] sent_now;
@@ -270,7 +273,7 @@ module gre_dispatch
       send_valid     <= take_good ? plane_choice : '0;
       sent_now       <= take_good ? plane_choice : '0;
       sent_before    <= sent_now;
-      plane_eligible <= plane_up & plane_mask & send_room;
+      plane_eligible <= plane_up & plane_enabled & send_room;
       if (take_good) begin
         plane_pointer <= plane_index(plane_choice) + 3'd1;
       end
@@ -280,6 +283,15 @@ module gre_dispatch
   // Planes up for STATUS, registered again beside the configuration
   always_ff @(posedge clk) begin
     planes_up <= plane_up;
+  end
+
+  // The plane mask and LIFETIME are copied here, in the centre column, on
+  // their way from the register block at the west edge, so that neither
+  // crosses the die in one cycle. Both change only by a register write, so
+  // copies a cycle late are exact, and they need no reset.
+  always_ff @(posedge clk) begin
+    plane_enabled <= plane_mask;
+    send_lifetime <= lifetime;
   end
 
   // ------------------------------------------------------------------------
