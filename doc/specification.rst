@@ -115,28 +115,32 @@ above 512 bytes and one for a size of zero, so a 144-byte row gives two error
 beats and a 600-byte row four.
 
 Each plane N has a plane link (``gre_plane_link``, ``u_linkN``), placed beside
-partition N's south edge, between the dispatcher and ``u_portN``. The link is a
-two-entry skid buffer for the read request (an output register that drives
-``req_``, and one skid entry), a registered copy of LIFETIME for
-``req_lifetime``, and registered copies of ``stat_up``, ``stat_timeout`` and
-``stat_drop``. Its room flag is a register that is high while the skid entry
-is empty. Every wire between a partition and the west region
-therefore starts and ends at a flop.
+partition N's south edge, between the dispatcher and ``u_portN``. The link
+holds two request registers. The arrival register loads the request from the
+dispatcher's wires with no logic in front of it, and the output register
+drives ``req_``. A request moves on to the output register as soon as that is
+free, and waits in the arrival register while the partition holds the output.
+The link also keeps a registered copy of LIFETIME for ``req_lifetime``, and
+registered copies of ``stat_up``, ``stat_timeout`` and ``stat_drop``. Its room
+flag is a register that is high while the arrival register will be empty.
+Every wire between a partition and the west region therefore starts and ends
+at a flop.
 
 The plane choice reads only registers: the links' room flags, the planes-up
 copies and the plane enable mask, all registered again in the dispatcher. The
 plane enable mask and LIFETIME are copied once in the dispatcher, in the
 centre column, on their way from the register block, so that neither crosses
-the die in one cycle (design review R46). A
-row is taken only when some plane is open, and its request reaches that
-plane's link in the next cycle, so no request waits in the dispatcher. The
-request fields leave from one register set per half of the row (``g_half[0]``
-for links 0 to 3, ``g_half[1]`` for links 4 to 7), loaded only for a request
-into its half, with a one-hot send to the chosen link. A link's room is seen
-two cycles late, so a plane is passed over in the two cycles after a send to
-it, and it receives at most one request in three cycles. A plane needs one
-every 13.5 core cycles at 128-byte rows (section 6.6), and eight planes still
-let the dispatcher take a row every cycle.
+the die in one cycle (design review R46). A row is taken only when some plane
+is open, and its request reaches that plane's arrival register in the next
+cycle, so no request waits in the dispatcher. The request fields leave from
+one register set per half of the row (``g_half[0]`` for links 0 to 3,
+``g_half[1]`` for links 4 to 7), loaded only for a request into its half,
+with a one-hot send to the chosen link. A link's room falls in the cycle after
+a send reaches it and is seen two cycles late, so a plane is passed over in
+the three cycles after a send to it, and it receives at most one request in
+four cycles. A plane needs one every 13.5 core cycles at 128-byte rows
+(section 6.6), and eight planes still let the dispatcher take a row every
+cycle.
 
 A request handed to plane N's link stays there until ``u_portN`` takes it. This
 holds also while the plane is down, in port reset or masked in CONTROL, and the
@@ -150,7 +154,7 @@ following table.
 ===============================================  ================================
 Path                                             Latency
 ===============================================  ================================
-row taken to ``req_valid`` at the partition      2 cycles
+row taken to ``req_valid`` at the partition      3 cycles
 link's room to the plane choice                  2 cycles
 ``stat_up`` to the plane choice                  2 registers
 ``stat_up`` to STATUS bits 15:8                  3 registers, then the read
@@ -546,8 +550,8 @@ gre_index_fetch    top         core       DMA requests, return FIFO, index ring
 gre_key_cache      top         core       lookup, fill, invalidate, LRU, miss
 gre_translate      top         core       address multiply, bounds check, row errors
 gre_dispatch       top         core       slot allocation, plane choice, command FIFO
-gre_plane_link     top         core       one per plane beside its partition: request skid
-                                          buffer, LIFETIME copy, registered status
+gre_plane_link     top         core       one per plane beside its partition: request arrival
+                                          and output registers, LIFETIME copy, registered status
 gre_merge          top         core       beat arbiter, two OR chains, root
 gre_reorder        top         core       reorder SRAMs, valid and error bits, head, host stream
 gre_port_tags      partition   core       tag free list, tag table, timers, generations
@@ -574,7 +578,7 @@ No.  Step                                             Unit             Clock
 2    key lookup (per command and per epoch)           gre_key_cache    core
 3    partial sums, product, bounds check, row FIFO    gre_translate    core
 4    slot allocation, plane choice, send to the link  gre_dispatch     core
-5    request skid buffer, ``req_`` valid              gre_plane_link   core
+5    request arrival and output, ``req_`` valid       gre_plane_link   core
 6    tag allocation, request FIFO write               gre_port_tags    core
 7    request frame on ``mac_tx``                      gre_port_tx      port
 8    response header check, response FIFO write       gre_port_rx      port
@@ -596,7 +600,7 @@ command seen to command taken by the index fetch     1
 index SRAM read to index in the output buffer        2
 key lookup, fill or invalidate, accepted to answer   3
 index taken to row offered to the dispatcher         4
-row taken to ``req_valid`` at the partition          2
+row taken to ``req_valid`` at the partition          3
 beat choice to SRAM write                            6
 beat request to ``beat_grant``, without a wait       2 (partitions 0, 1, 6, 7),
                                                      3 (partitions 2 to 5)

@@ -213,8 +213,10 @@ module gre_dispatch
   // ------------------------------------------------------------------------
   // A row is taken only when a plane can take its request, and the request
   // reaches that plane's link in the next cycle, so nothing waits here. The
-  // choice reads registered state only. A link's room is seen two cycles
-  // late, so a plane is passed over for the two cycles after a send to it.
+  // choice reads registered state only. A link's room falls in the cycle
+  // after a send reaches it and is seen two cycles late, so a plane is
+  // passed over for the three cycles after a send to it: two by the sent
+  // flags here, the third by its room.
   logic [PLANES-1:0] plane_eligible;
   logic [PLANES-1:0] plane_enabled;
   logic [PLANES-1:0] plane_open;

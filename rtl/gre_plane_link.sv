@@ -44,69 +44,64 @@ module gre_plane_link
   } request_t;
 
   // ------------------------------------------------------------------
-  // Request skid buffer
+  // Request arrival and output registers
   // ------------------------------------------------------------------
-  // The output register feeds the partition. The skid entry takes a
-  // request that arrives while the output register is held, so that the
-  // room flag can be a register: the dispatcher sends only on room seen
-  // two cycles earlier and never twice to one plane within three cycles,
-  // which one free entry always covers.
+  // A request lands in the arrival register, which loads on send_valid
+  // alone, so the request wires from the centre column end at flops with no
+  // logic in front of them. It moves on to the output register as soon as
+  // that is free, and waits in the arrival register while the output is
+  // held. Room is high while the arrival register will be empty. The
+  // dispatcher sees it two cycles late and sends to a plane at most once in
+  // four cycles, so a request never arrives at a full arrival register.
   request_t send_request;
+  request_t arrival_request;
   request_t output_request;
-  request_t skid_request;
+  logic     arrival_valid;
   logic     output_valid;
-  logic     skid_valid;
   logic     take;
-  logic     send_direct;
-  logic     output_load;
-  logic     skid_load;
-  logic     output_valid_next;
-  logic     skid_valid_next;
+  logic     advance;
+  logic     arrival_valid_next;
+  logic     arrival_clk;
   logic     output_clk;
-  logic     skid_clk;
 
   assign send_request = {send_addr, send_key, send_bytes, send_slot};
 
-  assign take        = output_valid & req_ready;
-  assign send_direct = (~output_valid | take) & ~skid_valid;
-  assign output_load = (send_valid & send_direct) | (take & skid_valid);
-  assign skid_load   = send_valid & ~send_direct;
+  assign take               = output_valid & req_ready;
+  assign advance            = arrival_valid & (~output_valid | take);
+  assign arrival_valid_next = send_valid | (arrival_valid & ~advance);
 
-  assign output_valid_next = skid_valid | send_valid | (output_valid & ~take);
-  assign skid_valid_next   = (skid_valid & (~take | send_valid)) | (output_valid & ~take & send_valid);
+  gre_clock_gate u_arrival_gate (
+    .clk         (clk),
+    .enable      (send_valid),
+    .test_enable (scan_en),
+    .gated_clk   (arrival_clk)
+  );
 
   gre_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_load),
+    .enable      (advance),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
-  gre_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    output_request <= skid_valid ? skid_request : send_request;
+  always_ff @(posedge arrival_clk) begin
+    arrival_request <= send_request;
   end
 
-  always_ff @(posedge skid_clk) begin
-    skid_request <= send_request;
+  always_ff @(posedge output_clk) begin
+    output_request <= arrival_request;
   end
 
   // Room is low in reset and for the first cycle after it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      output_valid <= 1'b0;
-      skid_valid   <= 1'b0;
-      send_room    <= 1'b0;
+      arrival_valid <= 1'b0;
+      output_valid  <= 1'b0;
+      send_room     <= 1'b0;
     end else begin
-      output_valid <= output_valid_next;
-      skid_valid   <= skid_valid_next;
-      send_room    <= ~skid_valid_next;
+      arrival_valid <= arrival_valid_next;
+      output_valid  <= advance | (output_valid & ~take);
+      send_room     <= ~arrival_valid_next;
     end
   end
 
@@ -133,7 +128,7 @@ module gre_plane_link
   // ------------------------------------------------------------------
   // Checks
   // ------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (!rst_n) send_valid |-> !(skid_valid && !take))
+  assert property (@(posedge clk) disable iff (!rst_n) send_valid |-> !arrival_valid)
     else $error("request sent to a full plane link");
 `endif
 
