@@ -92,14 +92,27 @@ unit keeps copies of the command and its descriptor beside the datapath and
 has four stages: the index register, two partial sums, their sum with the
 row's end, and the address and bounds check, which writes a four-entry row
 FIFO. An index is taken only while it has a place in that FIFO, so no stage
-ever stalls, and a row is offered to the dispatcher four cycles after its
-index is taken. A row is out of bounds when ``(i + 1) x row_bytes`` exceeds
-the region's length in bytes. A row that fails translation (out of bounds,
+ever stalls. A row is out of bounds when ``(i + 1) x row_bytes`` exceeds the
+region's length in bytes. A row that fails translation (out of bounds,
 rejected key or illegal row size) issues no read.
+
+The dispatcher sits in the centre column, about 200 um from the translator,
+so every wire between the two units runs from a register to a register
+(design review R46). A row leaves the FIFO into the translator's output
+registers and is written from there straight into one of the four entries
+of the dispatcher's intake, which the translator names. The translator holds
+one credit for each intake entry and sends a row only against a credit. Each
+row that the dispatcher takes returns its credit on a release flag, which is
+registered at both ends. The dispatcher can take a row six cycles after its
+index was taken, and a credit comes back five cycles after its row was sent
+at the earliest, so the credits, like the places in the row FIFO, allow four
+rows in five cycles.
 
 STATUS.sync lets firmware wait for reads issued with an old descriptor. At each
 epoch change the dispatcher takes the number of slots allocated and not yet
-retired, and STATUS.sync reads 1 once retirement has released that many.
+retired, and STATUS.sync reads 1 once retirement has released that many. The
+translator's notice of the change passes as many registers as a row, so the
+count includes every row translated before it.
 
 2.3 Dispatch
 ~~~~~~~~~~~~
@@ -599,7 +612,8 @@ command accepted to the queue entry written          1 (port register)
 command seen to command taken by the index fetch     1
 index SRAM read to index in the output buffer        2
 key lookup, fill or invalidate, accepted to answer   3
-index taken to row offered to the dispatcher         4
+index taken to row at the dispatcher's intake        6
+row sent by the translator to its credit's return    5 at the earliest
 row taken to ``req_valid`` at the partition          3
 beat choice to SRAM write                            6
 beat request to ``beat_grant``, without a wait       2 (partitions 0, 1, 6, 7),
@@ -903,9 +917,8 @@ three HB4xp67 cells give right at the pin. Scan chains
 are stitched by location on that final global placement (section 3.2).
 
 Each unit's group takes its registers and the logic in front of them, but
-the dispatcher's leaves out the logic that only other units' registers feed
-(the translator's row multiplexer), which placement then puts beside its
-wide inputs. Every cell has one site of padding on each side in global and
+the dispatcher's leaves out the logic that only other units' registers feed,
+which placement then puts beside its wide inputs. Every cell has one site of padding on each side in global and
 detailed placement, at a target density of 0.55: without it, the band's
 groups stood at 75 to 90% after the tree, hold and slew repair, where the
 router could not finish (design review R43).

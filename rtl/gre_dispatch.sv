@@ -5,70 +5,61 @@
 module gre_dispatch
   import gre_pkg::*;
 (
-  input  logic                       clk,
-  input  logic                       rst_n,
-  input  logic                       scan_en,
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
 
-  // Translated rows
-  input  logic                       row_valid,
-  output logic                       row_ready,
-  input  logic [ADDR_BITS-1:0]       row_addr,
-  input  logic [KEY_BITS-1:0]        row_key,
-  input  logic [BYTES_BITS-1:0]      row_bytes,
-  input  logic                       row_error,
-  input  logic                       row_first,
-  input  logic                       row_last,
-  input  logic [CMD_TAG_BITS-1:0]    row_tag,
-  input  logic                       key_update,
+  // Translated rows, written into the intake entry that row_intake names
+  input  logic                        row_valid,
+  input  logic [ROW_INTAKE_DEPTH-1:0] row_intake,
+  output logic                        row_release,
+  input  logic [ADDR_BITS-1:0]        row_addr,
+  input  logic [KEY_BITS-1:0]         row_key,
+  input  logic [BYTES_BITS-1:0]       row_bytes,
+  input  logic [SLOT_COUNT_BITS-1:0]  row_slot_count,
+  input  logic                        row_error,
+  input  logic                        row_first,
+  input  logic                        row_last,
+  input  logic [CMD_TAG_BITS-1:0]     row_tag,
+  input  logic                        key_update,
 
   // Configuration and status
-  input  logic [PLANES-1:0]          plane_mask,
-  input  logic [LIFETIME_BITS-1:0]   lifetime,
-  output logic                       sync_done,
-  output logic [PLANES-1:0]          planes_up,
-  output logic [3:0]                 timeout_events,
-  output logic [3:0]                 drop_events,
-  output logic                       dispatch_idle,
+  input  logic [PLANES-1:0]           plane_mask,
+  input  logic [LIFETIME_BITS-1:0]    lifetime,
+  output logic                        sync_done,
+  output logic [PLANES-1:0]           planes_up,
+  output logic [3:0]                  timeout_events,
+  output logic [3:0]                  drop_events,
+  output logic                        dispatch_idle,
 
   // Plane links; request fields per half of the row, west then east
-  output logic [PLANES-1:0]          send_valid,
-  input  logic [PLANES-1:0]          send_room,
-  output logic [1:0][ADDR_BITS-1:0]  send_addr,
-  output logic [1:0][KEY_BITS-1:0]   send_key,
-  output logic [1:0][BYTES_BITS-1:0] send_bytes,
-  output logic [1:0][SLOT_BITS-1:0]  send_slot,
-  output logic [LIFETIME_BITS-1:0]   send_lifetime,
-  input  logic [PLANES-1:0]          plane_up,
-  input  logic [PLANES-1:0]          plane_timeout,
-  input  logic [PLANES-1:0]          plane_drop,
+  output logic [PLANES-1:0]           send_valid,
+  input  logic [PLANES-1:0]           send_room,
+  output logic [1:0][ADDR_BITS-1:0]   send_addr,
+  output logic [1:0][KEY_BITS-1:0]    send_key,
+  output logic [1:0][BYTES_BITS-1:0]  send_bytes,
+  output logic [1:0][SLOT_BITS-1:0]   send_slot,
+  output logic [LIFETIME_BITS-1:0]    send_lifetime,
+  input  logic [PLANES-1:0]           plane_up,
+  input  logic [PLANES-1:0]           plane_timeout,
+  input  logic [PLANES-1:0]           plane_drop,
 
   // Reorder store
-  output logic                       fail_commit,
-  output logic [SLOT_BITS-1:0]       fail_slot,
-  output logic [SLOT_COUNT_BITS-1:0] fail_count,
-  input  logic                       retire,
-  output logic [CMD_TAG_BITS-1:0]    retire_tag,
-  output logic [BYTES_BITS-1:0]      retire_bytes,
-  output logic                       retire_last,
-  output logic                       retire_end
+  output logic                        fail_commit,
+  output logic [SLOT_BITS-1:0]        fail_slot,
+  output logic [SLOT_COUNT_BITS-1:0]  fail_count,
+  input  logic                        retire,
+  output logic [CMD_TAG_BITS-1:0]     retire_tag,
+  output logic [BYTES_BITS-1:0]       retire_bytes,
+  output logic                        retire_last,
+  output logic                        retire_end
 );
 
   localparam int COMMANDS        = 16;
   localparam int COMMAND_BITS    = 4;
   localparam int FREE_BITS       = SLOT_BITS + 1;
   localparam int PLANES_PER_HALF = PLANES / 2;
-
-  // Slots of a row minus one. A size past 512 bytes takes four slots and a
-  // size of zero takes one, so that every failed row still retires a beat.
-  function automatic logic [SLOT_COUNT_BITS-1:0] slot_count(input logic [BYTES_BITS-1:0] bytes);
-    if (bytes == '0) begin
-      slot_count = 2'd0;
-    end else if (bytes > 10'd512) begin
-      slot_count = 2'd3;
-    end else begin
-      slot_count = 2'((bytes - 10'd1) >> 7);
-    end
-  endfunction
+  localparam int INTAKE_BITS     = $clog2(ROW_INTAKE_DEPTH);
 
   // Lowest set bit at or above the pointer, else the lowest set bit
   function automatic logic [PLANES-1:0] round_robin(input logic [PLANES-1:0] request,
@@ -90,9 +81,13 @@ module gre_dispatch
   endfunction
 
   // ------------------------------------------------------------------------
-  // Row intake, two entries
+  // Row intake
   // ------------------------------------------------------------------------
-  // Two entries keep row_ready a register output at one row per cycle.
+  // The translator writes each row into the entry that it names and sends
+  // a row only against a free entry, so the intake never refuses one. The
+  // row's valid flag, slot count and the key update notice are registered
+  // on arrival, beside the entries, and the entry written at the last edge
+  // can be taken at once.
   typedef struct packed {
     logic [ADDR_BITS-1:0]       addr;
     logic [KEY_BITS-1:0]        key;
@@ -104,31 +99,28 @@ module gre_dispatch
     logic [CMD_TAG_BITS-1:0]    tag;
   } intake_t;
 
-  intake_t    intake_entry [2];
-  logic       intake_write_ptr;
-  logic       intake_read_ptr;
-  logic [1:0] intake_used;
-  logic       intake_push;
-  logic       intake_pop;
-  intake_t    head;
-  logic       head_valid;
+  intake_t                    intake_entry [ROW_INTAKE_DEPTH];
+  logic [INTAKE_BITS-1:0]     intake_read_ptr;
+  logic [INTAKE_BITS:0]       intake_used;
+  logic                       arrival_valid;
+  logic [SLOT_COUNT_BITS-1:0] arrival_count;
+  logic                       key_update_seen;
+  logic                       intake_pop;
+  intake_t                    head;
+  logic                       head_valid;
 
-  assign row_ready   = ~intake_used[1];
-  assign intake_push = row_valid & row_ready;
-  assign head        = intake_entry[intake_read_ptr];
-  assign head_valid  = (intake_used != 2'd0);
+  assign head       = intake_entry[intake_read_ptr];
+  assign head_valid = (intake_used != '0) | arrival_valid;
 
-  for (genvar e = 0; e < 2; e++) begin : g_intake
-    logic    entry_load;
+  for (genvar e = 0; e < ROW_INTAKE_DEPTH; e++) begin : g_intake
     logic    entry_clk;
     intake_t entry;
 
-    assign entry_load      = intake_push & (intake_write_ptr == 1'(e));
     assign intake_entry[e] = entry;
 
     gre_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_load),
+      .enable      (row_intake[e]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -137,7 +129,7 @@ module gre_dispatch
       entry.addr  <= row_addr;
       entry.key   <= row_key;
       entry.bytes <= row_bytes;
-      entry.count <= slot_count(row_bytes);
+      entry.count <= row_slot_count;
       entry.error <= row_error;
       entry.first <= row_first;
       entry.last  <= row_last;
@@ -146,18 +138,24 @@ module gre_dispatch
   end
 
   always_ff @(posedge clk) begin
+    arrival_count <= row_slot_count;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      intake_write_ptr <= 1'b0;
-      intake_read_ptr  <= 1'b0;
-      intake_used      <= 2'd0;
+      arrival_valid   <= 1'b0;
+      key_update_seen <= 1'b0;
+      intake_read_ptr <= '0;
+      intake_used     <= '0;
+      row_release     <= 1'b0;
     end else begin
-      if (intake_push) begin
-        intake_write_ptr <= ~intake_write_ptr;
-      end
+      arrival_valid   <= row_valid;
+      key_update_seen <= key_update;
       if (intake_pop) begin
-        intake_read_ptr <= ~intake_read_ptr;
+        intake_read_ptr <= intake_read_ptr + INTAKE_BITS'(1);
       end
-      intake_used <= intake_used + 2'(intake_push) - 2'(intake_pop);
+      intake_used     <= intake_used + (INTAKE_BITS+1)'(arrival_valid) - (INTAKE_BITS+1)'(intake_pop);
+      row_release     <= intake_pop;
     end
   end
 
@@ -425,12 +423,12 @@ module gre_dispatch
   logic [FREE_BITS-1:0] sync_next;
 
   assign pending_next = pending_slots
-                      + (intake_push ? FREE_BITS'(slot_count(row_bytes)) + FREE_BITS'(1) : '0)
+                      + (arrival_valid ? FREE_BITS'(arrival_count) + FREE_BITS'(1) : '0)
                       - FREE_BITS'(retire);
 
   always_comb begin
     sync_next = sync_remaining;
-    if (key_update) begin
+    if (key_update_seen) begin
       sync_next = pending_next;
     end else if (retire && sync_remaining != '0) begin
       sync_next = sync_remaining - FREE_BITS'(1);
@@ -479,5 +477,14 @@ module gre_dispatch
       drop_events    <= popcount(drop_seen);
     end
   end
+
+`ifndef SYNTHESIS
+  // ------------------------------------------------------------------------
+  // Checks
+  // ------------------------------------------------------------------------
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (intake_used + (INTAKE_BITS+1)'(arrival_valid)) <= (INTAKE_BITS+1)'(ROW_INTAKE_DEPTH))
+    else $error("row written into a full intake");
+`endif
 
 endmodule

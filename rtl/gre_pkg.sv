@@ -99,4 +99,7 @@ package gre_pkg;
   localparam int          KEY_BASE_BITS      = 40;
   localparam int          KEY_LENGTH_BITS    = 24;
 
+  // Dispatcher intake entries, one translator credit each
+  localparam int          ROW_INTAKE_DEPTH   = 4;
+
 endpackage

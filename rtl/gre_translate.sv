@@ -5,50 +5,52 @@
 module gre_translate
   import gre_pkg::*;
 (
-  input  logic                       clk,
-  input  logic                       rst_n,
+  input  logic                        clk,
+  input  logic                        rst_n,
 
   // Command at the head of the queue
-  input  logic                       exec_valid,
-  output logic                       exec_ready,
-  input  logic [KEY_BITS-1:0]        exec_key,
-  input  logic [BYTES_BITS-1:0]      exec_row_bytes,
-  input  logic [CMD_TAG_BITS-1:0]    exec_tag,
+  input  logic                        exec_valid,
+  output logic                        exec_ready,
+  input  logic [KEY_BITS-1:0]         exec_key,
+  input  logic [BYTES_BITS-1:0]       exec_row_bytes,
+  input  logic [CMD_TAG_BITS-1:0]     exec_tag,
 
   // Index stream
-  input  logic                       index_valid,
-  output logic                       index_ready,
-  input  logic [INDEX_BITS-1:0]      index_value,
-  input  logic                       index_last,
+  input  logic                        index_valid,
+  output logic                        index_ready,
+  input  logic [INDEX_BITS-1:0]       index_value,
+  input  logic                        index_last,
 
   // Key cache
-  output logic                       lookup_valid,
-  input  logic                       lookup_ready,
-  output logic [KEY_BITS-1:0]        lookup_key,
-  input  logic                       lookup_done,
-  input  logic                       lookup_hit,
-  input  logic [KEY_BASE_BITS-1:0]   lookup_base,
-  input  logic [KEY_LENGTH_BITS-1:0] lookup_length,
-  input  logic                       update_done,
+  output logic                        lookup_valid,
+  input  logic                        lookup_ready,
+  output logic [KEY_BITS-1:0]         lookup_key,
+  input  logic                        lookup_done,
+  input  logic                        lookup_hit,
+  input  logic [KEY_BASE_BITS-1:0]    lookup_base,
+  input  logic [KEY_LENGTH_BITS-1:0]  lookup_length,
+  input  logic                        update_done,
 
   // Registers
-  input  logic                       reject_valid,
-  output logic                       miss_pending,
-  output logic [KEY_BITS-1:0]        miss_key,
+  input  logic                        reject_valid,
+  output logic                        miss_pending,
+  output logic [KEY_BITS-1:0]         miss_key,
 
-  // Row stream to dispatch
-  output logic                       row_valid,
-  input  logic                       row_ready,
-  output logic [ADDR_BITS-1:0]       row_addr,
-  output logic [KEY_BITS-1:0]        row_key,
-  output logic [BYTES_BITS-1:0]      row_bytes,
-  output logic                       row_error,
-  output logic                       row_first,
-  output logic                       row_last,
-  output logic [CMD_TAG_BITS-1:0]    row_tag,
-  output logic                       key_update,
+  // Rows into the dispatcher's intake, one credit per intake entry
+  output logic                        row_valid,
+  output logic [ROW_INTAKE_DEPTH-1:0] row_intake,
+  input  logic                        row_release,
+  output logic [ADDR_BITS-1:0]        row_addr,
+  output logic [KEY_BITS-1:0]         row_key,
+  output logic [BYTES_BITS-1:0]       row_bytes,
+  output logic [SLOT_COUNT_BITS-1:0]  row_slot_count,
+  output logic                        row_error,
+  output logic                        row_first,
+  output logic                        row_last,
+  output logic [CMD_TAG_BITS-1:0]     row_tag,
+  output logic                        key_update,
 
-  output logic                       translate_idle
+  output logic                        translate_idle
 );
 
   localparam int PRODUCT_BITS  = INDEX_BITS + 3;
@@ -56,6 +58,7 @@ module gre_translate
   localparam int ROW_DEPTH     = 4;
   localparam int HELD_BITS     = $clog2(ROW_DEPTH) + 1;
   localparam int POINTER_BITS  = $clog2(ROW_DEPTH);
+  localparam int CREDIT_BITS   = $clog2(ROW_INTAKE_DEPTH) + 1;
 
   typedef enum logic [2:0] {
     STATE_IDLE,
@@ -127,15 +130,30 @@ module gre_translate
   logic [POINTER_BITS-1:0] row_read_pointer;
   logic [HELD_BITS-1:0]    row_count;
   logic                    row_write;
-  logic                    row_take;
+  logic                    row_send;
+
+  // Dispatcher intake credits
+  logic [CREDIT_BITS-1:0]      intake_credits;
+  logic [ROW_INTAKE_DEPTH-1:0] intake_next;
+  logic                        release_seen;
+
+  // Slots of a row minus one. A size past 512 bytes takes four slots and a
+  // size of zero takes one, so that every failed row still retires a beat.
+  function automatic logic [SLOT_COUNT_BITS-1:0] slot_count(input logic [BYTES_BITS-1:0] bytes);
+    if (bytes == '0) begin
+      slot_count = 2'd0;
+    end else if (bytes > 10'd512) begin
+      slot_count = 2'd3;
+    end else begin
+      slot_count = 2'((bytes - 10'd1) >> 7);
+    end
+  endfunction
 
   // ------------------------------------------------------------------
   // Command state
   // ------------------------------------------------------------------
   // The command's last row leaves in one cycle and the command ends in the
-  // next, so that row_ready sets one flop here and reaches neither the
-  // state nor the command queue.
-  assign row_take     = row_valid & row_ready;
+  // next
   assign exec_ready   = command_done;
   assign lookup_valid = (state == STATE_LOOKUP) & pipeline_empty;
   assign lookup_key   = command_key;
@@ -144,7 +162,7 @@ module gre_translate
     if (!rst_n) begin
       command_done <= 1'b0;
     end else begin
-      command_done <= row_take & row_last;
+      command_done <= row_send & row_head.last;
     end
   end
 
@@ -224,7 +242,6 @@ module gre_translate
   // its pulse. A second pulse once they have left lets STATUS.sync wait
   // for them too.
   assign pipeline_empty = (rows_held == '0);
-  assign key_update     = update_done | (drain_pending & pipeline_empty);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -250,7 +267,7 @@ module gre_translate
     if (!rst_n) begin
       rows_held <= '0;
     end else begin
-      rows_held <= rows_held + HELD_BITS'(index_take) - HELD_BITS'(row_take);
+      rows_held <= rows_held + HELD_BITS'(index_take) - HELD_BITS'(row_send);
     end
   end
 
@@ -356,25 +373,60 @@ module gre_translate
       if (row_write) begin
         row_write_pointer <= row_write_pointer + 1'b1;
       end
-      if (row_take) begin
+      if (row_send) begin
         row_read_pointer <= row_read_pointer + 1'b1;
       end
-      row_count <= row_count + HELD_BITS'(row_write) - HELD_BITS'(row_take);
+      row_count <= row_count + HELD_BITS'(row_write) - HELD_BITS'(row_send);
     end
   end
 
   // ------------------------------------------------------------------
-  // Row stream
+  // Rows to the dispatcher
   // ------------------------------------------------------------------
-  assign row_head       = row_entry[row_read_pointer];
-  assign row_valid      = (row_count != '0);
-  assign row_addr       = ADDR_BITS'({row_head.page_address, row_head.row_offset, 6'd0});
-  assign row_error      = row_head.error;
-  assign row_first      = row_head.first;
-  assign row_last       = row_head.last;
-  assign row_key        = command_key;
-  assign row_bytes      = command_bytes;
-  assign row_tag        = command_tag;
-  assign translate_idle = (state == STATE_IDLE) & pipeline_empty;
+  // Every wire to the dispatcher in the centre column runs from a register
+  // to a register. A row is sent only against a credit, one for each intake
+  // entry, and is written straight into the entry that row_intake names.
+  // Each row that the dispatcher takes returns its credit on row_release,
+  // registered again here. The key update notice passes as many registers
+  // as a row, so it stays behind every row sent before it.
+  assign row_head = row_entry[row_read_pointer];
+  assign row_send = (row_count != '0) & (intake_credits != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      intake_credits <= CREDIT_BITS'(ROW_INTAKE_DEPTH);
+      intake_next    <= ROW_INTAKE_DEPTH'(1);
+      release_seen   <= 1'b0;
+      row_valid      <= 1'b0;
+      row_intake     <= '0;
+      key_update     <= 1'b0;
+    end else begin
+      intake_credits <= intake_credits - CREDIT_BITS'(row_send) + CREDIT_BITS'(release_seen);
+      if (row_send) begin
+        intake_next <= {intake_next[ROW_INTAKE_DEPTH-2:0], intake_next[ROW_INTAKE_DEPTH-1]};
+      end
+      release_seen   <= row_release;
+      row_valid      <= row_send;
+      row_intake     <= row_send ? intake_next : '0;
+      key_update     <= update_done | (drain_pending & pipeline_empty);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_send) begin
+      row_addr       <= ADDR_BITS'({row_head.page_address, row_head.row_offset, 6'd0});
+      row_error      <= row_head.error;
+      row_first      <= row_head.first;
+      row_last       <= row_head.last;
+      row_key        <= command_key;
+      row_bytes      <= command_bytes;
+      row_slot_count <= slot_count(command_bytes);
+      row_tag        <= command_tag;
+    end
+  end
+
+  // With every credit back, no row is still on its way to the dispatcher
+  assign translate_idle = (state == STATE_IDLE) & pipeline_empty &
+                          (intake_credits == CREDIT_BITS'(ROW_INTAKE_DEPTH));
 
 endmodule

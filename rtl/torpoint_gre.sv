@@ -281,16 +281,6 @@ module torpoint_gre
   logic [KEY_LENGTH_BITS-1:0] lookup_length;
   logic                       update_done;
 
-  logic                       row_valid;
-  logic                       row_ready;
-  logic [ADDR_BITS-1:0]       row_addr;
-  logic [KEY_BITS-1:0]        row_key;
-  logic [BYTES_BITS-1:0]      row_bytes;
-  logic                       row_error;
-  logic                       row_first;
-  logic                       row_last;
-  logic [CMD_TAG_BITS-1:0]    row_tag;
-  logic                       key_update;
   logic                       translate_idle;
   logic                       dispatch_idle;
   logic                       reorder_idle;
@@ -311,6 +301,20 @@ module torpoint_gre
   logic                       merge_commit;
   logic [SLOT_COUNT_BITS-1:0] merge_count;
   logic                       merge_error;
+
+  // Translator to the dispatcher's intake
+  logic                                   row_valid;
+  logic [ROW_INTAKE_DEPTH-1:0]            row_intake;
+  logic                                   row_release;
+  logic [ADDR_BITS-1:0]                   row_addr;
+  logic [KEY_BITS-1:0]                    row_key;
+  logic [BYTES_BITS-1:0]                  row_bytes;
+  logic [SLOT_COUNT_BITS-1:0]             row_slot_count;
+  logic                                   row_error;
+  logic                                   row_first;
+  logic                                   row_last;
+  logic [CMD_TAG_BITS-1:0]                row_tag;
+  logic                                   key_update;
 
   // Dispatcher to the plane links; request fields per half of the row
   logic [PLANES-1:0]                      send_valid;
@@ -487,10 +491,12 @@ module torpoint_gre
     .miss_pending   (miss_pending),
     .miss_key       (miss_key),
     .row_valid      (row_valid),
-    .row_ready      (row_ready),
+    .row_intake     (row_intake),
+    .row_release    (row_release),
     .row_addr       (row_addr),
     .row_key        (row_key),
     .row_bytes      (row_bytes),
+    .row_slot_count (row_slot_count),
     .row_error      (row_error),
     .row_first      (row_first),
     .row_last       (row_last),
@@ -507,10 +513,12 @@ module torpoint_gre
     .rst_n          (dispatch_rst_n),
     .scan_en        (scan_en),
     .row_valid      (row_valid),
-    .row_ready      (row_ready),
+    .row_intake     (row_intake),
+    .row_release    (row_release),
     .row_addr       (row_addr),
     .row_key        (row_key),
     .row_bytes      (row_bytes),
+    .row_slot_count (row_slot_count),
     .row_error      (row_error),
     .row_first      (row_first),
     .row_last       (row_last),
