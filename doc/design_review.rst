@@ -506,8 +506,21 @@ targets, and sign-off checks are those of the sign-off command.
        them as met (-16.8 ps); neither the ECO round on the routed wires nor a
        repair on the global routes closed them.
      - critical
-     - Open. Each of these paths needs a register stage in the RTL (a copy of
-       the request fields beside each link, the configuration's static fields
-       registered beside their readers, the translator's output registered at
-       the column), with the latency that the bench then checks.
-     - top runs r26 to r30 (``slack`` of the top's sign-off on r26)
+     - Open until the top is routed again. Three register stages are in the
+       RTL. The plane mask and LIFETIME are copied once in the dispatcher's
+       centre column. Each plane link takes its request into an arrival
+       register that loads on ``send_valid`` alone, so a plane takes at most
+       one request in four cycles and a row reaches ``req_valid`` in three.
+       The translator writes each row from its output registers into one of
+       four intake entries of the dispatcher against a credit, and the valid
+       flag, slot count, key update notice and credit return are registered
+       at both ends, so a row reaches the intake six cycles after its index.
+       The chains' mid-to-end step is unchanged. A register there would put
+       partitions 0, 1, 6 and 7 five edges from the SRAM and move every grant
+       offset and SRAM booking of the arbiter, which the pipeline model
+       checks, for 10 endpoints whose path on r26 ends in a weak buffer with
+       0.40 ns of slew. That path is left to the layout's repair.
+     - ``workload`` and ``resets`` on the new RTL (payload 773.3, payload128
+       713.0 and retirement 1,199.1 Gb/s), coverage and mutants of the top's
+       sign-off, the four-state reset simulation; the routed timing is not
+       rerun yet (top runs r26 to r30 before the change)
