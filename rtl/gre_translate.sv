@@ -152,8 +152,7 @@ module gre_translate
   // ------------------------------------------------------------------
   // Command state
   // ------------------------------------------------------------------
-  // The command's last row leaves in one cycle and the command ends in the
-  // next
+  // The command ends in the cycle after its last row is sent
   assign exec_ready   = command_done;
   assign lookup_valid = (state == STATE_LOOKUP) & pipeline_empty;
   assign lookup_key   = command_key;
