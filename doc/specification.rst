@@ -92,14 +92,27 @@ unit keeps copies of the command and its descriptor beside the datapath and
 has four stages: the index register, two partial sums, their sum with the
 row's end, and the address and bounds check, which writes a four-entry row
 FIFO. An index is taken only while it has a place in that FIFO, so no stage
-ever stalls, and a row is offered to the dispatcher four cycles after its
-index is taken. A row is out of bounds when ``(i + 1) x row_bytes`` exceeds
-the region's length in bytes. A row that fails translation (out of bounds,
+ever stalls. A row is out of bounds when ``(i + 1) x row_bytes`` exceeds the
+region's length in bytes. A row that fails translation (out of bounds,
 rejected key or illegal row size) issues no read.
+
+The dispatcher sits in the centre column, about 200 um from the translator,
+so every wire between the two units runs from a register to a register
+(design review R46). A row leaves the FIFO into the translator's output
+registers and is written from there straight into one of the four entries
+of the dispatcher's intake, which the translator names. The translator holds
+one credit for each intake entry and sends a row only against a credit. Each
+row that the dispatcher takes returns its credit on a release flag, which is
+registered at both ends. The dispatcher can take a row six cycles after its
+index was taken, and a credit comes back five cycles after its row was sent
+at the earliest, so the credits, like the places in the row FIFO, allow four
+rows in five cycles.
 
 STATUS.sync lets firmware wait for reads issued with an old descriptor. At each
 epoch change the dispatcher takes the number of slots allocated and not yet
-retired, and STATUS.sync reads 1 once retirement has released that many.
+retired, and STATUS.sync reads 1 once retirement has released that many. The
+translator's notice of the change passes as many registers as a row, so the
+count includes every row translated before it.
 
 2.3 Dispatch
 ~~~~~~~~~~~~
@@ -115,25 +128,32 @@ above 512 bytes and one for a size of zero, so a 144-byte row gives two error
 beats and a 600-byte row four.
 
 Each plane N has a plane link (``gre_plane_link``, ``u_linkN``), placed beside
-partition N's south edge, between the dispatcher and ``u_portN``. The link is a
-two-entry skid buffer for the read request (an output register that drives
-``req_``, and one skid entry), a registered copy of LIFETIME for
-``req_lifetime``, and registered copies of ``stat_up``, ``stat_timeout`` and
-``stat_drop``. Its room flag is a register that is high while the skid entry
-is empty. Every wire between a partition and the west region
-therefore starts and ends at a flop.
+partition N's south edge, between the dispatcher and ``u_portN``. The link
+holds two request registers. The arrival register loads the request from the
+dispatcher's wires with no logic in front of it, and the output register
+drives ``req_``. A request moves on to the output register as soon as that is
+free, and waits in the arrival register while the partition holds the output.
+The link also keeps a registered copy of LIFETIME for ``req_lifetime``, and
+registered copies of ``stat_up``, ``stat_timeout`` and ``stat_drop``. Its room
+flag is a register that is high while the arrival register will be empty.
+Every wire between a partition and the west region therefore starts and ends
+at a flop.
 
 The plane choice reads only registers: the links' room flags, the planes-up
-copies and the plane enable mask, all registered again in the dispatcher. A
-row is taken only when some plane is open, and its request reaches that
-plane's link in the next cycle, so no request waits in the dispatcher. The
-request fields leave from one register set per half of the row (``g_half[0]``
-for links 0 to 3, ``g_half[1]`` for links 4 to 7), loaded only for a request
-into its half, with a one-hot send to the chosen link. A link's room is seen
-two cycles late, so a plane is passed over in the two cycles after a send to
-it, and it receives at most one request in three cycles. A plane needs one
-every 13.5 core cycles at 128-byte rows (section 6.6), and eight planes still
-let the dispatcher take a row every cycle.
+copies and the plane enable mask, all registered again in the dispatcher. The
+plane enable mask and LIFETIME are copied once in the dispatcher, in the
+centre column, on their way from the register block, so that neither crosses
+the die in one cycle (design review R46). A row is taken only when some plane
+is open, and its request reaches that plane's arrival register in the next
+cycle, so no request waits in the dispatcher. The request fields leave from
+one register set per half of the row (``g_half[0]`` for links 0 to 3,
+``g_half[1]`` for links 4 to 7), loaded only for a request into its half,
+with a one-hot send to the chosen link. A link's room falls in the cycle after
+a send reaches it and is seen two cycles late, so a plane is passed over in
+the three cycles after a send to it, and it receives at most one request in
+four cycles. A plane needs one every 13.5 core cycles at 128-byte rows
+(section 6.6), and eight planes still let the dispatcher take a row every
+cycle.
 
 A request handed to plane N's link stays there until ``u_portN`` takes it. This
 holds also while the plane is down, in port reset or masked in CONTROL, and the
@@ -147,12 +167,13 @@ following table.
 ===============================================  ================================
 Path                                             Latency
 ===============================================  ================================
-row taken to ``req_valid`` at the partition      2 cycles
+row taken to ``req_valid`` at the partition      3 cycles
 link's room to the plane choice                  2 cycles
 ``stat_up`` to the plane choice                  2 registers
 ``stat_up`` to STATUS bits 15:8                  3 registers, then the read
 ``stat_timeout``, ``stat_drop`` to the counters  5 edges
-LIFETIME to ``req_lifetime``                     1 register
+CONTROL plane enable mask to the plane choice    2 registers
+LIFETIME to ``req_lifetime``                     2 registers
 ===============================================  ================================
 
 Command data (tag, row size, end of command) is not kept per slot. A FIFO of
@@ -542,8 +563,8 @@ gre_index_fetch    top         core       DMA requests, return FIFO, index ring
 gre_key_cache      top         core       lookup, fill, invalidate, LRU, miss
 gre_translate      top         core       address multiply, bounds check, row errors
 gre_dispatch       top         core       slot allocation, plane choice, command FIFO
-gre_plane_link     top         core       one per plane beside its partition: request skid
-                                          buffer, LIFETIME copy, registered status
+gre_plane_link     top         core       one per plane beside its partition: request arrival
+                                          and output registers, LIFETIME copy, registered status
 gre_merge          top         core       beat arbiter, two OR chains, root
 gre_reorder        top         core       reorder SRAMs, valid and error bits, head, host stream
 gre_port_tags      partition   core       tag free list, tag table, timers, generations
@@ -570,7 +591,7 @@ No.  Step                                             Unit             Clock
 2    key lookup (per command and per epoch)           gre_key_cache    core
 3    partial sums, product, bounds check, row FIFO    gre_translate    core
 4    slot allocation, plane choice, send to the link  gre_dispatch     core
-5    request skid buffer, ``req_`` valid              gre_plane_link   core
+5    request arrival and output, ``req_`` valid       gre_plane_link   core
 6    tag allocation, request FIFO write               gre_port_tags    core
 7    request frame on ``mac_tx``                      gre_port_tx      port
 8    response header check, response FIFO write       gre_port_rx      port
@@ -591,8 +612,9 @@ command accepted to the queue entry written          1 (port register)
 command seen to command taken by the index fetch     1
 index SRAM read to index in the output buffer        2
 key lookup, fill or invalidate, accepted to answer   3
-index taken to row offered to the dispatcher         4
-row taken to ``req_valid`` at the partition          2
+index taken to row at the dispatcher's intake        6
+row sent by the translator to its credit's return    5 at the earliest
+row taken to ``req_valid`` at the partition          3
 beat choice to SRAM write                            6
 beat request to ``beat_grant``, without a wait       2 (partitions 0, 1, 6, 7),
                                                      3 (partitions 2 to 5)
@@ -895,9 +917,8 @@ three HB4xp67 cells give right at the pin. Scan chains
 are stitched by location on that final global placement (section 3.2).
 
 Each unit's group takes its registers and the logic in front of them, but
-the dispatcher's leaves out the logic that only other units' registers feed
-(the translator's row multiplexer), which placement then puts beside its
-wide inputs. Every cell has one site of padding on each side in global and
+the dispatcher's leaves out the logic that only other units' registers feed,
+which placement then puts beside its wide inputs. Every cell has one site of padding on each side in global and
 detailed placement, at a target density of 0.55: without it, the band's
 groups stood at 75 to 90% after the tree, hold and slew repair, where the
 router could not finish (design review R43).

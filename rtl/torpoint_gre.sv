@@ -281,16 +281,6 @@ module torpoint_gre
   logic [KEY_LENGTH_BITS-1:0] lookup_length;
   logic                       update_done;
 
-  logic                       row_valid;
-  logic                       row_ready;
-  logic [ADDR_BITS-1:0]       row_addr;
-  logic [KEY_BITS-1:0]        row_key;
-  logic [BYTES_BITS-1:0]      row_bytes;
-  logic                       row_error;
-  logic                       row_first;
-  logic                       row_last;
-  logic [CMD_TAG_BITS-1:0]    row_tag;
-  logic                       key_update;
   logic                       translate_idle;
   logic                       dispatch_idle;
   logic                       reorder_idle;
@@ -312,6 +302,20 @@ module torpoint_gre
   logic [SLOT_COUNT_BITS-1:0] merge_count;
   logic                       merge_error;
 
+  // Translator to the dispatcher's intake
+  logic                                   row_valid;
+  logic [ROW_INTAKE_DEPTH-1:0]            row_intake;
+  logic                                   row_release;
+  logic [ADDR_BITS-1:0]                   row_addr;
+  logic [KEY_BITS-1:0]                    row_key;
+  logic [BYTES_BITS-1:0]                  row_bytes;
+  logic [SLOT_COUNT_BITS-1:0]             row_slot_count;
+  logic                                   row_error;
+  logic                                   row_first;
+  logic                                   row_last;
+  logic [CMD_TAG_BITS-1:0]                row_tag;
+  logic                                   key_update;
+
   // Dispatcher to the plane links; request fields per half of the row
   logic [PLANES-1:0]                      send_valid;
   logic [PLANES-1:0]                      send_room;
@@ -319,6 +323,7 @@ module torpoint_gre
   logic [1:0][KEY_BITS-1:0]               send_key;
   logic [1:0][BYTES_BITS-1:0]             send_bytes;
   logic [1:0][SLOT_BITS-1:0]              send_slot;
+  logic [LIFETIME_BITS-1:0]               send_lifetime;
   logic [PLANES-1:0]                      plane_up;
   logic [PLANES-1:0]                      plane_timeout;
   logic [PLANES-1:0]                      plane_drop;
@@ -486,10 +491,12 @@ module torpoint_gre
     .miss_pending   (miss_pending),
     .miss_key       (miss_key),
     .row_valid      (row_valid),
-    .row_ready      (row_ready),
+    .row_intake     (row_intake),
+    .row_release    (row_release),
     .row_addr       (row_addr),
     .row_key        (row_key),
     .row_bytes      (row_bytes),
+    .row_slot_count (row_slot_count),
     .row_error      (row_error),
     .row_first      (row_first),
     .row_last       (row_last),
@@ -506,16 +513,19 @@ module torpoint_gre
     .rst_n          (dispatch_rst_n),
     .scan_en        (scan_en),
     .row_valid      (row_valid),
-    .row_ready      (row_ready),
+    .row_intake     (row_intake),
+    .row_release    (row_release),
     .row_addr       (row_addr),
     .row_key        (row_key),
     .row_bytes      (row_bytes),
+    .row_slot_count (row_slot_count),
     .row_error      (row_error),
     .row_first      (row_first),
     .row_last       (row_last),
     .row_tag        (row_tag),
     .key_update     (key_update),
     .plane_mask     (plane_mask),
+    .lifetime       (lifetime),
     .sync_done      (sync_done),
     .planes_up      (planes_up),
     .timeout_events (timeout_events),
@@ -527,6 +537,7 @@ module torpoint_gre
     .send_key       (send_key),
     .send_bytes     (send_bytes),
     .send_slot      (send_slot),
+    .send_lifetime  (send_lifetime),
     .plane_up       (plane_up),
     .plane_timeout  (plane_timeout),
     .plane_drop     (plane_drop),
@@ -611,7 +622,7 @@ module torpoint_gre
     .send_key      (send_key[0]),
     .send_bytes    (send_bytes[0]),
     .send_slot     (send_slot[0]),
-    .lifetime      (lifetime),
+    .lifetime      (send_lifetime),
     .req_valid     (req_valid[0]),
     .req_ready     (req_ready[0]),
     .req_addr      (req_addr[0]),
@@ -637,7 +648,7 @@ module torpoint_gre
     .send_key      (send_key[0]),
     .send_bytes    (send_bytes[0]),
     .send_slot     (send_slot[0]),
-    .lifetime      (lifetime),
+    .lifetime      (send_lifetime),
     .req_valid     (req_valid[1]),
     .req_ready     (req_ready[1]),
     .req_addr      (req_addr[1]),
@@ -663,7 +674,7 @@ module torpoint_gre
     .send_key      (send_key[0]),
     .send_bytes    (send_bytes[0]),
     .send_slot     (send_slot[0]),
-    .lifetime      (lifetime),
+    .lifetime      (send_lifetime),
     .req_valid     (req_valid[2]),
     .req_ready     (req_ready[2]),
     .req_addr      (req_addr[2]),
@@ -689,7 +700,7 @@ module torpoint_gre
     .send_key      (send_key[0]),
     .send_bytes    (send_bytes[0]),
     .send_slot     (send_slot[0]),
-    .lifetime      (lifetime),
+    .lifetime      (send_lifetime),
     .req_valid     (req_valid[3]),
     .req_ready     (req_ready[3]),
     .req_addr      (req_addr[3]),
@@ -715,7 +726,7 @@ module torpoint_gre
     .send_key      (send_key[1]),
     .send_bytes    (send_bytes[1]),
     .send_slot     (send_slot[1]),
-    .lifetime      (lifetime),
+    .lifetime      (send_lifetime),
     .req_valid     (req_valid[4]),
     .req_ready     (req_ready[4]),
     .req_addr      (req_addr[4]),
@@ -741,7 +752,7 @@ module torpoint_gre
     .send_key      (send_key[1]),
     .send_bytes    (send_bytes[1]),
     .send_slot     (send_slot[1]),
-    .lifetime      (lifetime),
+    .lifetime      (send_lifetime),
     .req_valid     (req_valid[5]),
     .req_ready     (req_ready[5]),
     .req_addr      (req_addr[5]),
@@ -767,7 +778,7 @@ module torpoint_gre
     .send_key      (send_key[1]),
     .send_bytes    (send_bytes[1]),
     .send_slot     (send_slot[1]),
-    .lifetime      (lifetime),
+    .lifetime      (send_lifetime),
     .req_valid     (req_valid[6]),
     .req_ready     (req_ready[6]),
     .req_addr      (req_addr[6]),
@@ -793,7 +804,7 @@ module torpoint_gre
     .send_key      (send_key[1]),
     .send_bytes    (send_bytes[1]),
     .send_slot     (send_slot[1]),
-    .lifetime      (lifetime),
+    .lifetime      (send_lifetime),
     .req_valid     (req_valid[7]),
     .req_ready     (req_ready[7]),
     .req_addr      (req_addr[7]),
