@@ -120,7 +120,7 @@ port-clean:
 # (gre_port.lef, gre_port_slow.lib, gre_port_fast.lib, gre_port_typical.lib).
 TOP_RESULTS = $(call flow_results,torpoint_gre)
 
-$(eval $(call flow_inputs,torpoint_gre,$(TOP_SDC),$(wildcard flow/torpoint_gre/* flow/common/*) tools/top_layout.mk tools/eco_top.tcl tools/eco_route.tcl))
+$(eval $(call flow_inputs,torpoint_gre,$(TOP_SDC),$(wildcard flow/torpoint_gre/* flow/common/*) tools/top_layout.mk tools/top_repair.tcl tools/eco_top.tcl tools/eco_route.tcl))
 
 # Clock tree with the SRAMs on the register tree, repair on the built tree,
 # global and detailed routing, fill and the final report, then the final

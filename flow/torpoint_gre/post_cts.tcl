@@ -109,4 +109,41 @@ global_connect
 # ------------------------------------------------------------------
 # Constraints on the built tree and timing repair
 # ------------------------------------------------------------------
+# Repair settings that only the installed router takes (port buffers kept,
+# no buffers against crosstalk) come from TOP_REPAIR_TCL
+if { [info exists ::env(TOP_REPAIR_TCL)] } {
+  source $::env(TOP_REPAIR_TCL)
+}
 source [file join [file dirname [info script]] .. common post_cts.tcl]
+
+# ------------------------------------------------------------------
+# Hold of the chain inputs in shift
+# ------------------------------------------------------------------
+# The functional constraints hold scan_en at 0 and cut the scan_in ports, so
+# the repair above never sees the shift paths from a chain input to its
+# first flop. In r26 sign-off's shift mode found hold short there by up to
+# 99.9 ps (scan_in[48] to its chain's first flop, whose leaf is later than
+# the mean arrival that the port's budget counts from). Here scan_en is set
+# to 1 for one hold repair, with the scan inputs timed as the shift mode
+# times them (minimum input delay 0 at the mean arrival of their clock),
+# and then the functional constraints are read again. Leaving scan_en free
+# for the whole repair instead (r31) made routing far worse. Only paths from
+# ports are repaired here: the chains' hops between registers keep the hold
+# of the functional repair, and sign-off's shift mode met them on r26. The
+# margin is 20 ps above the flow's, as the placement's estimates are.
+set shift_hold_margin [expr { $::env(HOLD_SLACK_MARGIN) + 20 }]
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_en]
+unset_path_exceptions -from [get_ports scan_in*]
+set_false_path -hold -from [all_registers]
+estimate_parasitics -placement
+utl::report "Shift hold repair at the chain inputs, margin $shift_hold_margin ps"
+repair_timing -hold -hold_margin $shift_hold_margin
+report_worst_slack -min -digits 1
+unset_case_analysis [get_ports scan_en]
+source $::env(GRE_SDC)
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+detailed_placement
+check_placement -verbose
