@@ -26,3 +26,10 @@ export ECO_SETUP_MARGIN      = $(SETUP_SLACK_MARGIN)
 export ECO_HOLD_MARGIN       = $(HOLD_SLACK_MARGIN)
 export ECO_RC_RULES          = $(RCX_RULES)
 export TOP_FLOW_DIR
+
+# ----------------------------------------------------------------------------
+# Repair settings after the tree
+# ----------------------------------------------------------------------------
+# Port buffers kept and no buffers against crosstalk (top_repair.tcl),
+# sourced by flow/torpoint_gre/post_cts.tcl ahead of its repair.
+export TOP_REPAIR_TCL = $(PROJECT_ROOT)/tools/top_repair.tcl
