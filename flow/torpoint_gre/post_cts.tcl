@@ -140,6 +140,7 @@ estimate_parasitics -placement
 utl::report "Shift hold repair at the chain inputs, margin $shift_hold_margin ps"
 repair_timing -hold -hold_margin $shift_hold_margin
 report_worst_slack -min -digits 1
+unset_path_exceptions -hold -from [all_registers]
 unset_case_analysis [get_ports scan_en]
 source $::env(GRE_SDC)
 estimate_parasitics -placement
