@@ -36,61 +36,107 @@ proc pin_centre { iterm } {
 }
 
 # ------------------------------------------------------------------
-# SRAM clock buffers beside the leaf buffers' level
+# SRAM clock buffers at the registers' arrival
 # ------------------------------------------------------------------
-# Each SRAM gets a clock buffer of its own at its clock pin, fed from the
-# net that feeds the nearest ungated leaf buffer. The SRAM is then clocked
-# one buffer below that net, as the registers under that leaf are. Hung on
-# a far leaf net instead, the reorder macros were clocked up to 935 ps late
-# and cost hold buffers on every input.
-set leaf_inputs {}
-foreach inst [$block getInsts] {
-  if { ![string match clkbuf_leaf_* [$inst getName]] } {
+# Each SRAM gets a clock buffer of its own at its clock pin (the pin loads
+# 25 fF), fed from an ungated net of the tree within reach whose arrival,
+# with that buffer, comes nearest the registers' mean arrival. In r26 each
+# buffer was fed from the net above its nearest leaf buffer, whatever that
+# net's level; the SRAMs were then clocked from 275 to 489 ps at SS against
+# 380 to 461 ps for the registers, and core_clk's skew was 214 ps.
+proc clock_arrival { pin } {
+  return [get_property $pin arrival_max_rise]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr { 60 * $dbu }]
+set register_arrival 0.0
+set register_count 0
+foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+  if { [string match u_port* [get_full_name $pin]] } {
     continue
   }
-  set input [$inst findITerm A]
-  set net [$input getNet]
-  if { $net ne "NULL" } {
-    lappend leaf_inputs [list {*}[pin_centre $input] $net]
+  set register_arrival [expr { $register_arrival + [clock_arrival $pin] }]
+  incr register_count
+}
+set target [expr { $register_arrival / $register_count }]
+utl::report [format "Clock tree: %d register clock pins on core_clk, mean arrival %.1f ps" $register_count $target]
+
+# Taps: every net that a tree buffer drives and that no gate lies above
+set taps {}
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_* [$inst getName]] } {
+    continue
   }
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  lappend taps [list $inst $net [clock_arrival [get_pins [$inst getName]/Y]]]
+}
+
+# Cost of a tap for a buffer of the given delay: its distance from the
+# target arrival, and 0.2 ps per um for the wire to the buffer. A tap serves
+# one SRAM, so that the added loads do not slow a net of the tree.
+proc choose_tap { x y root delay } {
+  global taps ungated tap_user target reach dbu
+  set best ""
+  set best_cost 0
+  foreach tap $taps {
+    lassign $tap driver net arrival
+    set net_name [$net getName]
+    if { [info exists tap_user($net_name)] } {
+      continue
+    }
+    set distance $reach
+    foreach iterm [$net getITerms] {
+      lassign [pin_centre $iterm] px py
+      set distance [expr { min($distance, abs($px - $x) + abs($py - $y)) }]
+    }
+    if { $distance >= $reach } {
+      continue
+    }
+    set cost [expr { abs($arrival + $delay - $target) + 0.2 * $distance / $dbu }]
+    if { $best ne "" && $cost >= $best_cost } {
+      continue
+    }
+    if { ![info exists ungated($net_name)] } {
+      set ungated($net_name) [ungated_clock $net $root]
+    }
+    if { $ungated($net_name) } {
+      set best [list $net $arrival $distance]
+      set best_cost $cost
+    }
+  }
+  return $best
 }
 
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set dbu [$block getDbUnitsPerMicron]
 set count 0
 foreach entry $::sram_clocks {
   lassign $entry name root
   set sram [$block findInst $name]
   set sram_pin [$sram findITerm clk]
   lassign [pin_centre $sram_pin] x y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaf_inputs {
-    lassign $leaf lx ly net
-    set distance [expr { abs($lx - $x) + abs($ly - $y) }]
-    if { $best ne "" && $distance >= $best_distance } {
-      continue
-    }
-    set net_name [$net getName]
-    if { ![info exists ungated($net_name)] } {
-      set ungated($net_name) [ungated_clock $net $root]
-    }
-    if { $ungated($net_name) } {
-      set best $net
-      set best_distance $distance
-    }
-  }
+  set best [choose_tap $x $y $root 65.0]
   if { $best eq "" } {
-    utl::error FLW 931 "no ungated leaf buffer near SRAM $name"
+    utl::error FLW 931 "no ungated tree net within reach of SRAM $name"
   }
+  lassign $best tap_net tap_arrival
 
   # The buffer stands just outside the macro edge that holds the pin
   set buffer [odb::dbInst_create $block $buffer_master sram_clock_$count]
   set clock_net [odb::dbNet_create $block sram_clock_net_$count]
   $clock_net setSigType CLOCK
-  [$buffer findITerm A] connect $best
+  [$buffer findITerm A] connect $tap_net
   [$buffer findITerm Y] connect $clock_net
   $sram_pin connect $clock_net
+  set tap_user([$tap_net getName]) $name
+  set sram_tap($name) [list $buffer $tap_net $tap_arrival $x $y $root]
   set macro_box [$sram getBBox]
   set clearance [expr { round(1.2 * $dbu) }]
   if { abs($x - [$macro_box xMax]) < abs($x - [$macro_box xMin]) } {
@@ -100,11 +146,33 @@ foreach entry $::sram_clocks {
   }
   $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus PLACED
-  utl::report [format "Clock tree: %s on its own buffer from %s, %.1f um from that leaf buffer" $name \
-    [$best getName] [expr { $best_distance / double($dbu) }]]
   incr count
 }
+
+# Second choice: each SRAM's own buffer and wire delay, as now timed, picks
+# its tap again
+estimate_parasitics -placement
+foreach entry $::sram_clocks {
+  set name [lindex $entry 0]
+  lassign $sram_tap($name) buffer tap_net tap_arrival x y root
+  set delay [expr { [clock_arrival [get_pins $name/clk]] - $tap_arrival }]
+  unset tap_user([$tap_net getName])
+  set best [choose_tap $x $y $root $delay]
+  lassign $best new_net new_arrival distance
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $new_net
+  set tap_user([$new_net getName]) $name
+  utl::report [format "Clock tree: %s on its own buffer from %s (%.1f ps, %.1f ps to the pin), %.1f um away" \
+    $name [$new_net getName] $new_arrival $delay [expr { $distance / double($dbu) }]]
+}
 global_connect
+
+estimate_parasitics -placement
+foreach entry $::sram_clocks {
+  set pin [get_pins [lindex $entry 0]/clk]
+  utl::report [format "Clock tree: %s clocked at %.1f ps (registers %.1f ps)" [lindex $entry 0] \
+    [clock_arrival $pin] $target]
+}
 
 # ------------------------------------------------------------------
 # Constraints on the built tree and timing repair
