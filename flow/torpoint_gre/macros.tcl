@@ -23,13 +23,16 @@ foreach pair [reorder_slices] {
   incr slice
 }
 
-# Front-end SRAMs at the west edge: key cache around its own channel, index store below
+# Front-end SRAMs at the west edge: key cache around its own channel, index store below.
+# The upper SRAMs' first read pin stands 48 nm above their lower edge; abutted,
+# the router could reach it only within spacing of the lower SRAMs' top supply
+# strap (r26, r32), so a row's height is left between them.
 lassign [master_size fakeram_256x64] key_w key_h
 lassign [master_size fakeram7_256x32] index_w index_h
 set west_x $region(west_x0)
 set east_x [expr { $west_x + $key_w + $::plan(slice_channel) }]
 set upper_y [expr { $region(row_top) - $key_h }]
-set lower_y [expr { $region(row_top) - $key_h - $index_h }]
+set lower_y [expr { $region(row_top) - $key_h - $index_h - $::plan(stack_gap) }]
 
 lassign [instances_of fakeram_256x64] key_a key_b key_c
 place_macro -macro_name [$key_a getName] -location [list $west_x $upper_y] -orientation MY

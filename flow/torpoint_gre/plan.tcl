@@ -25,6 +25,7 @@ set ::plan(slice_channel)  10.0
 set ::plan(pair_gap)        2.0
 set ::plan(control_column) 40.0
 set ::plan(row_offset)      0.0
+set ::plan(stack_gap)       0.27
 
 # Placement grid
 set ::plan(site_width)      0.054
