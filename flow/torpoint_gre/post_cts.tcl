@@ -52,7 +52,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set dbu [$block getDbUnitsPerMicron]
-set reach [expr { 60 * $dbu }]
+set ::dbu $dbu
+set ::reach [expr { 60 * $dbu }]
 set register_arrival 0.0
 set register_count 0
 foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
@@ -63,10 +64,11 @@ foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_p
   incr register_count
 }
 set target [expr { $register_arrival / $register_count }]
+set ::target $target
 utl::report [format "Clock tree: %d register clock pins on core_clk, mean arrival %.1f ps" $register_count $target]
 
 # Taps: every net that a tree buffer drives and that no gate lies above
-set taps {}
+set ::taps {}
 foreach inst [$block getInsts] {
   if { ![string match clkbuf_* [$inst getName]] } {
     continue
@@ -76,38 +78,38 @@ foreach inst [$block getInsts] {
   if { $net eq "NULL" } {
     continue
   }
-  lappend taps [list $inst $net [clock_arrival [get_pins [$inst getName]/Y]]]
+  lappend ::taps [list $inst $net [clock_arrival [get_pins [$inst getName]/Y]]]
 }
 
+# The hook runs inside a procedure, so what choose_tap reads is global.
 # Cost of a tap for a buffer of the given delay: its distance from the
 # target arrival, and 0.2 ps per um for the wire to the buffer. A tap serves
 # one SRAM, so that the added loads do not slow a net of the tree.
 proc choose_tap { x y root delay } {
-  global taps ungated tap_user target reach dbu
   set best ""
   set best_cost 0
-  foreach tap $taps {
+  foreach tap $::taps {
     lassign $tap driver net arrival
     set net_name [$net getName]
-    if { [info exists tap_user($net_name)] } {
+    if { [info exists ::tap_user($net_name)] } {
       continue
     }
-    set distance $reach
+    set distance $::reach
     foreach iterm [$net getITerms] {
       lassign [pin_centre $iterm] px py
       set distance [expr { min($distance, abs($px - $x) + abs($py - $y)) }]
     }
-    if { $distance >= $reach } {
+    if { $distance >= $::reach } {
       continue
     }
-    set cost [expr { abs($arrival + $delay - $target) + 0.2 * $distance / $dbu }]
+    set cost [expr { abs($arrival + $delay - $::target) + 0.2 * $distance / $::dbu }]
     if { $best ne "" && $cost >= $best_cost } {
       continue
     }
-    if { ![info exists ungated($net_name)] } {
-      set ungated($net_name) [ungated_clock $net $root]
+    if { ![info exists ::ungated($net_name)] } {
+      set ::ungated($net_name) [ungated_clock $net $root]
     }
-    if { $ungated($net_name) } {
+    if { $::ungated($net_name) } {
       set best [list $net $arrival $distance]
       set best_cost $cost
     }
@@ -135,7 +137,7 @@ foreach entry $::sram_clocks {
   [$buffer findITerm A] connect $tap_net
   [$buffer findITerm Y] connect $clock_net
   $sram_pin connect $clock_net
-  set tap_user([$tap_net getName]) $name
+  set ::tap_user([$tap_net getName]) $name
   set sram_tap($name) [list $buffer $tap_net $tap_arrival $x $y $root]
   set macro_box [$sram getBBox]
   set clearance [expr { round(1.2 * $dbu) }]
@@ -156,12 +158,12 @@ foreach entry $::sram_clocks {
   set name [lindex $entry 0]
   lassign $sram_tap($name) buffer tap_net tap_arrival x y root
   set delay [expr { [clock_arrival [get_pins $name/clk]] - $tap_arrival }]
-  unset tap_user([$tap_net getName])
+  unset ::tap_user([$tap_net getName])
   set best [choose_tap $x $y $root $delay]
   lassign $best new_net new_arrival distance
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $new_net
-  set tap_user([$new_net getName]) $name
+  set ::tap_user([$new_net getName]) $name
   utl::report [format "Clock tree: %s on its own buffer from %s (%.1f ps, %.1f ps to the pin), %.1f um away" \
     $name [$new_net getName] $new_arrival $delay [expr { $distance / double($dbu) }]]
 }
@@ -208,6 +210,7 @@ estimate_parasitics -placement
 utl::report "Shift hold repair at the chain inputs, margin $shift_hold_margin ps"
 repair_timing -hold -hold_margin $shift_hold_margin
 report_worst_slack -min -digits 1
+unset_path_exceptions -hold -from [all_registers]
 unset_case_analysis [get_ports scan_en]
 source $::env(GRE_SDC)
 estimate_parasitics -placement
