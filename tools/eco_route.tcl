@@ -10,7 +10,13 @@ set_propagated_clock [all_clocks]
 # The routed database keeps no cell bars, so they are set again
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Three rounds unless the level asks for more (ECO_ROUNDS)
+set eco_rounds 3
+if { [info exists ::env(ECO_ROUNDS)] } {
+  set eco_rounds $::env(ECO_ROUNDS)
+}
 repair_routed_timing \
+    -rounds       $eco_rounds \
     -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_margin  $::env(ECO_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(ECO_RC_RULES)]

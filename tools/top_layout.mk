@@ -22,6 +22,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # eco_top.tcl takes up. The flow clears the repair margins before routing,
 # so the round takes them under names of its own.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/eco_top.tcl
+export ECO_ROUNDS           ?= 3
 export ECO_SETUP_MARGIN      = $(SETUP_SLACK_MARGIN)
 export ECO_HOLD_MARGIN       = $(HOLD_SLACK_MARGIN)
 export ECO_RC_RULES          = $(RCX_RULES)
