@@ -15,10 +15,16 @@ set eco_rounds 3
 if { [info exists ::env(ECO_ROUNDS)] } {
   set eco_rounds $::env(ECO_ROUNDS)
 }
+# Options of its slew and load repair, if the level gives any
+set design_args {}
+if { [info exists ::env(ECO_DESIGN_ARGS)] } {
+  set design_args $::env(ECO_DESIGN_ARGS)
+}
 repair_routed_timing \
     -rounds       $eco_rounds \
     -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_margin  $::env(ECO_HOLD_MARGIN) \
+    -design_args  $design_args \
     -extract_args [list -ext_model_file $::env(ECO_RC_RULES)]
 
 # ----------------------------------------------------------------------------

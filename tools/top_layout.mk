@@ -23,6 +23,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # so the round takes them under names of its own.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/eco_top.tcl
 export ECO_ROUNDS           ?= 3
+
+# The round's own extraction read the routed nets' slew as met where
+# sign-off's found 97 pins over the limit at SS (r33): the round keeps 15%
+# of each slew limit in hand. scan_en stands under case analysis in the
+# functional constraints, so its net is buffered only with -case_ports.
+export ECO_DESIGN_ARGS       = -slew_margin 15 -case_ports
 export ECO_SETUP_MARGIN      = $(SETUP_SLACK_MARGIN)
 export ECO_HOLD_MARGIN       = $(HOLD_SLACK_MARGIN)
 export ECO_RC_RULES          = $(RCX_RULES)

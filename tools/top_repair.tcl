@@ -18,3 +18,10 @@ set_opt_config -keep_port_buffers 1
 # put 17,317 buffers on routed wires; the router then left 33,379 markers
 # and the round was taken back, with setup still at -218.3 ps.
 set_signoff_parts -noise_cures 0
+
+# scan_en is held by case analysis in the functional constraints, and the
+# flow's repair leaves such nets with all their loads (RSZ-9702). In r33 its
+# net reached 361 ps of slew at the merge chains' clock gates at FF, against
+# 320 ps. It is buffered here.
+estimate_parasitics -placement
+repair_design -case_ports
