@@ -106,13 +106,17 @@ export NUM_CORES           = 4
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/wire_rc.tcl
 export FASTROUTE_TCL         = $(TOP_FLOW_DIR)/global_route.tcl
 
-# Global route with 50 rounds against congestion, without timing weights,
-# which held long nets in the band. The flow's repair at global route is
-# left out: its repair_design put 217,692 buffers on long wires (r28). The
-# ECO round after detailed routing (tools/top_layout.mk) takes up the routed
-# wires' slack, and keep_route.tcl writes the routed database where the
-# route stays open.
-export GLOBAL_ROUTE_ARGS      = -congestion_iterations 50 -critical_nets_percentage 0 -allow_congestion -verbose
+# Global route with 50 rounds against congestion, with each net weighted
+# by its slack: without the weights the cross-die wires ran two to four
+# times their span round the band (r32, 114 um of route for 41 um between
+# repeaters) and setup missed by 319 ps once routed; with them r33 missed
+# by 294 ps before the ECO round and overflowed 34 tracks (42 without).
+# The flow's repair at global route is left out: with both setup and hold
+# repaired there, the routes overflowed 732 tracks and detailed routing
+# left 60 to 83 markers (r34, r35). The ECO round after detailed routing
+# (tools/top_layout.mk) takes up the routed wires' slack, and keep_route.tcl
+# writes the routed database where the route stays open.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 50 -critical_nets_percentage 10 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # ------------------------------------------------------------------
