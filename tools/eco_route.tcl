@@ -20,7 +20,12 @@ set design_args {}
 if { [info exists ::env(ECO_DESIGN_ARGS)] } {
   set design_args $::env(ECO_DESIGN_ARGS)
 }
-repair_routed_timing \
+# Further options of the round, if the level gives any
+set routed_args {}
+if { [info exists ::env(ECO_ROUTED_ARGS)] } {
+  set routed_args $::env(ECO_ROUTED_ARGS)
+}
+repair_routed_timing {*}$routed_args \
     -rounds       $eco_rounds \
     -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_margin  $::env(ECO_HOLD_MARGIN) \

@@ -22,7 +22,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # eco_top.tcl takes up. The flow clears the repair margins before routing,
 # so the round takes them under names of its own.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/eco_top.tcl
-export ECO_ROUNDS           ?= 3
+# Six rounds, each taking any gain (-all_gains). Without it the round
+# judged r33's setup miss (-294.2 ps on the routed wires, long nets that
+# went round the band) out of reach and left it; with it the same routed
+# database reached -149.4, -30.5 and then +55.4 ps in three rounds, with
+# hold +8.1 ps and no router marker.
+export ECO_ROUNDS            = 6
+export ECO_ROUTED_ARGS       = -all_gains
 
 # The round's own extraction read the routed nets' slew as met where
 # sign-off's found 97 pins over the limit at SS (r33): the round keeps 15%
