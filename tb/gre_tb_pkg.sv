@@ -18,6 +18,11 @@ package gre_tb_pkg;
   localparam int LIFETIME_RESET = 12;
   localparam int DMA_LIMIT      = 64;
 
+  // Rate goals, 98% of the line-rate figures
+  localparam real GOAL_PAYLOAD_GBPS    = 760.0;
+  localparam real GOAL_PAYLOAD128_GBPS = 697.0;
+  localparam real GOAL_RETIRE_GBPS     = 1176.0;
+
   localparam logic [11:0] REG_ID             = 12'h000;
   localparam logic [11:0] REG_CONTROL        = 12'h004;
   localparam logic [11:0] REG_LIFETIME       = 12'h008;
@@ -46,7 +51,7 @@ package gre_tb_pkg;
     FAULT_GAP,           // valid falls after payload word <argument>
     FAULT_CORRUPT_TAG,   // tag bits name another outstanding tag, then the right frame
     FAULT_BAD_OPCODE,    // opcode wrong with a good check word, then the right frame
-    FAULT_BAD_BYTES,     // byte count differs from the request, then the right frame
+    FAULT_BAD_BYTES,     // byte count differs from the request, then the right frame; argument 1: header alone
     FAULT_DUPLICATE,     // the right frame twice
     FAULT_WITHHOLD,      // no response at all
     FAULT_LATE,          // the right frame <argument> ns after the latest timeout
@@ -163,6 +168,8 @@ package gre_tb_pkg;
   int      unknown_frames[PLANES];
   bit      inject_at_release[PLANES];
   bit      tx_pause[PLANES];
+  int      byte_decoys[PLANES];
+  bit      stale_tags[PLANES];
   bit      tx_relaxed[PLANES];
   bit      reads_may_vanish;
   realtime frame_end_ns[PLANES];

@@ -719,8 +719,10 @@ module tb;
   localparam logic [31:0] KEY_SET221 = 32'h0221_00DD;
   localparam logic [31:0] KEY_SPARE  = 32'h0000_5A5A;
 
+  // The main region sits high in the 52-bit space, so the remote addresses of most traffic carry
+  // ones in bits 51:36, while the other regions keep those bits at zero
   function automatic regime_c main_regime();
-    return make_regime(52'h0_0123_4000_0000, 24'h10_0000);
+    return make_regime(52'hF_FFF3_4000_0000, 24'h10_0000);
   endfunction
 
   task automatic start_with_main_key(int reset_cycles = 16);
@@ -738,7 +740,8 @@ module tb;
   // ------------------------------------------------------------------
   // The figure is the slope of a straight line fitted to the retired payload over the window,
   // because rows leave in bursts behind a late row and two samples alone would catch a burst.
-  task automatic phase_payload(int row_bytes, int rows, realtime ramp_ns, realtime window_ns, string figure);
+  task automatic phase_payload(int row_bytes, int rows, realtime ramp_ns, realtime window_ns, string figure,
+                               real goal_gbps);
     real     sum_t;
     real     sum_b;
     real     sum_tt;
@@ -777,6 +780,9 @@ module tb;
     $display("%0d-byte rows: receive links busy %0.1f%% of the window", row_bytes,
              100.0 * (rx_words - first_words) * 2.0 * port_half_ns[0] / (PLANES * ($realtime - first_ns)));
     $display("FIGURE %s %0.1f", figure, gbps);
+    if (gbps < goal_gbps) begin
+      fail("payload", $sformatf("%s is %0.1f Gb/s, under its goal of %0.1f", figure, gbps, goal_gbps));
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -814,6 +820,10 @@ module tb;
     drain_once(128, narrow);
     feeder_on = 0;
     $display("FIGURE retire_gbps %0.1f", wide < narrow ? wide : narrow);
+    if (wide < GOAL_RETIRE_GBPS || narrow < GOAL_RETIRE_GBPS) begin
+      fail("drain", $sformatf("retirement at %0.1f Gb/s, under its goal of %0.1f", wide < narrow ? wide : narrow,
+                              GOAL_RETIRE_GBPS));
+    end
     wait_drained(20000.0);
   endtask
 
@@ -1187,6 +1197,49 @@ module tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Every set of the key cache filled and looked up, while the planes are still down
+  // ------------------------------------------------------------------
+  // The keys name an empty region, so every row fails its bounds check and retires without a read.
+  // Each set's lookup follows one of set 255, whose key sits in way 0 with way 1 invalid, so a set
+  // that took another set's state would miss. A fill waits for the lookups of the set before it,
+  // so that no fill falls between the two.
+  task automatic wait_retired(command_c command, int limit_cycles);
+    for (int i = 0; i < limit_cycles && command != null && (!command.accepted || command.next_row < command.rows); i++) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic phase_key_sets();
+    localparam logic [31:0] KEY_HOLDER = 32'h0B0B_0BFF;
+    regime_c     empty;
+    command_c    previous;
+    logic [31:0] none[$];
+
+    dma_latency_cycles = 2;
+    empty              = make_regime('0, '0);
+    miss_log.delete();
+    fill_key(KEY_HOLDER, empty);
+
+    // Set 255 holds the key above
+    for (int set = 0; set < 255; set++) begin
+      logic [31:0] key;
+      key = {16'h5E75, 8'(set * 37 + 11), 8'(set)};
+      sequence_lock();
+      u_ahb.write(REG_FILL_KEY, key);
+      wait_retired(previous, 600);
+      u_ahb.write(REG_KEY_COMMAND, 32'd1);
+      note_fill(key, empty);
+      sequence_unlock();
+      previous = make_command(key, 128, 1);
+      u_cmd.send(make_command(KEY_HOLDER, 128, 1));
+      u_cmd.send(previous);
+    end
+    wait_drained(20000.0);
+    expect_misses(none, "every set filled and looked up");
+    dma_latency_cycles = 400;
+  endtask
+
+  // ------------------------------------------------------------------
   // Damaged, stray, repeated, missing and late responses
   // ------------------------------------------------------------------
   task automatic phase_faults();
@@ -1246,6 +1299,11 @@ module tb;
     // Headers across the timeout window, which ends between L and L plus one unit
     for (int k = 0; k < 6; k++) begin
       plan_fault(one, 3 + 7 * k, FAULT_NEAR, -150 + 200 * k);
+    end
+
+    // Every plane also gets header frames whose byte count is one step off, ahead of the right frame
+    for (int p = 0; p < PLANES; p++) begin
+      byte_decoys[p] = 2;
     end
 
     u_cmd.send(one);
@@ -1479,6 +1537,18 @@ module tb;
   // ------------------------------------------------------------------
   // Core reset alone in mid-traffic, then at each cycle of a response's crossing
   // ------------------------------------------------------------------
+  task automatic release_held_frame(int plane);
+    tx_pause[plane] = 0;
+    for (int i = 0; i < 100 && mac_tx_valid[plane] === 1'b1; i++) begin
+      @(posedge port_clk[plane]);
+    end
+    if (mac_tx_valid[plane] === 1'b1) begin
+      fail("resets", $sformatf("held request frame on plane %0d not taken after its release", plane));
+    end
+    quiet_end(plane, $realtime + (LIFETIME_RESET + 1) * unit_ns());
+    stale_tags[plane] = 1;
+  endtask
+
   task automatic phase_core_resets();
     start_feeder(KEY_MAIN, '{128, 512}, 20, 60);
     #(500.0);
@@ -1498,14 +1568,12 @@ module tb;
     if (mac_tx_valid[0] !== 1'b1 || mac_tx_valid[PLANES - 1] !== 1'b1) begin
       fail("resets", "no request frame waits on plane 0 or 7 for the core reset");
     end
-    fork
-      core_reset($urandom_range(4, 40));
-      begin
-        #(40.0);
-        tx_pause[0]          = 0;
-        tx_pause[PLANES - 1] = 0;
-      end
-    join
+    core_reset($urandom_range(4, 40));
+
+    // The held frames stay on offer through the core resets below, and each of these planes may
+    // come up only L plus one unit after its frame has left
+    quiet_begin(0, $realtime);
+    quiet_begin(PLANES - 1, $realtime);
 
     // Further core resets at each cycle of a response frame's crossing (model case core_reset_mid_frame).
     // The planes are down, so a stray frame is sent for each, to avoid waiting for a held response.
@@ -1518,6 +1586,10 @@ module tb;
       core_reset(4);
       #(40.0);
     end
+
+    #(600.0);
+    release_held_frame(0);
+    release_held_frame(PLANES - 1);
 
     // The planes stay down for L plus one unit at its reset value, and the hclk cases run meanwhile
     configure();
@@ -1558,6 +1630,7 @@ module tb;
   localparam int PHASE_REGISTERS = 13;
   localparam int PHASE_SINGLE_BANK = 14;
   localparam int PHASE_COMMANDS = 15;
+  localparam int PHASE_KEY_SETS = 16;
 
   task automatic run_phase(int phase);
     $display("phase %0d at %0.1f ns", phase, $realtime);
@@ -1568,15 +1641,21 @@ module tb;
   initial begin
     forever begin
       wait (phase_go == PHASE_PAYLOAD512);
-      phase_payload(512, 64, 400.0, 3000.0, "payload_gbps");
+      phase_payload(512, 64, 400.0, 3000.0, "payload_gbps", GOAL_PAYLOAD_GBPS);
       phase_go = 0;
     end
   end
 
+  // In the ramp of the 128-byte rows, every tag of every plane first meets a header whose byte count
+  // is one step off, which must be dropped. The decoys hold back the first rows of each plane, so the
+  // ramp is 1.8 us long, to let those rows leave before the window opens.
   initial begin
     forever begin
       wait (phase_go == PHASE_PAYLOAD128);
-      phase_payload(128, 256, 1000.0, 2000.0, "payload128_gbps");
+      for (int p = 0; p < PLANES; p++) begin
+        byte_decoys[p] = TAGS;
+      end
+      phase_payload(128, 256, 1800.0, 2000.0, "payload128_gbps", GOAL_PAYLOAD128_GBPS);
       phase_go = 0;
     end
   end
@@ -1685,13 +1764,25 @@ module tb;
     end
   end
 
+  initial begin
+    forever begin
+      wait (phase_go == PHASE_KEY_SETS);
+      phase_key_sets();
+      phase_go = 0;
+    end
+  end
+
   // ==================================================================
   // Runs
   // ==================================================================
 
-  // workload: the three figures, behind a power-up that holds every reset for its minimum length
+  // workload: the three figures, behind a power-up that holds every reset for its minimum length.
+  // The key cache sweep runs while the planes wait out their quiet period.
   task automatic run_workload();
-    start_with_main_key(4);
+    power_up(4);
+    configure();
+    run_phase(PHASE_KEY_SETS);
+    fill_key(KEY_MAIN, main_regime());
     start_feeder(KEY_MAIN, '{128}, 256, 256);
     wait_planes_up(8'hFF, 20000.0);
     run_phase(PHASE_PAYLOAD128);
@@ -1748,6 +1839,7 @@ module tb;
       "backpressure": phase = PHASE_BACKPRESSURE;
       "single_bank":  phase = PHASE_SINGLE_BANK;
       "commands":     phase = PHASE_COMMANDS;
+      "key_sets":     phase = PHASE_KEY_SETS;
       default: begin
         fail("tb", $sformatf("unknown run %s", name));
         return;

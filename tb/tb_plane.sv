@@ -185,6 +185,10 @@ module tb_plane #(
     if (fault_plan.exists(address)) begin
       fault    = fault_plan[address].kind;
       argument = fault_plan[address].argument;
+    end else if (byte_decoys[PLANE] > 0) begin
+      fault    = FAULT_BAD_BYTES;
+      argument = 1;
+      byte_decoys[PLANE]--;
     end
     entry.fault = fault;
     spread      = $urandom_range(0, 2000);
@@ -311,6 +315,12 @@ module tb_plane #(
       FAULT_LONG:     payload = words + 1;
       default:        payload = words;
     endcase
+
+    // A byte-count decoy with argument 1 is its header alone
+    if (response.decoy && response.fault == FAULT_BAD_BYTES && response.argument == 1) begin
+      push_word(1, header, 1, 0, 1);
+      return;
+    end
 
     push_word(1, header, 0, 0, 0);
     for (int k = 1; k <= payload; k++) begin
@@ -439,6 +449,11 @@ module tb_plane #(
           end
         end
       end
+    end
+    // A request frame held across a core reset leaves after it, with a tag of the old numbering
+    if (stale_tags[PLANE]) begin
+      stale_tags[PLANE] = 0;
+      forget_tags();
     end
     while (unknown_frames[PLANE] > 0) begin
       unknown_frames[PLANE]--;
