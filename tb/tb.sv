@@ -1562,6 +1562,10 @@ module tb;
     hold_after_core_reset = 1;
     tx_pause[0]           = 1;
     tx_pause[PLANES - 1]  = 1;
+
+    // The ready of the cycle in flight may still take a word, so the held frame is looked for once
+    // the pause has reached the pins
+    repeat (2) @(posedge port_clk[0]);
     for (int i = 0; i < 100 && (mac_tx_valid[0] !== 1'b1 || mac_tx_valid[PLANES - 1] !== 1'b1); i++) begin
       #(5.0);
     end
