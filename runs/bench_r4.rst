@@ -122,14 +122,15 @@ The second draw therefore stays at 25 of 30 over all modules, under the bar
 of 26. The bar allows four survivors, and three of the five are equivalent.
 
 The default draw keeps 26 of 30 over all modules, but control fell from 19 to
-17 of 20, still above its bar of 14. Its survivors are 91 (an owed drop
-marker of partition 5's receive parser, again reached only by a full
-response FIFO), 92 (the steal pointer's order, left free by the interface)
-and 93 (the lost reset of the reorder store's write flag), and the last of
-these is not diagnosed yet.
+17 of 20, still above its bar of 14. Its survivors are 91 (the up flag of
+partition 5's response FIFO read as 1 for an owed drop marker), 92 (the
+steal pointer's order, left free by the interface) and 93 (the lost reset of
+the reorder store's write flag). Survivors 91 and 93 were caught on the bench
+of r3 and are not diagnosed yet.
 
 4 Not run
 ---------
 
-The third draw (``--seed 3``) was not run. Gate-level simulation and the partition's own sign-off (``gre_port``, whose
-bench is this one) were not run on the new bench.
+The third draw (``--seed 3``) was not run for lack of time. Gate-level
+simulation and the partition's own sign-off (``gre_port``, whose bench is
+this one) were not run on the new bench.
