@@ -923,6 +923,18 @@ detailed placement, at a target density of 0.55: without it, the band's
 groups stood at 75 to 90% after the tree, hold and slew repair, where the
 router could not finish (design review R43).
 
+The three upper front-end SRAMs stand one row (0.27 um) above the two below
+them. The first read pin of an SRAM sits 48 nm above its lower edge, and with
+the SRAMs abutted the router could reach it only within spacing of the
+lower SRAM's top supply strap.
+
+Global routing weights each net by its slack. The repair after the tree
+prices straight wires, and without the weights the wires between the
+translator, the configuration block, the dispatcher and the plane links ran
+two to four times their span round the band's crowded tracks. What slack
+their detours cost is taken up by the ECO round on the routed wires, which
+sizes and moves their repeaters and routes late nets again on faster layers.
+
 7.4 Track count at a cut
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -988,9 +1000,12 @@ abstract SRAM model, so the drop at the SRAMs is an estimate.
 four branches: the west region, the reorder row, the merge band and the
 partition row. Each ``port_clk_N`` enters above its partition and reaches only
 it. The SRAMs' clock pins hang on the register tree, not on a separate macro
-tree: each SRAM has a clock buffer of its own beside its clock pin, fed from
-the net above its nearest ungated leaf buffer, so that it is clocked one
-buffer below that net, as the registers under the leaf are. The tree targets are listed in the following table.
+tree. Each SRAM has a clock buffer of its own beside its clock pin, since the
+pin loads 25 fF. The buffer is fed from the ungated net of the tree, within
+60 um, whose arrival with the buffer comes nearest the mean arrival of the
+top's registers, each net serving one SRAM. The choice is made twice, the
+second time with each buffer's own delay as timed after the first. The tree
+targets are listed in the following table.
 
 =====================  =================  ===========  =====================
 Clock                  Insertion delay    Skew         Port registers
