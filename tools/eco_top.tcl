@@ -9,4 +9,26 @@
 # sign-off run show every miss of that route.
 
 source [file join [file dirname [info script]] eco_route.tcl]
+
+# ----------------------------------------------------------------------------
+# scan_en
+# ----------------------------------------------------------------------------
+# The functional constraints hold scan_en at 0, and a net under case
+# analysis carries no slew, so the round above leaves scan_en's net as it
+# is. On r37 sign-off found 115 clock-gate SE pins over the 320 ps slew limit
+# at SS (up to 421 ps). Two rounds with scan_en free repair its slew; hold
+# stays as the round above left it.
+unset_case_analysis [get_ports scan_en]
+repair_routed_timing \
+    -rounds       2 \
+    -skip_hold \
+    -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -design_args  $design_args \
+    -extract_args [list -ext_model_file $::env(ECO_RC_RULES)]
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+utl::report "Router markers after the scan_en round: [finish_route]"
+
 source $::env(TOP_FLOW_DIR)/keep_route.tcl
