@@ -473,8 +473,12 @@ targets, and sign-off checks are those of the sign-off command.
        stood at 75 to 90% cell density in its upper two thirds while its lower
        third held 0 to 25%; with one site of padding on each side of every
        cell, the overflow fell to 265 tracks and the detailed route to two
-       markers (r26).
-     - top runs r12 to r26 (global and detailed route)
+       markers (r26). Those two lay at the read pin rd_out[0] of the upper
+       front-end SRAMs, which stood on the lower ones without a gap; with a
+       row between them and the global route weighted by slack, the overflow
+       is 39 tracks and the detailed route ends with no marker (r37).
+     - top runs r12 to r37 (global and detailed route), sign-off's routing
+       and DRC checks
    * - R44
      - A partition clocks its MAC registers about 75 ps after its ``port_clk``
        pin at the fast corner, which its timing view charges to the hold time of
@@ -506,8 +510,7 @@ targets, and sign-off checks are those of the sign-off command.
        them as met (-16.8 ps); neither the ECO round on the routed wires nor a
        repair on the global routes closed them.
      - critical
-     - Open until the top is routed again. Three register stages are in the
-       RTL. The plane mask and LIFETIME are copied once in the dispatcher's
+     - Three register stages are in the RTL. The plane mask and LIFETIME are copied once in the dispatcher's
        centre column. Each plane link takes its request into an arrival
        register that loads on ``send_valid`` alone, so a plane takes at most
        one request in four cycles and a row reaches ``req_valid`` in three.
@@ -519,8 +522,14 @@ targets, and sign-off checks are those of the sign-off command.
        partitions 0, 1, 6 and 7 five edges from the SRAM and move every grant
        offset and SRAM booking of the arbiter, which the pipeline model
        checks, for 10 endpoints whose path on r26 ends in a weak buffer with
-       0.40 ns of slew. That path is left to the layout's repair.
+       0.40 ns of slew. That path is left to the layout's repair. Routed with
+       the stages, the wires still missed by 319 ps (r32): they ran two to
+       four times their span round the band through chains of BUFx2
+       repeaters. The global route now weights nets by slack, and the ECO
+       round on the routed wires, allowed to take any gain, sizes and moves
+       the repeaters and routes late nets again on faster layers; setup is
+       met at every corner in both modes (r37).
      - ``workload`` and ``resets`` on the new RTL (payload 773.3, payload128
        713.0 and retirement 1,199.1 Gb/s), coverage and mutants of the top's
-       sign-off, the four-state reset simulation; the routed timing is not
-       rerun yet (top runs r26 to r30 before the change)
+       sign-off, the four-state reset simulation, sign-off's slack check on
+       r37 (top runs r32 to r37)
