@@ -40,3 +40,11 @@ r28,acee64d-dirty,torpoint_gre,5_1_grt,,,,265,,
 r29,acee64d-dirty,torpoint_gre,5_1_grt,-304.0,,-71.8,,,
 r30,acee64d-dirty,torpoint_gre,5_1_grt,,,,7042,,
 r31,82a1621,torpoint_gre,5_2_route,-73.1,,,4358,1635,
+r32,0ee0772,torpoint_gre,5_2_route,-319.2,-29048,8.7,42,4,
+r33,d97c36d-dirty,torpoint_gre,6_final,-294.2,-16428,8.0,34,0,
+r34,d97c36d-dirty,torpoint_gre,5_1_grt,-119.4,-4304,,763,60,
+r35,d97c36d-dirty,torpoint_gre,5_1_grt,-116.8,-2350,,732,83,
+r36,cacbb3e-dirty,torpoint_gre,5_1_grt,-128.8,,-3.5,594,,
+r37,7728c51,torpoint_gre,6_final,15.3,0,8.1,39,0,11334.8
+r38,1d55568,torpoint_gre,6_final,15.3,0,8.1,39,0,11335.7
+r39,bd44b56,torpoint_gre,6_final,15.3,0,27.8,39,0,11338.9

@@ -1,6 +1,6 @@
 name,figure,value
-gre_port,bench_payload128_gbps,712.2
-gre_port,bench_payload_gbps,772.8
+gre_port,bench_payload128_gbps,711.6
+gre_port,bench_payload_gbps,776.2
 gre_port,bench_retire_gbps,1196.7
 gre_port,cell_area_um2,4565.55
 gre_port,core_area_um2,6539.33
@@ -10,24 +10,24 @@ gre_port,exceptions,24
 gre_port,hold_slack_ns,0.006007
 gre_port,max_delays_ns,2.13333
 gre_port,period_ns,0.853333
-gre_port,power_mw,4.82121
+gre_port,power_mw,4.62922
 gre_port,setup_slack_ns,0.042903
 gre_port,synth_cells,18069
 gre_port,timed_endpoints,37440
 gre_port,wire_length_um,161141
-torpoint_gre,bench_payload128_gbps,712.2
-torpoint_gre,bench_payload_gbps,772.8
+torpoint_gre,bench_payload128_gbps,711.6
+torpoint_gre,bench_payload_gbps,776.2
 torpoint_gre,bench_retire_gbps,1196.7
-torpoint_gre,cell_area_um2,13223.3
+torpoint_gre,cell_area_um2,11338.9
 torpoint_gre,core_area_um2,132265
 torpoint_gre,die_area_um2,133136
 torpoint_gre,excepted_endpoints,1024
 torpoint_gre,exceptions,28
-torpoint_gre,hold_slack_ns,-0.099913
+torpoint_gre,hold_slack_ns,0.007069
 torpoint_gre,max_delays_ns,4.63333
 torpoint_gre,period_ns,0.853333
-torpoint_gre,power_mw,165.143
-torpoint_gre,setup_slack_ns,-0.203491
-torpoint_gre,synth_cells,51063
-torpoint_gre,timed_endpoints,86415
-torpoint_gre,wire_length_um,2.01073e+06
+torpoint_gre,power_mw,197.623
+torpoint_gre,setup_slack_ns,0.019776
+torpoint_gre,synth_cells,50911
+torpoint_gre,timed_endpoints,88091
+torpoint_gre,wire_length_um,1.84793e+06

@@ -96,7 +96,75 @@ arrival with that buffer comes nearest the registers' mean, were clocked
 at 408 to 446 ps against a mean of 429.7 ps on the flow's estimates (r26:
 275 to 489 ps).
 
-4 r37
------
+4 r37 to r39
+------------
 
-To be completed with the routed results.
+r37 ran the flow of r33 with scan_en buffered after the tree and the ECO
+round of six rounds with -all_gains, from a clean build folder (its placed
+DEF equals r33's). Global routing overflowed 39 tracks and detailed routing
+ended with no marker. The ECO round took setup on the routed wires from
+-253.5 ps to -15.2 ps and then +15.4 ps, with hold +8.1 ps and no pin over
+its limits:
+
+::
+
+   [INFO RCX-0910] Routed: setup slack -253.459, total -17044.128, hold slack 0.269, pins at or over limits 1676.
+   [INFO RCX-0911] Round 1 kept: setup slack -15.233, total -87.429, hold slack 7.865, pins at or over limits 6.
+   [INFO RCX-0911] Round 2 kept: setup slack 15.375, total 0.000, hold slack 8.100, pins at or over limits 0.
+
+Sign-off on r37 (stopped after 23 checks, all passing but one) met setup and
+hold at every corner in both modes and failed only electrical: 115 pins over
+the slew limit at SS, 3 at TT and 1 at FF, all SE pins of clock gates on
+scan_en (up to 421 ps). The functional constraints hold scan_en at 0, and a
+net under case analysis carries no slew, so neither repair had seen it;
+``repair_design -case_ports`` after the tree had changed nothing there. The
+ECO round now ends with two rounds with scan_en free of its case analysis.
+
+r38 took r37's tree and ran routing again: that last round found 125 pins
+over the limits (with its 15% margin) and mended them with 13 buffers and 11
+resized cells. Sign-off on r38 (commit 1d55568,
+``runs/torpoint_gre_r38_signoff.txt``) passed 28 checks; levels failed
+because the partition's passing run r10 predated the change of
+rtl/gre_pkg.sv, which the partition also reads. The partition's run r11 on
+the same layout passes (``runs/gre_port_r11_signoff.txt``). Flat timing of
+r38 across the hierarchy met setup and hold at SS (+27.5 / +27.4 ps) and TT
+(+140.2 / +8.5 ps), but missed hold at FF by 6.0 ps on the input path from
+cmd_rows[13] to the command port's entry register, which sign-off's own run
+met by 8.6 ps. An input's budget counts from the register nearest the mean
+clock arrival; timed flat, the partitions' registers are among them and that
+register is another one, earlier at FF. The ECO round now ends with one
+round that gives the paths from the inputs (but the MAC streams) 20 ps more
+hold in hand.
+
+r39 took r38's tree again. The input round found 65 endpoints under its
+margin and added 55 hold buffers (hold on those paths 9.5 to 27.8 ps), with
+no marker and setup unchanged (+15.3 ps). The sign-off run on r39 (commit bd44b56,
+``runs/torpoint_gre_r39_signoff.txt``) ends SIGNOFF PASS with 29 checks
+passing, with the partition's run r11 under the top's build folder.
+
+=====================  =========================  =========================
+Figure                 r26 (commit 63d5c2a)       r39 (commit bd44b56)
+=====================  =========================  =========================
+verdict                SIGNOFF FAIL, 24 passing   SIGNOFF PASS, 29 passing
+setup, func SS/TT/FF   -203.5 / +63.3 / +157.2    +19.8 / +129.6 / +179.2 ps
+setup, shift SS        met                        +137.4 ps
+hold, SS/TT/FF         func met, shift -99.9 ps   +27.4 / +16.3 / +7.1 ps
+slew over the limit    740 pins at SS             none
+router markers         2                          0
+global-route overflow  265 tracks                 39 tracks
+power                  165.1 mW                   197.6 mW
+static IR drop         0.93%                      0.95%
+core_clk skew, flat    214.1 ps (SS)              52.7 ps (SS)
+flat setup, SS/TT/FF   -203.5 / +63.3 / +157.2    +27.5 / +140.2 / +190.9 ps
+flat hold, SS/TT/FF    +18.5 / +14.4 / +4.8       +27.4 / +16.3 / +7.1 ps
+hold buffers           3.73% (6,698)              5.46% (8,315)
+=====================  =========================  =========================
+
+The project's own checks on r39: hold buffers 5.46% of standard-cell area,
+SLVT 4.43% of cells, the scan shift through all 57 chains (88,105 flops),
+the four-state reset check (83 control outputs known) and the clock tree
+(core_clk skew 43.5 ps at the top's sinks at SS, insertion 453.7 ps, tree
+slew at most 92.5 ps) pass; flat timing passes at SS, TT and FF, each corner
+in a run of its own, with the partition's netlist and parasitics from its
+sign-off run; utilization fails (42.7% against 52%) and stays listed. Power
+is 197.6 mW against r26's 165.1 mW; the rise was not broken down.

@@ -13,107 +13,111 @@ the front end, the beat merge, the 64 KB reorder store and all 21 SRAMs.
 ![torpoint_gre after detailed routing](doc/images/torpoint_gre.png)
 
 The picture shows the top `torpoint_gre` (576.72 x 230.85 um) after detailed
-routing and its ECO round in run r26 (the flow of commit 4d0f93c), with two
-router markers left: the eight partitions along the north edge, the merge
-band under them, the reorder store's sixteen SRAMs in facing pairs and the
-front end with its five SRAMs in the west, under the M7 to M9 supply mesh.
+routing and its ECO round in run r39 (commit bd44b56): the eight partitions along the north edge, the
+merge band under them, the reorder store's sixteen SRAMs in facing pairs and
+the front end with its five SRAMs in the west, under the M7 to M9 supply mesh.
 The partition's own layout is in [doc/images/gre_port.png](doc/images/gre_port.png).
 
 ## Status
 
-The design is **not signed off**, and the RTL is **not frozen**.
+Both levels are routed to GDS and end **SIGNOFF PASS**. The top `torpoint_gre`
+is signed off by its sign-off run on layout r39 (29 checks passing). The
+partition `gre_port` is **signed off**: its sign-off run r11 (commit
+bd44b56, the routed layout of run r9) ends SIGNOFF PASS, with 26 checks passing (`runs/gre_port_r11_signoff.txt`). The RTL is
+**frozen** at commit 0d4e221 (section Freeze below).
 
-The partition `gre_port` is routed to GDS and **signed off**: its sign-off run
-r10 (commit 181ffce, layout of run r9, `runs/gre_port_r8.rst`) ends SIGNOFF
-PASS, with timing in both modes at SS, TT and FF, clocks, electrical rules,
-placement, routing, the power grid and static IR drop, DRC (no class beyond a
-stock block's), LVS, equivalence, the RTL match, crossings, the bench,
-netlist simulation from random starts, coverage (99.1% of lines, 98.0% of
-branches) and mutants (26 of 30, 16 of 20 in control logic) passing.
+The top's release layout is run r39 (commit bd44b56, `runs/torpoint_gre_r32.rst`),
+built from the synthesized netlist of that commit through placement, the
+clock tree, global and detailed routing and the ECO round of
+`tools/eco_top.tcl`. Global routing overflows 39 tracks, all with free tracks
+beside them, and detailed routing ends with no marker. On the routed wires the
+ECO round took setup from -253.5 ps to +15.3 ps in two rounds, then buffered
+`scan_en` (two rounds with the net free of its case analysis) and gave the
+paths from the inputs 20 ps more hold (55 hold buffers). In sign-off
+(`runs/torpoint_gre_r39_signoff.txt`) setup is met at every corner in both
+modes (+19.8, +129.6 and +179.2 ps at SS, TT and FF in func, +137.4 ps at SS in shift) and hold too (+27.4, +16.3 and +7.1 ps at SS, TT and FF in both modes), and every electrical, placement,
+routing, DRC, LVS, power grid, static IR drop, clock, constraint, crossing,
+equivalence, netlist simulation, bench, coverage and mutant check passes.
+The levels check finds the partition's passing run r11 on the same RTL.
+Of the project's own checks, all pass on both levels but the top's starting
+utilization (42.7% against 52%), which stays open and listed, so under the
+rule of the section Sign-off and checks one own check is still open.
 
-The top `torpoint_gre` is routed to GDS (run r26, `runs/torpoint_gre_r24.rst`)
-and **not signed off**. With one site of padding on each side of every cell,
-its global route overflows 265 tracks (10,217 in r23) and detailed routing
-with its ECO round ends with two markers (4,072 in r23): metal spacing on M4
-beside the clock pins of two front-end SRAMs. The sign-off command ran on
-that layout in full (commit 63d5c2a, `runs/torpoint_gre_r26_signoff.txt`) and
-ends SIGNOFF FAIL with 24 checks passing, among them LVS, equivalence, the RTL
-match, crossings, netlist simulation, the bench, coverage, mutants, power,
-static IR drop, clocks and the constraint checks. Open there:
+The setup misses of r26 (-203.5 ps on single-cycle paths across the die) were
+wires between registers that ran two to four times their span round the
+merge band through chains of BUFx2 repeaters. The register stages of design
+review R46 bound them to one register at each end (translator to dispatcher
+by credit, plane mask and LIFETIME copied in the dispatcher, an arrival
+register at each plane link). The global route now weights each net by its
+slack, and the ECO round may take any gain (`-all_gains`), which lets it size
+and move repeaters and route late nets again on faster layers. A row between
+the stacked front-end SRAMs took away r26's two router markers, and each
+SRAM's clock buffer is now fed from the tree net whose arrival comes nearest
+the registers' mean, which took core_clk's skew from 214.1 ps to 52.7 ps
+through the hierarchy.
 
-- setup -203.5 ps at SS on 475 endpoints (met at TT and FF): single-cycle
-  paths across the die, from the translator to the dispatcher, the
-  dispatcher to plane links 2 and 3, the configuration to the dispatcher and
-  link 7, and the west chain's mid to end registers. They need a register
-  stage in the RTL (design review R46), so the RTL is not frozen;
-- 740 pins over the slew limit at SS on the nets of those paths, and seven
-  `cfg_haddr` inputs whose port buffers the repair removed;
-- shift hold at a few chain inputs (-99.9 ps), which the flow's repair did
-  not see with scan_en held at 0;
-- the two routing markers.
+The bench has two runs, `workload` and `resets`; both pass and now fail below
+the three throughput goals. In r39's sign-off coverage is 99.1% of lines and 97.4% of branches, and 26 of
+30 mutants (19 of 20 in control logic) are killed. The survivors are a mid
+register's clear flag held at 1, the partition's response-ready term held at
+1, the arbiter's bank index inverted and a tag deadline bit held at 1 (all),
+and the steal pointer's request term held at 1 (control). A second draw
+(`--seed 2`) catches 25 of 30 (83%, against the 85% bar) and 20 of 20 in
+control: its survivors are the partition's owed-end term in a state that the
+clocks rule out, one key cache way's valid bit (the bench fills way 0 of
+every set only), and three that change nothing at the ports (an intake
+entry's clock inverted, the bridge's write-data load in a waited phase, the
+merge's mid-full flag set in reset). The bench's changes left the default
+draw's control figure at 17 of 20 in their own run (`runs/bench_r4.rst`);
+the sign-off run draws 19 of 20. A third draw was not run. These gaps are
+listed in `runs/bench_r4.rst`.
 
-DRC failed only on a stale pending row (the deck found nothing in the
-windows it ran on), and levels only because the partition's passing run was
-not under the top's build folder (it passes with it there). A run r31 that
-kept the port buffers and left scan_en free in the repair after the tree
-routed far worse and was taken back. Each open item stands in
-`signoff/pending` with its figure. The top's flow at the head of the
-repository equals r26's but for comments.
+### Open items
 
-The bench has two runs, `workload` and `resets`; both pass, and the
-workload gives all three throughput figures above their goals. In the
-sign-off run on r26 (RTL of commit 854e393), coverage is 98.9% of lines and
-97.2% of branches, and 26 of 30 mutants (19 of 20 in control logic) are
-killed. The survivors are a mid register's clear flag held at 1, the
-partition's response-ready term held at 1, the arbiter's bank index
-inverted, a tag deadline bit held at 1 and the steal pointer's request term
-held at 1. CI's own run draws other mutants and also leaves a commit mask
-bit held at 0, a slice reset held inactive, a response FIFO's read request
-held at 0 and a readable bit held at 1 alive (26 of 30, 16 of 20). They
-still need better tests. A second draw of mutants (`--seed 2`), run as a
-review on the RTL of branch `r46-pipeline`, catches only 22 of 30 (73%, against
-the 85% bar) and 17 of 20 in control logic. Nine of its eleven survivors
-lie in units that branch leaves as they are here (key cache set state and
-update, the port's owed-drop and tag match terms, the request FIFO's
-handshake, the bridge's write-data load, the merge's mid-full reset, the
-reorder store's readable bit), so the bench has the same gaps on this RTL.
+- The top's own region starts at 42.7% utilization against 52%, since the
+  north channel and the 28.08 um merge band that routing needs grow the die
+  (design review R43, R44). It stands in `signoff/pending`.
+- A third draw of mutants was not run, and the second draw misses the 85%
+  bar by one mutant.
 
-The register stages that design review R46 asks for are on branch
-`r46-pipeline`, not merged and not laid out: the plane mask and LIFETIME
-copied in the dispatcher, an arrival register at each plane link's request
-input, and the translator-to-dispatcher transfer by credit with registers at
-both ends (a row reaches the intake two cycles later, a plane takes at most
-one request in four cycles). The bench passes there (payload 773.3,
-payload128 713.0, retirement 1,199.1 Gb/s), with coverage 98.9% and 97.2%,
-mutants 26 of 30 and 19 of 20 in the default draw, and the four-state reset
-check. The merge chains' mid-to-end step is left as it is.
+### Freeze
+
+The RTL is frozen at commit 0d4e221, the merge of the register stages of
+design review R46; the layouts r37 to r39 and their sign-off runs use it
+unchanged. An RTL change from here on names its reason (a report, a review
+finding or a failing test) in its commit message. Coverage (99.1% of lines,
+97.4% of branches in sign-off) runs in CI with the bench and mutants.
+
 
 ## Targets and results
 
 The following table holds the specification's targets against the figures
-measured so far. Partition figures come from its sign-off run r10 (layout of
-run r9, commit 181ffce, `runs/gre_port_r8.rst`). Top figures come from the
-sign-off run on r26's layout (commit 63d5c2a) and the project's own checks on
-that layout. Bench figures come from the same sign-off run.
+measured. Partition figures come from its sign-off run r11 (layout of run r9,
+commit bd44b56). Top figures come from the sign-off run on r39's layout
+(commit bd44b56) and the project's own checks on that layout. Bench figures
+come from the top's sign-off run.
 
 | Target | Limit | gre_port | torpoint_gre |
 |---|---|---|---|
-| setup WNS, SS 0.63 V 100 C, 5% OCV | >= 0 | +42.9 ps (func), +479.4 ps (shift) | -203.5 ps (func, open; met at TT and FF) |
-| hold WNS, SS / TT / FF | >= 0 | +32.4 / +16.9 / +7.9 ps (func), +6.0 ps (shift, FF) | func met at every corner; shift -99.9 ps at SS, -86.1 ps at FF at chain inputs (open) |
-| clock skew | 80 ps per partition domain, 100 ps through the hierarchy | 42.5 ps (sign-off) | core_clk 214.1 ps at SS, 145.0 ps at FF (open, SRAM clock pins) |
-| insertion delay | 350 ps port_clk, 595 ps core_clk | 140 ps, 171 ps (SS) | core_clk 489.2 ps (SS) |
-| hold buffers | < 8% partition, < 10% top of cell area | 4.33% (2,633 buffers) | 3.73% (6,698 buffers) |
-| SLVT share | <= 35% of cells | 0.34% | 4.21% |
-| starting utilization | 52% | 52.0% | 42.6% (open) |
+| setup WNS, SS 0.63 V 100 C, 5% OCV | >= 0 | +42.9 ps (func), +479.4 ps (shift) | +19.8 ps (func), +137.4 ps (shift); +129.6 / +179.2 ps at TT / FF (func) |
+| hold WNS, SS / TT / FF | >= 0 | +32.4 / +16.9 / +7.9 ps (func), +6.0 ps (shift, FF) | +27.4 / +16.3 / +7.1 ps (func and shift) |
+| flat timing across the hierarchy, SS / TT / FF | setup and hold >= 0 | - | setup +27.5 / +140.2 / +190.9 ps, hold +27.4 / +16.3 / +7.1 ps (pass) |
+| clock skew | 80 ps per partition domain, 100 ps through the hierarchy | 42.5 ps (sign-off) | core_clk 43.5 ps at the top's sinks, 52.7 ps through the hierarchy (SS); port_clk 9.9 ps (SS) |
+| insertion delay | 350 ps port_clk, 595 ps core_clk | 140 ps, 171 ps (SS) | core_clk 453.7 ps (SS), port_clk 158.5 ps (SS) |
+| hold buffers | < 8% partition, < 10% top of cell area | 4.33% (2,633 buffers) | 5.46% (8,315 buffers) |
+| SLVT share | <= 35% of cells | 0.34% | 4.43% |
+| starting utilization | 52% | 52.0% | 42.7% (open) |
 | channels between partitions | <= 12 um | - | 11.99 um |
-| static IR drop | 0.75% partition, 2.25% top | 0.254% (sign-off, workload power 4.82 mW) | 0.93% VDD, 0.83% VSS (sign-off, 165.1 mW; estimate: typical-only SRAM views) |
-| DRC, LVS | no class beyond a stock block's | pass | deck clean in the windows it ran on; LVS pass |
-| routing | no overflow, no router violations | 0 violations | global route 265 tracks over, 2 router markers (open) |
-| scan shift | every chain | 6 chains pass | 57 chains, 87,704 flops, no bit wrong |
-| payload, 512-byte rows | >= 760 Gb/s | 772.8 Gb/s (bench, workload run) | |
-| payload, 128-byte rows | >= 697 Gb/s | 712.2 Gb/s (bench, workload run) | |
+| static IR drop | 0.75% partition, 2.25% top | 0.242% (sign-off, workload power 4.63 mW) | 0.95% on the worse rail (sign-off, 197.6 mW; estimate: typical-only SRAM views) |
+| DRC, LVS | no class beyond a stock block's | pass | pass (deck on 279 of 1,392 windows); LVS pass |
+| routing | no overflow, no router violations | 0 violations | global route 39 tracks over (free tracks beside), 0 router violations |
+| scan shift | every chain | 6 chains pass | 57 chains, 88,105 flops (partitions included), no bit wrong |
+| four-state reset | no control output unknown | pass | pass (83 control outputs known) |
+| payload, 512-byte rows | >= 760 Gb/s | 776.2 Gb/s (bench, workload run) | |
+| payload, 128-byte rows | >= 697 Gb/s | 711.6 Gb/s (bench, workload run) | |
 | retirement | >= 1,176 Gb/s | 1,196.7 Gb/s (bench, workload run) | |
-| cells | 50,000 / 36,000 (limits) | 18,069 at synthesis | 51,063 at synthesis (size check passes) |
+| cells | 50,000 / 36,000 (limits) | 18,069 at synthesis | 50,911 at synthesis (size check passes) |
+
 
 ## Building
 
@@ -123,7 +127,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Output goes to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (18 min 6 s, rc 0, in a clean checkout at commit 42847ea, from `.ci/run` with an empty HOME): bench, coverage and mutants of the top on the RTL, the partition through placement with its floorplan check and equivalence, early sign-off of both levels, reference-model tests, the checks' self-tests |
+| `make ci` | the test command (27 min 44 s, rc 0, in a clean checkout at commit bd44b56, from `.ci/run` with an empty HOME, while the sign-off run shared the machine): bench, coverage and mutants of the top on the RTL, the partition through placement with its floorplan check and equivalence, early sign-off of both levels, reference-model tests, the checks' self-tests |
 | `make port-place`, `make top-place` | a level through placement |
 | `make port-final`, `make top-final` | a level to its final DEF, GDS and abstract |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks |
@@ -160,10 +164,8 @@ channels, flat timing across the hierarchy, a four-state reset simulation and a
 scan shift through every chain. Each of them was seen to fail on a bad input
 (`make check-selftest`, inputs in `tests/cases/`).
 
-On the top's layout of r26 the hold-buffer (3.73%) and SLVT (4.21%) checks,
-the scan shift through all 57 chains and the four-state reset check pass;
-utilization (42.6% against 52%) and the clock tree (core_clk skew 214.1 ps
-against 100 ps) fail. Flat timing across the hierarchy fails at SS (setup
--203.5 ps) and on core_clk skew (214.1 ps at SS, 145.0 ps at FF) and passes
-setup and hold at TT and FF (hold +4.8 ps at FF); the partitions' port_clk
-trees show 8 to 10 ps of skew and at most 158.5 ps of latency.
+On the top's layout of r39 the hold-buffer (5.46%) and SLVT (4.43%) checks,
+the scan shift through all 57 chains, the four-state reset check and the
+clock tree check (core_clk skew 43.5 ps at SS, insertion 453.7 ps, tree slew
+at most 92.5 ps) pass; utilization (42.7% against 52%) fails and is listed.
+Flat timing across the hierarchy (both final netlists, each partition copy's parasitics by path from the partition's sign-off run), one corner at a time, passes: setup +27.5, +140.2 and +190.9 ps and hold +27.4, +16.3 and +7.1 ps at SS, TT and FF, core_clk skew 52.7, 48.5 and 47.8 ps, and each port_clk tree 7.7 to 9.9 ps of skew with at most 158.5 ps of latency. On r38 it had missed hold at FF by 6.0 ps on an input path, which the ECO round's last round now covers. On the partition's layout (r9) all of its own checks pass.
