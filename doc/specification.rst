@@ -871,9 +871,12 @@ need more horizontal tracks than it has, and the MAC inputs need hold delay
 in rows at the north edge. The north channel is therefore 3.24 um with rows
 and the band 28.08 um. The column is 3.24 + 110.97 + 28.08 + 84 + 4.56 =
 230.85 um, the die 576.72 x 230.85 um (133,136 um2), the channels 11.91 um,
-just under the 12 um limit, and the top's region starts at (8,168 + 25,281)
-/ 78,453 = 42.6%. This misses the 52% target, and the miss is listed as
-open.
+just under the 12 um limit, and the top's region starts at (8,209 + 25,281)
+/ 78,477 = 42.7% with the RTL of the register stages of design review R46.
+This misses the 52% target, and the miss is listed as open. A die that gave
+52% would hold W x H = 8 x 6,724 + (8,209 + 25,281) / 0.52 = 118,195 um2,
+543.6 x 217.4 um at the aspect ratio of 2.5, which is lower than the 230.85 um
+column that routing needs.
 
 7.3 Regions
 ~~~~~~~~~~~
