@@ -1,12 +1,13 @@
-torpoint_gre r32 to r37: register stages, detours and the ECO round
-====================================================================
+torpoint_gre r32 to r39: register stages, detours and the ECO round
+======================================================================
 
 These runs laid out the top with the register stages of design review R46
 (the RTL of commit 0d4e221 on) and the bench of commit 7728c51, against the
 partition of commit b891bfe (sign-off run r10). Each ran at five threads.
 r32 and r33 went from synthesis to GDS; r34 to r36 started from r33's tree
-and changed only global routing and its repair; r37 is the release layout,
-from a clean build folder at commit 7728c51.
+and changed only global routing and its repair; r37 ran from a clean build
+folder at commit 7728c51, and r38 and r39 took its tree and added rounds to
+the ECO round. r39 is the release layout.
 
 1 r32: the register stages alone
 --------------------------------
