@@ -127,7 +127,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Output goes to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (27 min 44 s, rc 0, in a clean checkout at commit bd44b56, from `.ci/run` with an empty HOME, while the sign-off run shared the machine): bench, coverage and mutants of the top on the RTL, the partition through placement with its floorplan check and equivalence, early sign-off of both levels, reference-model tests, the checks' self-tests |
+| `make ci` | the test command (19 min 37 s, rc 0, in a clean checkout at commit 37ebea5, from `.ci/run` with an empty HOME): bench, coverage and mutants of the top on the RTL, the partition through placement with its floorplan check and equivalence, early sign-off of both levels, reference-model tests, the checks' self-tests |
 | `make port-place`, `make top-place` | a level through placement |
 | `make port-final`, `make top-final` | a level to its final DEF, GDS and abstract |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks |
