@@ -1,4 +1,4 @@
-torpoint_gre r40 to r42: the outline at 52%
+torpoint_gre r40 to r43: the outline at 52%
 =============================================
 
 The locked limits hold the top's die to 119,014 um2, the outline at which its
@@ -147,21 +147,77 @@ which the ECO round does not see. r42 would need that net repaired and a
 complete sign-off run before it could replace r39, and it still misses the
 die area goal and the starting utilization.
 
-6 Result
+6 A4: each slice's chain ends at its pair (r43)
+-----------------------------------------------
+
+A4 changes the merge RTL on branch ``outline-a4`` (commit a31ba47), which
+is not merged. Of partitions 2 to 5, those whose pins lie west of pair k
+join slice k's west chain end and the others its east end (last west
+partition 1, 1, 2, 2, 4, 4, 5, 5 for slices 0 to 7), so that each slice's
+128 bits run toward its pair from both sides, and each slice's ends stand
+above the pair. Every partition passes the same registers as before, so
+latency and grant timing are unchanged. The field bits keep their chains.
+A model of the cuts with the ends at the pairs gave 1,024 to 1,280 beat
+wires at every cut, against 1,024 to 1,536 with the root at the centre.
+
+The change was reviewed before its RTL. The review judged it equivalent at
+the merge's outputs, but doubted the gain, since r41 had already taken the
+slice words out of the band without effect, and asked for a global route
+at the 52% outline before anything else. It also found a fault in the
+released RTL (design review R47). The layout used A1's outline and the
+partition of run r12. Global routing overflowed 29,760 tracks, as listed in
+the following table, with setup at -1,056.2 ps on the global routes (+4.3
+ps after the tree).
+
+=====  ======  ======  ======  =====  =====  =====  ======
+Run    M2      M3      M4      M5     M6     M7     Total
+=====  ======  ======  ======  =====  =====  =====  ======
+r40    7,950   426     4,765   214    2,048  1,929  17,332
+r43    14,674  370     7,599   343    4,197  2,577  29,760
+=====  ======  ======  ======  =====  =====  =====  ======
+
+At the fullest cut (x = 150 um) the band's M4 holds 512 nets on 484 free
+tracks (106%), its M6 354 on 343 (103%) and its M2 457 on 523, as in r40.
+The nets on the band's M4 and M6 and the partitions' reserved M6 at each
+cut are listed in the following table, for every cut where r40 held more
+than 1,000.
+
+=======  =====  =====  =====  ======
+x (um)   r40    r41    r43    Tracks
+=======  =====  =====  =====  ======
+110      1,111  1,118  1,147  1,343
+150      1,067  1,150  1,113  1,343
+170      1,122  1,220  1,168  1,343
+210      1,215  1,166  1,225  1,343
+250      1,115  984    1,218  1,343
+310      1,069  1,053  1,187  1,343
+350      1,178  1,098  1,178  1,343
+=======  =====  =====  =====  ======
+
+Each cut carries the chain's 1,038 wires whatever the arrangement of its
+ends, and with the band's own nets that is 1,100 to 1,225 nets on 1,343
+tracks. The overflow lies at the band's top under the partitions' edges,
+where the joins, the beat pins' drops and the chain meet (the tightest
+gcell at 168% near x = 246 um, y = 111.7 um). A4 was not routed further, and the
+draft equivalence check of the two merges (bounded, six cycles when it was
+stopped) is no result.
+
+7 Result
 --------
 
-Neither outline within the limit routes: with the RTL of 0d4e221 the band
-needs about 28 um of height, and 52% admits 23.37 um. A third attempt within
-the limit needs about a fifth fewer horizontal wires along the band. The
-merge of each slice at its pair, where each slice's 128 bits are joined at
-the slice from the partitions on either side, would carry about 1,024 beat
-wires across any cut. It changes the RTL after freeze and the arbiter's
-latency accounting, and was not made. The die area stays listed in
-`signoff/pending` with r39's 133,136 um2, and r39 stays the release layout.
+None of the three outlines within the limit routes: with the RTL of
+0d4e221 the band needs about 28 um of height, and 52% admits 23.37 um. The
+chain's 1,038 wires cross every cut of the band, and neither moving the
+words from the root over the reorder row (r41) nor merging each slice
+toward its pair (r43) brings a cut under its tracks. Meeting 52% at 2.5:1
+would need a narrower beat bus along the row, and a bus of half the width
+carries at most half a beat a cycle, against the merge's load of up to
+0.82 beats a cycle (section 6.1 of the specification). The die area stays listed in `signoff/pending` with
+r39's 133,136 um2, and r39 stays the release layout.
 
-7 Not run
+8 Not run
 ---------
 
-r40 and r41 were not routed in detail, since their global routes overflowed
-by more than 17,000 tracks. r42's sign-off run did not finish (section 5),
-and the project's own checks were not run on r42.
+r40, r41 and r43 were not routed in detail, since their global routes
+overflowed by more than 17,000 tracks. r42's sign-off run did not finish
+(section 5), and the project's own checks were not run on r42.
