@@ -899,24 +899,29 @@ This misses the 52% target, and the miss is listed as open. A die that gave
 543.6 x 217.4 um at the aspect ratio of 2.5, which is lower than the 230.85 um
 column that routing needs.
 
-Two outlines within 52% were laid out (runs r40 and r41). At 2.5:1 and
-119,014 um2 the die is at most 545.47 x 218.19 um, so with 2.16 um channels
-the partition is at most 65.18 um wide and, at 52%, at least 103.1 um tall,
-and the band at most 23.37 um. Both runs took the partition to 65.178 x
-103.14 um, which signs off as the narrower one does (partition run r12), and
-the band to 23.22 um, for a die of 545.184 x 218.16 um (118,937 um2) whose
-own region would start at 52.1%. Global routing overflowed 17,332 and 17,800
-tracks, 81% of it horizontal in the band, where the two chains, their joins
-and the band's cells need more of M2, M4 and M6 than 23.22 um holds (105%
-of the free M4 tracks and 102% of M6 at the fullest cut). Moving the chain
-ends from the root into the slice channels (r41) put 90 to 170 more nets
-onto the reorder row's M6 and left the band as full. With the new partition
-and the 28.08 um band (r42) the die is 557.28 x 223.02 um (124,285 um2),
-global routing overflows 43 tracks, and the region starts at 48.1%. The RTL
-therefore needs a band of about 28 um, and 52% needs about a fifth fewer
-wires along it, as a merge of each slice at its pair would give (section
-7.4). That change to the RTL after freeze was not made, so the outline of
-r39 stays and the miss is listed as open.
+Three outlines within 52% were laid out (runs r40, r41 and r43). At 2.5:1
+and 119,014 um2 the die is at most 545.47 x 218.19 um, so with 2.16 um
+channels the partition is at most 65.18 um wide and, at 52%, at least 103.1
+um tall, and the band at most 23.37 um. All three took the partition to
+65.178 x 103.14 um, which signs off as the narrower one does (partition run
+r12), and the band to 23.22 um, for a die of 545.184 x 218.16 um (118,937
+um2) whose own region would start at 52.1%. Global routing overflowed
+17,332 tracks in r40, 81% of it horizontal in the band, where the two
+chains, their joins and the band's cells need more of M2, M4 and M6 than
+23.22 um holds (105% of the free M4 tracks and 102% of M6 at the fullest
+cut). Moving the chain ends from the root into the slice channels (r41,
+17,800 tracks) put 90 to 170 more nets onto the reorder row's M6 and left
+the band as full. Merging each slice toward its pair, with partitions 2 to
+5 joining each slice's west or east chain end by the side of its pair
+(r43, an RTL change on a branch), overflowed 29,760 tracks with the band's
+cuts as full as in r40. Each cut of the band carries the chain's 1,038
+wires whatever the arrangement of its ends, 1,100 to 1,225 nets with the
+band's own on 1,343 tracks. With the new partition and the 28.08 um band
+(r42) the die is 557.28 x 223.02 um (124,285 um2), global routing overflows
+43 tracks, and the region starts at 48.1%. The merge therefore needs a band
+of about 28 um, and a narrower beat bus would carry less than the merge's
+load of up to 0.82 beats a cycle (section 6.1). The outline of r39 stays
+and the miss is listed as open.
 
 7.3 Regions
 ~~~~~~~~~~~
