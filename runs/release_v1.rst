@@ -136,6 +136,12 @@ and 16 of 20, its proofs and the bench's runs having ended otherwise.
   f1e3550.
 - The first runs with ``--release`` failed for lack of disk space (errno 28)
   and were discarded; section 4 gives the runs that replaced them.
+- The top's run with ``--release`` was started again at commit a2f1944 on
+  the release build. It had passed lock, size, placement, structure,
+  design, grid, equiv, bench, coverage, crossings, rtl, lvs, gatesim, power,
+  macros, parasitics, electrical, slack, corners and ir (2,511 s) when it
+  was stopped, because design review R47 found a fault in the merge's reset
+  of the release RTL, so release 1.0 is superseded (`release_v1_1.rst`).
 - Each DRC draw covers 279 of the 1,392 windows, so the three draws together
   cover at most 837 of them.
 - The project's own checks were not rerun with the bench of the merged
