@@ -74,7 +74,12 @@ module gre_merge
   // Chain loads
   // ------------------------------------------------------------------
   // A chain register reads zero whenever it holds no beat, so a mid
-  // register's flag is needed only for the load of the end register.
+  // register's flag is needed only for the load of the end register. A beat
+  // granted just before a core reset leaves its partition at the first
+  // reset edge with its fields cleared but its words, and the mid register
+  // takes them at the second. The flags are set in reset, so that each end
+  // register loads once after reset and flushes those words even when the
+  // reset lasted only two edges.
   logic west_mid_enter;
   logic west_end_enter;
   logic east_mid_enter;
@@ -89,8 +94,8 @@ module gre_merge
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      west_mid_full <= 1'b0;
-      east_mid_full <= 1'b0;
+      west_mid_full <= 1'b1;
+      east_mid_full <= 1'b1;
     end else begin
       west_mid_full <= west_mid_enter;
       east_mid_full <= east_mid_enter;
