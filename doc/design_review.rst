@@ -14,8 +14,11 @@ and R21 to R26 by the protocol models. R27 to R42 come from the top's first
 placement, which missed ``core_clk`` by about 1 ns at the slow corner on paths
 across the die, and from the testbench runs on the RTL. Their fixes changed
 the top's RTL, and the slacks quoted are those after the top's clock tree.
-The findings are listed in the following table, with the fix, or the reason
-for none, and the test or run that covers each.
+R47 and R48 come from a review of a change to the merge proposed after
+release 1.0, made from the requirements, the specification and the RTL
+before the change was written. The findings are listed in the following
+table, with the fix, or the reason for none, and the test or run that
+covers each.
 
 The top-level testbench has two runs, ``workload`` and ``resets``. The other
 names used below are phases of these runs: ``rows128`` and ``drain`` belong to
@@ -533,3 +536,36 @@ targets, and sign-off checks are those of the sign-off command.
        713.0 and retirement 1,199.1 Gb/s), coverage and mutants of the top's
        sign-off, the four-state reset simulation, sign-off's slack check on
        r37 (top runs r32 to r37)
+   * - R47
+     - A core reset pulse shorter than one cycle holds the merge in reset for
+       two edges only. A beat granted in the cycle before the first leaves
+       its partition at that edge with its fields cleared but its words, the
+       mid register takes the words at the second, and the end register
+       takes them at the first edge after reset, when its clear flag is still
+       set from reset but the mid register's flag is not. The end register
+       then keeps the words until the chain's next beat, and the root ORs
+       them into every beat of the other chain, which are written and
+       retired with damaged data. Section 3.4 calls any reset length safe.
+     - serious
+     - The mid registers' flags are set in reset, so that each end register
+       loads once after reset and flushes what the mid register took. With
+       three or more reset edges the words were already flushed in reset.
+     - ``short_core_reset`` in ``resets`` (fails on the RTL of release 1.0),
+       the merge's assertion that no beat enters a register without its load
+       enable, top run r44
+   * - R48
+     - The top misses 52% starting utilization because the band needs about
+       28 um for the merge chains. A proposal split the chain ends by slice,
+       partitions 2 to 5 joining each slice's west or east end by the side of
+       its pair, so that each slice's word runs toward its pair and no words
+       run back from the root. Each cut of the band still carries one word of
+       every slice, about 1,064 wires against the chain's 1,054, and run r41
+       had already taken the root's words out of the band without effect.
+       The longest single-cycle paths would grow from about 134 um to 310 um,
+       in part within the partitions' 60% output budget.
+     - design
+     - None in the release. The change was laid out on a branch at the 52%
+       outline (r43) and overflowed global routing by 29,760 tracks, with the
+       band's cuts as full as in r40, so it was not adopted and the outline
+       miss stays listed (section 7.2 of the specification).
+     - top run r43 (global route and the guides at every cut)

@@ -240,7 +240,11 @@ cycle later, the zero that its inputs then carry, so it reads zero whenever it
 holds no beat. The chain-end registers and the root are therefore a plain OR
 with no mask. Each 128-bit group and the field group of a chain register has
 its own clock gate, with its own copy of the clear flag beside it, and in
-reset the chain registers load in every cycle, which clears them. The latency
+reset the chain registers load in every cycle, which clears them. A beat
+granted in the cycle before a core reset still leaves its partition at the
+first reset edge, with its fields cleared. The mid registers' load flags are
+set in reset, so that each chain-end register loads once after reset and
+flushes the beat's words even after a reset of two edges. The latency
 of each partition is listed in the following table, counted in core edges from
 the partition's output register to the SRAM.
 
@@ -492,8 +496,9 @@ Any length is safe, and four cycles is the length that the design is tested at.
 A pulse that meets the flops' minimum reset pulse width clears the
 synchronizer, which then holds the domain in reset for two more edges, so every
 synchronous register sees at least one edge with its reset asserted. The
-pipelines behind a reset hold no state that needs flushing, since every
-register is cleared in the same edge. Each handshake across a clock boundary is
+pipelines behind a reset hold no state that needs flushing once reset has
+ended, since every register is cleared in reset or, in the merge chains,
+loads once in the first cycle after it (section 2.5). Each handshake across a clock boundary is
 carried by a flag that the reset sets and only the other domain's answer
 clears, so a handshake started by a short reset still finishes. The four-cycle
 minimum therefore covers the synchronizer's two edges with two to spare, and
