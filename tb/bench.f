@@ -9,6 +9,7 @@ rtl/gre_key_cache.sv
 rtl/gre_merge.sv
 rtl/gre_merge_arbiter.sv
 rtl/gre_merge_stage.sv
+rtl/gre_plane_link.sv
 rtl/gre_port.sv
 rtl/gre_port_asm.sv
 rtl/gre_port_rx.sv
