@@ -519,8 +519,8 @@ module tb;
     sequence_unlock();
   endtask
 
-  task automatic configure();
-    enable_engine();
+  task automatic configure(logic [7:0] mask = 8'hFF);
+    enable_engine(mask);
     sequence_lock();
     u_ahb.write(REG_IRQ_ENABLE, 32'd1);
     sequence_unlock();
@@ -1936,6 +1936,171 @@ module tb;
     end
   endtask
 
+  // ------------------------------------------------------------------
+  // Core reset pulses shorter than a core cycle
+  // ------------------------------------------------------------------
+  // A pulse between two core edges holds the synchronized core resets low for two edges only. Each
+  // pulse below falls in the cycle in which beat_grant is high for plane 0, 1, 6 or 7, whose beats
+  // pass the pair-boundary register, so the granted beat leaves its partition at the first reset
+  // edge. The specification (section 3.4) calls a reset of any length safe, so every row that
+  // then passes the other chain alone must retire with its own data and error flag.
+  //
+  // beat_grant lies inside the top, so each pulse is timed from a reference row of the same plane,
+  // whose frame starts at the same phase of the core clock, an even number of cycles earlier. The
+  // host takes such a lone beat at the seventh core edge after the edge that ends its grant cycle.
+  // The specification fixes four of these edges (grant to SRAM write), and the other three were
+  // measured on the RTL. tb/probe_short_resets.sv checks every pulse against beat_grant.
+  localparam int GRANT_TO_HOST_EDGES = 7;
+
+  int short_target = -1;
+  int short_reset_edges;
+
+  // Fraction of a core cycle from the last core edge before a time to that time
+  function automatic real core_phase(realtime at_ns);
+    real cycles;
+    cycles = (at_ns - core_edge_ns) / core_step_ns;
+    return cycles - $floor(cycles);
+  endfunction
+
+  // The plane's next frame starts at that port edge, and no frame after it
+  task automatic release_one_frame(int plane, realtime edge_ns);
+    #(edge_ns - 0.2 - $realtime);
+    rx_freeze[plane] = 0;
+    #(0.4);
+    rx_freeze[plane] = 1;
+    if (mac_rx_valid[plane] !== 1'b1) begin
+      fail("short resets", $sformatf("no frame started on plane %0d at %0.3f ns", plane, edge_ns));
+    end
+  endtask
+
+  task automatic short_reset_trial(int plane, realtime offset_ns, realtime width_ns);
+    localparam int unsigned OUT_OF_BOUNDS = 32'hFF00_0000;
+    logic [7:0]  chain;
+    logic [7:0]  other;
+    command_c    command;
+    logic [63:0] reference;
+    realtime     period;
+    realtime     port_period;
+    realtime     first_edge;
+    realtime     second_edge;
+    realtime     grant_end;
+    realtime     pulse_at;
+    realtime     jitter_before;
+    real         apart;
+    int          cycles;
+    int          errors_before;
+
+    chain       = (plane < PLANES / 2) ? 8'h0F : 8'hF0;
+    other       = ~chain;
+    period      = core_step_ns;
+    port_period = 2.0 * port_half_ns[plane];
+
+    // Traffic on every plane from a random state of tags and slots
+    configure();
+    start_feeder(KEY_MAIN, '{128, 256, 512}, 4, 12);
+    #(300.0);
+    feeder_on = 0;
+    wait_drained(20000.0);
+
+    // Reference and target rows on the plane alone, in slots of one bank: the row between them
+    // is out of bounds, so it takes a slot and issues no read. Both frames wait on the plane.
+    enable_engine(8'(1 << plane));
+    rx_freeze[plane] = 1;
+    jitter_before    = jitter_ns;
+    jitter_ns        = 0.0;
+    command          = make_command(KEY_MAIN, 128, 3, '{fresh_index(KEY_MAIN), OUT_OF_BOUNDS,
+                                                        fresh_index(KEY_MAIN)});
+    reference        = {12'h000, main_regime().base} + 64'(host_words[command.index_addr]) * 128;
+    u_cmd.send(command);
+    for (int i = 0; i < 200 && responses_pending < 2; i++) begin
+      #(10.0);
+    end
+    if (responses_pending != 2) begin
+      fail("short resets", $sformatf("%0d responses wait on plane %0d, expected 2", responses_pending, plane));
+    end
+    #(round_trip_ns + 20.0);
+
+    // Reference frame from a port edge in the middle of a core cycle
+    first_edge = port_edge_ns[plane] + 2.0 * port_period;
+    while (core_phase(first_edge) < 0.3 || core_phase(first_edge) > 0.7) begin
+      first_edge = first_edge + port_period;
+    end
+    release_one_frame(plane, first_edge);
+
+    // Target frame at the same phase, after the reference beat has left the plane
+    second_edge = first_edge + port_period * $ceil(30.0 / port_period);
+    forever begin
+      apart  = (second_edge - first_edge) / period;
+      cycles = $rtoi(apart + 0.5);
+      if (cycles % 2 == 0 && apart - cycles < 0.05 && cycles - apart < 0.05) begin
+        break;
+      end
+      second_edge = second_edge + port_period;
+    end
+    while (!retired_ns.exists(reference) && $realtime < second_edge - 1.0) begin
+      @(posedge core_clk);
+    end
+    if (!retired_ns.exists(reference)) begin
+      fail("short resets", $sformatf("reference row of plane %0d not retired within %0.1f ns", plane,
+                                     $realtime - first_edge));
+      return;
+    end
+    release_one_frame(plane, second_edge);
+
+    // Pulse inside the target's grant cycle, which ends at grant_end
+    grant_end         = retired_ns[reference] - GRANT_TO_HOST_EDGES * period + cycles * period;
+    pulse_at          = grant_end - period + offset_ns;
+    short_target      = plane;
+    short_reset_edges = (offset_ns + width_ns < period) ? 2 : 3;
+    if (pulse_at <= $realtime) begin
+      fail("short resets", $sformatf("grant cycle of plane %0d ended at %0.3f ns, before the pulse could start",
+                                     plane, grant_end));
+      return;
+    end
+    #(pulse_at - $realtime);
+    core_reset_assert();
+    #(width_ns);
+    core_reset_release();
+    $display("short reset: plane %0d, %0.3f ns pulse from %0.3f ns into the grant cycle ending at %0.3f ns, %0d reset edges",
+             plane, width_ns, offset_ns, grant_end, short_reset_edges);
+    u_cmd.flush();
+    rx_freeze[plane] = 0;
+    jitter_ns        = jitter_before;
+
+    // The register block sees the core reset through an hclk synchronizer, so an access just after
+    // the pulse may still end with ERROR
+    #(100.0);
+
+    // After the quiet period, rows whose beats pass the other chain alone. The second row's frame
+    // ends early with mac_rx_error, so it must retire with the error flag.
+    errors_before = errors;
+    configure(other);
+    wait_planes_up(other, 20000.0);
+    command = make_command(KEY_MAIN, 256, 4);
+    plan_fault(command, 1, FAULT_RX_ERROR, 0);
+    u_cmd.send(command);
+    wait_drained(20000.0);
+    check_counters();
+    $display("short reset: plane %0d, rows through planes %02h after it: %0d errors", plane, other,
+             errors - errors_before);
+
+    // Rows through the pulse's own chain, which take the place of anything that stayed behind
+    enable_engine(chain);
+    u_cmd.send(make_command(KEY_MAIN, 128, 2));
+    wait_drained(20000.0);
+    short_target = -1;
+  endtask
+
+  task automatic phase_short_resets();
+    short_reset_trial(0, 0.10, 0.20);
+    short_reset_trial(6, 0.30, 0.30);
+    short_reset_trial(1, 0.55, 0.15);
+    short_reset_trial(7, 0.20, 0.50);
+
+    // A pulse of one core period covers one edge, so every synchronized reset is low for three
+    short_reset_trial(1, 0.40, core_step_ns);
+  endtask
+
   // ==================================================================
   // Phase processes: each phase runs in a process of its own when asked
   // ==================================================================
@@ -1960,6 +2125,7 @@ module tb;
   localparam int PHASE_TAG_TIMEOUTS = 17;
   localparam int PHASE_OVERFLOW_DROPS = 18;
   localparam int PHASE_ROWS192 = 19;
+  localparam int PHASE_SHORT_RESETS = 20;
 
   int unsigned key_way_sets[$];
 
@@ -2127,6 +2293,14 @@ module tb;
     end
   end
 
+  initial begin
+    forever begin
+      wait (phase_go == PHASE_SHORT_RESETS);
+      phase_short_resets();
+      phase_go = 0;
+    end
+  end
+
   // ==================================================================
   // Runs
   // ==================================================================
@@ -2213,6 +2387,15 @@ module tb;
     run_phase(PHASE_OVERFLOW_DROPS);
   endtask
 
+  // short_resets: core reset pulses shorter than a core cycle, each in the cycle of a grant to plane
+  // 0, 1, 6 or 7, and one of a core period. Each is followed by the quiet period of L plus one unit.
+  task automatic run_short_resets();
+    start_with_main_key(4);
+    wait_planes_up(8'hFF, 20000.0);
+    run_phase(PHASE_SHORT_RESETS);
+    check_counters();
+  endtask
+
   // Single phases, for work on one area
   task automatic run_single(string name);
     int phase;
@@ -2259,9 +2442,10 @@ module tb;
     end
     $display("run %s, core_clk %0.6f ns", test_name, core_period_ns);
     case (test_name)
-      "workload": run_workload();
-      "resets":   run_resets();
-      default:    run_single(test_name);
+      "workload":     run_workload();
+      "resets":       run_resets();
+      "short_resets": run_short_resets();
+      default:        run_single(test_name);
     endcase
     finish_bench();
   end
@@ -2278,9 +2462,13 @@ module tb;
     end
   endfunction
 
+  // The short resets wait out six quiet periods
   initial begin
-    #(80000.0);
-    fail("watchdog", "run not finished after 80 us");
+    realtime limit_ns;
+    #(1.0);
+    limit_ns = (test_name == "short_resets") ? 110000.0 : 80000.0;
+    #(limit_ns - 1.0);
+    fail("watchdog", $sformatf("run not finished after %0.0f us", limit_ns / 1000.0));
     finish_bench();
   end
 

@@ -36,6 +36,12 @@ module tb_dma (
     return data;
   endfunction
 
+  // A reset pulse between two clock edges drops the returns in flight too
+  always @(negedge core_rst_n) begin
+    due.delete();
+    addresses.delete();
+  end
+
   always @(posedge core_clk) begin
     cycle++;
 

@@ -30,6 +30,11 @@ module tb_host_sink (
     host_ready = 0;
   end
 
+  // A core reset withdraws the beat on offer, even one between two clock edges
+  always @(negedge core_rst_n) begin
+    held = 0;
+  end
+
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       reset_edges++;

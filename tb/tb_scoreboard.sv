@@ -231,6 +231,11 @@ module tb_scoreboard (
     end
   endfunction
 
+  // A reset pulse between two clock edges ends the row in progress too
+  always @(negedge core_rst_n) begin
+    beat = 0;
+  end
+
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       beat = 0;
