@@ -151,7 +151,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=resets"
+      "+test=resets",
+      "+test=short_resets"
     ],
     "timescale": "1ns/1ps"
   },
