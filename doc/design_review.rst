@@ -20,7 +20,8 @@ before the change was written. The findings are listed in the following
 table, with the fix, or the reason for none, and the test or run that
 covers each.
 
-The top-level testbench has two runs, ``workload`` and ``resets``. The other
+The top-level testbench has three runs, ``workload``, ``resets`` and
+``short_resets``. The other
 names used below are phases of these runs: ``rows128`` and ``drain`` belong to
 ``workload``, and ``sizes``, ``keys``, ``faults``, ``backpressure`` and
 ``core_resets`` to ``resets``. A case named in a run is one of the testbench
@@ -550,9 +551,10 @@ targets, and sign-off checks are those of the sign-off command.
      - The mid registers' flags are set in reset, so that each end register
        loads once after reset and flushes what the mid register took. With
        three or more reset edges the words were already flushed in reset.
-     - ``short_core_reset`` in ``resets`` (fails on the RTL of release 1.0),
-       the merge's assertion that no beat enters a register without its load
-       enable, top run r44
+     - ``short_resets`` (every good row through the other chain retires
+       wrong after each two-edge pulse on the RTL of release 1.0, none on the
+       repaired merge), the merge's assertion that no beat enters a register
+       without its load enable, top run r45
    * - R48
      - The top misses 52% starting utilization because the band needs about
        28 um for the merge chains. A proposal split the chain ends by slice,

@@ -32,7 +32,8 @@ Each clock domain has its own active-low reset, asserted asynchronously and
 released synchronously inside the engine: ``core_rst_n``, ``hresetn`` and
 ``port_rst_n_0`` to ``port_rst_n_7``. Each reset must be held for at least
 four cycles of its own clock while that clock runs. A shorter pulse still
-resets the domain, but the engine is then not tested for it. The other clocks
+resets the domain, and the engine is tested with core reset pulses shorter
+than one core cycle, not with short pulses of the other resets. The other clocks
 must keep running, since the crossings between domains finish their reset
 handshakes on both clocks (section 10).
 
