@@ -181,3 +181,34 @@ will fail the new run until the repair. The partition's configuration
 (``designs/gre_port.json``) keeps its two runs. The pulses of the bench cover
 one phase per trial. Phases across the cycle, the cycles next to the grant
 cycle and planes 2 to 5 were run only in the scratch runs above.
+
+6 On the repaired merge
+-----------------------
+
+The merge of commit 4a90d8a sets both pair-boundary full flags in reset, so
+each chain-end register loads once after reset (design review R47), and
+commit ab68488 starts the merge's checks one edge after the release, where
+the four-state simulator had fired them on the beat that the partition's bus
+still held. The runs on commit ab68488 with this bench are listed in the
+following table.
+
+=============================================  =========  ==========================================
+Run                                            Time       Result
+=============================================  =========  ==========================================
+``short_resets``, four-state simulator,        87.1 us    pass: 0 errors after each of the five
+seed 1                                         simulated  pulses, no assertion failed
+sign-off: lock, design, bench, coverage,       19 min     pass (``so_bench`` of the top's build):
+mutants (``-j 5``)                             28 s       bench 15 of 15 items, runs 59 s in all
+=============================================  =========  ==========================================
+
+The workload's figures are unchanged (775.9, 711.6 and 1,196.7 Gb/s). The
+default draw catches 27 of 30 mutants and 18 of 20 in control, with 93 and
+102 set aside by the command's rule. Survivors 3, 11 and 14 are those of bench
+r5. In control, 92 (the steal pointer's request term) is as before, and 91
+(``write_up`` held at 1 in partition 5's ``push_owed_drop``) survives here,
+where the runs of bench r5 left it undecided; it has no test or written
+reason yet. The second draw's mutant 22 of bench r5 is the repair itself on
+one chain, and its reason A is withdrawn.
+
+The runs took 59 s in all against the command's aim of 40 s, which slows
+gate-level simulation and the mutant check.
