@@ -52,3 +52,5 @@ r12,f1e3550-A1,gre_port,signoff,56.5,0.0,4.8,,0,4586.6
 r40,f1e3550-A1,torpoint_gre,5_1_grt,-962.7,-282301.1,8.0,17332,,
 r41,f1e3550-A2,torpoint_gre,5_1_grt,-670.4,-328744.0,8.0,17800,,
 r42,f1e3550-A3,torpoint_gre,signoff (stopped),31.7,0.0,7.1,43,0,
+r44,ae19bf4,torpoint_gre,6_final,49.4,0.0,28.0,10,0,
+r45,ab68488,torpoint_gre,6_final,49.4,0.0,28.0,10,0,11286.7
