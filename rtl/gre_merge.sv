@@ -203,23 +203,23 @@ module gre_merge
   end
 
   // A partition drives its bus only in the cycle that its grant schedules
-  assert property (@(posedge clk) disable iff (!checks_on) bus_busy == beat_due)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) bus_busy == beat_due)
     else $error("beat buses busy %b, granted beats due %b", bus_busy, beat_due);
 
   // Every OR of the chains sees at most one beat
-  assert property (@(posedge clk) disable iff (!checks_on) $onehot0({bus_busy[0], bus_busy[1]}))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) $onehot0({bus_busy[0], bus_busy[1]}))
     else $error("west head join: partitions 0 and 1 both drive");
-  assert property (@(posedge clk) disable iff (!checks_on) $onehot0({|west_mid, bus_busy[2], bus_busy[3]}))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) $onehot0({|west_mid, bus_busy[2], bus_busy[3]}))
     else $error("west joins: mid register %b, partitions 2 and 3 %b", |west_mid, bus_busy[3:2]);
-  assert property (@(posedge clk) disable iff (!checks_on) $onehot0({bus_busy[7], bus_busy[6]}))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) $onehot0({bus_busy[7], bus_busy[6]}))
     else $error("east head join: partitions 7 and 6 both drive");
-  assert property (@(posedge clk) disable iff (!checks_on) $onehot0({|east_mid, bus_busy[5], bus_busy[4]}))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) $onehot0({|east_mid, bus_busy[5], bus_busy[4]}))
     else $error("east joins: mid register %b, partitions 5 and 4 %b", |east_mid, bus_busy[5:4]);
-  assert property (@(posedge clk) disable iff (!checks_on) !((|west_end) && (|east_end)))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !((|west_end) && (|east_end)))
     else $error("root inputs not one-hot");
 
   // The root writes in the next cycle, and bank 0 is written in odd cycles
-  assert property (@(posedge clk) disable iff (!checks_on)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
                    merge_write |-> (merge_slot[0] == store_odd) || u_arbiter.steal_at_root)
     else $error("slot %0d written outside its bank's write cycle without urgency", merge_slot);
 `endif

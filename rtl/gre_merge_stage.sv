@@ -78,18 +78,19 @@ module gre_merge_stage
 
   // A disable reads the reset's present value, which rises at the release
   // edge while the sampled values still come from reset, so the checks start
-  // one edge later
+  // one edge later. The flag has no reset value, so the reset itself still
+  // disables them before the first edge.
   always_ff @(posedge clk) begin
     checks_on <= rst_n;
   end
 
-  assert property (@(posedge clk) disable iff (!checks_on) $onehot0(input_busy))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) $onehot0(input_busy))
     else $error("merge inputs not one-hot: %b", input_busy);
 
   // A beat granted in the cycle before a core reset still leaves its
   // partition at the first reset edge, after the grant pipeline has been
   // cleared, so the check holds only out of reset.
-  assert property (@(posedge clk) disable iff (!checks_on) (|input_busy) |-> load)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (|input_busy) |-> load)
     else $error("beat entered a merge register without its load enable");
 `endif
 
