@@ -55,7 +55,8 @@ package gre_tb_pkg;
     FAULT_DUPLICATE,     // the right frame twice
     FAULT_WITHHOLD,      // no response at all
     FAULT_LATE,          // the right frame <argument> ns after the latest timeout
-    FAULT_NEAR           // the right frame <argument> ns after the lifetime, in the timeout window
+    FAULT_NEAR,          // the right frame <argument> ns after the lifetime, in the timeout window
+    FAULT_RACE           // the right frame, or for one tag of each race its header in the timeout's own cycle
   } fault_t;
 
   typedef enum int {
@@ -178,6 +179,21 @@ package gre_tb_pkg;
   bit      rx_active[PLANES];
   int      overflow_frames[PLANES];
   int      tags_busy_most[PLANES];
+
+  // Core edges counted from time zero, and the count at the last rise of core_rst_n
+  realtime core_edge_ns;
+  realtime core_step_ns;
+  int      core_edges;
+  int      core_release_edges;
+
+  // Timeout races: the core edge of each plane's first request, each aimed header's tag, lookup
+  // and decision edges, and the headers aimed so far
+  localparam int RACE_HEADERS = 3;
+  int      race_first_edge[PLANES] = '{default: -1};
+  int      race_tag[PLANES][RACE_HEADERS];
+  int      race_lookup_edge[PLANES][RACE_HEADERS];
+  int      race_decide_edge[PLANES][RACE_HEADERS];
+  int      race_aimed[PLANES];
 
   // ------------------------------------------------------------------
   function automatic realtime unit_ns();

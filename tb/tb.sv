@@ -355,8 +355,16 @@ module tb;
     end
   endfunction
 
+  // Core edges, for cases timed in core cycles from a reset
+  always @(posedge core_clk) begin
+    core_step_ns = $realtime - core_edge_ns;
+    core_edge_ns = $realtime;
+    core_edges++;
+  end
+
   function automatic void core_reset_release();
-    core_rst_n = 1;
+    core_rst_n         = 1;
+    core_release_edges = core_edges;
     for (int p = 0; p < PLANES; p++) begin
       quiet_end(p, $realtime + (LIFETIME_RESET + 1) * unit_ns());
     end
@@ -1698,13 +1706,6 @@ module tb;
   // hclk reset in the cycle after the core request of a write rises, at every phase of the core
   // clock against that edge. The master then drives other write data, which the core side must
   // not take, since the data phase ended with the reset.
-  realtime core_edge_ns;
-  realtime core_step_ns;
-  always @(posedge core_clk) begin
-    core_step_ns = $realtime - core_edge_ns;
-    core_edge_ns = $realtime;
-  end
-
   task automatic hclk_resets_after_request();
     logic [31:0] previous;
     logic [31:0] data;
@@ -1973,7 +1974,7 @@ module tb;
     end
   endtask
 
-  task automatic short_reset_trial(int plane, realtime offset_ns, realtime width_ns);
+  task automatic short_reset_trial(int plane, realtime offset_ns, realtime width_ns, bit with_race = 0);
     localparam int unsigned OUT_OF_BOUNDS = 32'hFF00_0000;
     logic [7:0]  chain;
     logic [7:0]  other;
@@ -2075,7 +2076,11 @@ module tb;
     // ends early with mac_rx_error, so it must retire with the error flag.
     errors_before = errors;
     configure(other);
-    wait_planes_up(other, 20000.0);
+    if (with_race) begin
+      timeout_race(other);
+    end else begin
+      wait_planes_up(other, 20000.0);
+    end
     command = make_command(KEY_MAIN, 256, 4);
     plan_fault(command, 1, FAULT_RX_ERROR, 0);
     u_cmd.send(command);
@@ -2091,8 +2096,42 @@ module tb;
     short_target = -1;
   endtask
 
+  // ------------------------------------------------------------------
+  // Headers that meet their own timeout
+  // ------------------------------------------------------------------
+  // Run in a quiet period after a core reset, so that the rows wait for the planes and are all
+  // allocated in the first lifetime unit, with L at one unit. On each plane three headers reach the
+  // lookup in the cycle in which the sweep decides their tag's timeout, or one or two cycles before
+  // it. The match must win (interface, section 7.3), so each row retires good, or else fails with a
+  // timeout while its frame is dropped and counted, which check_counters holds to.
+  task automatic timeout_race(logic [7:0] mask);
+    command_c command;
+    int       planes;
+
+    planes = $countones(mask);
+    set_lifetime(1);
+    for (int p = 0; p < PLANES; p++) begin
+      race_first_edge[p] = -1;
+      race_aimed[p]      = 0;
+    end
+    command = make_command(KEY_MAIN, 128, planes * TAGS + 16);
+    for (int r = 0; r < command.rows; r++) begin
+      plan_fault(command, r, FAULT_RACE);
+    end
+    u_cmd.send(command);
+    wait_planes_up(mask, 20000.0);
+    wait_drained(20000.0);
+    for (int p = 0; p < PLANES; p++) begin
+      if (mask[p] && race_aimed[p] != RACE_HEADERS) begin
+        fail("race", $sformatf("%0d of %0d headers aimed at a timeout on plane %0d", race_aimed[p], RACE_HEADERS, p));
+      end
+    end
+    set_lifetime(LIFETIME_RESET);
+  endtask
+
+  // The first trial's quiet period also holds the timeout races on planes 4 to 7
   task automatic phase_short_resets();
-    short_reset_trial(0, 0.10, 0.20);
+    short_reset_trial(0, 0.10, 0.20, 1);
     short_reset_trial(6, 0.30, 0.30);
     short_reset_trial(1, 0.55, 0.15);
     short_reset_trial(7, 0.20, 0.50);

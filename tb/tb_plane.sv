@@ -208,6 +208,15 @@ module tb_plane #(
         expected_drops++;
         unused = schedule(entry, address, bytes, now + lifetime_ns() + unit_ns() + argument, FAULT_NONE, 0, 1);
       end
+      FAULT_RACE: begin
+        if (race_first_edge[PLANE] < 0) begin
+          race_first_edge[PLANE] = core_edges;
+          aim_races(now);
+        end
+        if (!take_race(entry, address, bytes)) begin
+          unused = schedule(entry, address, bytes, ready, FAULT_NONE, 0, 0);
+        end
+      end
       FAULT_NEAR: begin
         entry.ambiguous = 1;
         timeout_candidates.push_back(address);
@@ -231,6 +240,68 @@ module tb_plane #(
         unused = schedule(entry, address, bytes, ready, fault, argument, 0);
       end
     endcase
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Timeout races
+  // ------------------------------------------------------------------
+  // The rows of a race are allocated in the plane's first lifetime unit after it comes up, with L
+  // at one unit, so every tag turns late at one unit tick and the sweep then decides each tag's
+  // timeout once in the next 48 cycles. Three of those tags get their header timed so that its
+  // lookup, its pending lookup or its match on the way to the tag table falls in the cycle of that
+  // decision, where the match must win. The other rows are answered at once. The sweep's phase
+  // counts from the release of the core reset, and the constants below were measured on the RTL
+  // with tb/probe_timeout_race.sv.
+  localparam int RACE_WINDOW_EDGES         = 2031;          // first request to the first late decision
+  localparam int RACE_SWEEP_PHASE          = 44;            // tag decided after core edge k of the release: k + 44
+  localparam int RACE_PORT_EDGES           = 3;             // header driven to its response FIFO write
+  localparam int RACE_LOOKUP_EDGES         = 2;             // first core edge after that write to the lookup
+  localparam int RACE_OFFSET[RACE_HEADERS] = '{6, 22, 38};  // decisions aimed at, from the first late one
+
+  realtime race_header_ns[RACE_HEADERS];
+  bit      race_taken[RACE_HEADERS];
+  realtime port_step_ns = 1.28;
+
+  // Index of the first core edge after a time
+  function automatic int core_edge_after(realtime at_ns);
+    return core_edges + $rtoi($floor((at_ns - core_edge_ns) / core_step_ns)) + 1;
+  endfunction
+
+  // Each aimed header's port edge, decision cycle and tag, for lookups 1, 0 and 2 cycles ahead of
+  // the decision
+  function automatic void aim_races(realtime now_ns);
+    int lead[RACE_HEADERS] = '{1, 0, 2};
+    int window;
+    window = race_first_edge[PLANE] + RACE_WINDOW_EDGES;
+    for (int j = 0; j < RACE_HEADERS; j++) begin
+      realtime edge_ns;
+      int      lookup;
+      edge_ns = now_ns;
+      do begin
+        edge_ns = edge_ns + port_step_ns;
+        lookup  = core_edge_after(edge_ns + RACE_PORT_EDGES * port_step_ns) + RACE_LOOKUP_EDGES;
+      end while (lookup + lead[j] < window + RACE_OFFSET[j]);
+      race_header_ns[j]          = edge_ns;
+      race_lookup_edge[PLANE][j] = lookup;
+      race_decide_edge[PLANE][j] = lookup + lead[j];
+      race_tag[PLANE][j]         = (race_decide_edge[PLANE][j] - core_release_edges + RACE_SWEEP_PHASE) % TAGS;
+      race_taken[j]              = 0;
+    end
+  endfunction
+
+  function automatic bit take_race(net_entry_c entry, logic [63:0] address, int bytes);
+    response_c unused;
+    for (int j = 0; j < RACE_HEADERS; j++) begin
+      if (!race_taken[j] && entry.tag == race_tag[PLANE][j]) begin
+        race_taken[j]   = 1;
+        entry.ambiguous = 1;
+        race_aimed[PLANE]++;
+        timeout_candidates.push_back(address);
+        unused = schedule(entry, address, bytes, race_header_ns[j] - 0.2, FAULT_NONE, 0, 0);
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   // A frame that names no outstanding tag
@@ -464,9 +535,14 @@ module tb_plane #(
   // ------------------------------------------------------------------
   // Per port cycle
   // ------------------------------------------------------------------
+  realtime port_edge_ns;
   always @(posedge port_clk) begin
     realtime now;
     now = $realtime;
+    if (port_edge_ns > 0.0) begin
+      port_step_ns = now - port_edge_ns;
+    end
+    port_edge_ns = now;
 
     // Core reset seen: tags are cleared, and responses in flight may be held back within their lifetime
     if (core_resets_seen != core_reset_count) begin
