@@ -194,12 +194,15 @@ by reason H alone, since no case can show it.
 
 The aim rests on the four measured constants, so the probe must be run again
 after any change to the tag unit, the assembler, the response FIFO or the
-dispatcher's start after a quiet period. A first request that comes more than
-5 cycles later against the unit tick than measured moves the first aimed
-decision out of the late pass, and the case then passes without a race. The
-probe fails in that case, the bench does not. The probe was run with seed 1
-alone.
+dispatcher's start after a quiet period. A first request that comes 8 or
+more cycles later after the unit tick than measured moves the last aimed
+decision past the late pass, and one that comes 6 or more cycles earlier
+moves the first aimed decision ahead of it. The case then passes with fewer
+races. The probe fails in that case, the bench does not. The committed probe
+was run with the bench's seeds 1 to 3, and found 12 of 12 aimed decisions
+with no miss in each.
 
-Gate-level simulation and the partition's own draw (``gre_port.toml``) were
-not run on the new bench. The runs are over the command's aim of 40 s, as
-they were in bench r6, and the case adds 2.0 us to short_resets.
+Gate-level simulation, the four-state simulator and the partition's own
+draw (``gre_port.toml``) were not run on the new bench. The runs are over the
+command's aim of 40 s, as they were in bench r6, and the case adds 2.0 us to
+short_resets.
