@@ -6,14 +6,16 @@ Torpoint-GRE integration notes
 
 Torpoint-GRE is delivered as the block ``torpoint_gre``, which contains eight
 instances of the hardened port partition ``gre_port`` and all 21 SRAMs. The
-figures in these notes come from the top's release layout r39 (commit bd44b56)
-with its sign-off run, and from the partition's sign-off run r11, which signed
-off the routed partition of run r9 at the same commit. The release run of
-v1.0 (``make signoff`` from a clean checkout of commit f1e3550 on an empty
-build folder, `runs/release_v1.rst`) rebuilt both layouts unchanged: the
-final DEF files are identical, and the GDS files differ only in their date
-stamps. Each table names its source. The levels are listed in the following
-table.
+top's figures in these notes come from its layout r45 of release 1.1, which
+was built at commit ab68488 with the merge's reset repaired, on the
+floorplan, pin regions and flow of layout r39 of release 1.0. The partition's
+figures come from its sign-off run r11, which signed off the routed
+partition of run r9, and layout r45 places that partition unchanged. The
+top's figures of layout r45 were measured on its final database, in a
+sign-off run of its electrical and slack checks, and in timing sessions of
+its final netlist and parasitics. Its static IR drop (section 9) has not
+been measured on layout r45, so that figure still comes from layout r39.
+Each table names its source. The levels are listed in the following table.
 
 ============  ==================  ===============  =========
 Level         Instances           Size (um)        Views
@@ -25,7 +27,7 @@ gre_port      u_port0 to u_port7  60.588 x 110.97  section 5
 Instance ``u_portN`` serves network plane N and sits N-th from the west in
 the partition row along the north edge. The ports, frames and registers are
 given in Torpoint-GRE interface, and the structure and plan in Torpoint-GRE
-specification. The macros of layout r39 are listed in the following table,
+specification. The macros of layout r45 are listed in the following table,
 with the lower left corner of each in the die's coordinates. N is the cell as
 drawn and FN its mirror image about the vertical axis (MY).
 
@@ -46,10 +48,11 @@ Instances                                                  Cell             Lowe
 ``u_key_cache.g_way[1].u_descriptor.u_macro``              fakeram_256x64   (0.54, 4.32)                         FN
 =========================================================  ===============  ===================================  ===========
 
-Every macro is placed FIXED. The partitions are neither rotated nor mirrored,
-so the pin sides of section 6 hold for every instance. In each reorder pair
-the bank 0 macro is mirrored, so that its pins face those of bank 1 across
-the 10 um channel that holds the slice's write registers.
+Every macro is placed FIXED, at the same place and orientation as in layout
+r39. The partitions are neither rotated nor mirrored, so the pin sides of
+section 6 hold for every instance. In each reorder pair the bank 0 macro is
+mirrored, so that its pins face those of bank 1 across the 10 um channel that
+holds the slice's write registers.
 
 2 Clocks
 --------
@@ -74,35 +77,36 @@ partition N. In the shift mode the chip's clock selection must drive
 ``core_clk`` is buffered by the top's tree, and each partition's ``core_clk``
 pin hangs on a leaf of that tree. ``port_clk_N`` has no buffer at the top:
 its port is wired straight to the ``port_clk`` pin of ``u_portN``. The
-arrival of each clock at the partition pins of layout r39 is listed in the
+arrival of each clock at the partition pins of layout r45 is listed in the
 following table, as the late rising arrival with the constraints' 5% derate.
 The figures come from a timing session of the top's final netlist with its
 extracted parasitics and the partition's timing views, which supply only the
 load of the pins. A flat session of both final netlists, without views, puts
-the partition's root clock buffers 0.3 to 1.8 ps behind these figures.
+the nearer root clock buffer of each partition 0.3 to 2.1 ps behind these
+figures, and the farther of its two ``core_clk`` root buffers at most 4.6 ps.
 
 ========  =====================  ======================
 Instance  core_clk at the pin,   port_clk_N at the pin,
           SS / TT / FF (ps)      SS / TT / FF (ps)
 ========  =====================  ======================
-u_port0   274.0 / 210.3 / 173.4  6.4 / 4.1 / 3.1
-u_port1   263.4 / 199.6 / 162.9  6.5 / 4.2 / 3.2
-u_port2   262.2 / 196.9 / 160.0  6.3 / 4.1 / 3.1
-u_port3   280.6 / 214.7 / 176.7  6.4 / 4.2 / 3.2
-u_port4   248.9 / 185.9 / 150.6  6.4 / 4.2 / 3.2
-u_port5   245.0 / 181.3 / 145.3  6.4 / 4.2 / 3.2
-u_port6   260.6 / 197.8 / 161.3  6.3 / 4.1 / 3.2
-u_port7   268.8 / 205.5 / 169.0  6.3 / 4.1 / 3.1
+u_port0   264.5 / 203.1 / 168.0  6.3 / 4.1 / 3.1
+u_port1   256.9 / 194.9 / 159.3  6.5 / 4.2 / 3.2
+u_port2   247.5 / 184.4 / 149.0  6.3 / 4.1 / 3.1
+u_port3   265.1 / 201.1 / 164.9  6.4 / 4.2 / 3.2
+u_port4   253.7 / 189.9 / 153.7  6.4 / 4.2 / 3.2
+u_port5   270.4 / 205.4 / 168.3  6.4 / 4.2 / 3.2
+u_port6   267.0 / 202.3 / 164.9  6.3 / 4.1 / 3.2
+u_port7   274.2 / 209.8 / 173.1  6.3 / 4.1 / 3.2
 ========  =====================  ======================
 
 Inside the partition, the mean arrival at the port registers is 171.1, 123.2
 and 96.9 ps after the ``core_clk`` pin and 139.7, 103.0 and 82.4 ps after the
 ``port_clk`` pin at SS, TT and FF (partition sign-off run r11). The top's tree
 reaches each partition pin about that much ahead of its own registers, so that
-``core_clk`` arrives at every register of the hierarchy within 52.7, 48.5 and
-47.8 ps at SS, TT and FF, at most 453.7 ps after the port. Each
+``core_clk`` arrives at every register of the hierarchy within 47.9, 43.1 and
+42.3 ps at SS, TT and FF, at most 445.8 ps after the port. Each
 ``port_clk_N`` spans at most 9.9 ps over its registers and reaches the last
-of them 158.6 ps after the port at SS (flat timing of layout r39, the
+of them 158.6 ps after the port at SS (flat timing of layout r45, the
 project's own check).
 
 3 Resets
@@ -231,33 +235,33 @@ Each level is handed over as the views listed in the following table, which
 ``make views`` writes into ``build/views/LEVEL/`` from the level's final
 routed database, the sign-off run's extraction and the committed constraints.
 ``LEVEL`` stands for ``gre_port`` and ``torpoint_gre``. The partition's views
-come from its layout of run r9, which layout r39 places, and its SPEF from
-its own sign-off run r11 on that layout.
+come from its layout of run r9, which layout r45 places as layout r39 did,
+and its SPEF from its own sign-off run r11 on that layout.
 
-======================  ==============  ==========================  ============================================
-File                    Corner or mode  Source                      Use
-======================  ==============  ==========================  ============================================
-``LEVEL.gds``           (all)           layout r39, commit bd44b56  layout of the level, the top's with the
-                                                                    partitions in place and the SRAMs as empty
-                                                                    cells
-``LEVEL.lef``           (all)           layout r39, commit bd44b56  abstract for placement and routing in the
-                                                                    parent
-``LEVEL_slow.lib``      SS, 0.63 V,     layout r39, commit bd44b56  timing model (an estimate at the top, since
-                        100 C                                       the SRAMs have a typical view only)
-``LEVEL_typical.lib``   TT              layout r39, commit bd44b56  timing model
-``LEVEL_fast.lib``      FF              layout r39, commit bd44b56  timing model for hold in the parent (an
-                                                                    estimate at the top, as above)
-``LEVEL.v``             (all)           layout r39, commit bd44b56  routed netlist without fill, taps and
-                                                                    decaps, for timing and simulation
-``LEVEL_physical.v``    (all)           layout r39, commit bd44b56  routed netlist of every cell with its supply
-                                                                    connections, for LVS and power
-``LEVEL_slow.spef``     SS              sign-off of layout r39,     parasitics for timing, also flat across the
-                                        commit bd44b56              hierarchy with ``read_spef -path``
-``LEVEL_typical.spef``  TT              as above                    as above
-``LEVEL_fast.spef``     FF              as above                    as above
-``LEVEL.sdc``           ``func``        commit bd44b56              functional constraints, in ps and fF
-``LEVEL_shift.sdc``     ``shift``       commit bd44b56              scan shift constraints, in ps and fF
-======================  ==============  ==========================  ============================================
+======================  ==============  ======================  ============================================
+File                    Corner or mode  Source                  Use
+======================  ==============  ======================  ============================================
+``LEVEL.gds``           (all)           layout r45              layout of the level, the top's with the
+                                                                partitions in place and the SRAMs as empty
+                                                                cells
+``LEVEL.lef``           (all)           layout r45              abstract for placement and routing in the
+                                                                parent
+``LEVEL_slow.lib``      SS, 0.63 V,     layout r45              timing model (an estimate at the top, since
+                        100 C                                   the SRAMs have a typical view only)
+``LEVEL_typical.lib``   TT              layout r45              timing model
+``LEVEL_fast.lib``      FF              layout r45              timing model for hold in the parent (an
+                                                                estimate at the top, as above)
+``LEVEL.v``             (all)           layout r45              routed netlist without fill, taps and
+                                                                decaps, for timing and simulation
+``LEVEL_physical.v``    (all)           layout r45              routed netlist of every cell with its supply
+                                                                connections, for LVS and power
+``LEVEL_slow.spef``     SS              sign-off of layout r45  parasitics for timing, also flat across the
+                                                                hierarchy with ``read_spef -path``
+``LEVEL_typical.spef``  TT              as above                as above
+``LEVEL_fast.spef``     FF              as above                as above
+``LEVEL.sdc``           ``func``        layout r45              functional constraints, in ps and fF
+``LEVEL_shift.sdc``     ``shift``       layout r45              scan shift constraints, in ps and fF
+======================  ==============  ======================  ============================================
 
 Each Liberty model is written in a session of its own with only that
 corner's libraries loaded, from the level's own extraction of the final
@@ -299,7 +303,11 @@ VDD, VSS                                               M6 straps, 8 of each     
 
 The south edge carries 1,179 signal pins besides ``core_clk`` and
 ``core_rst_n`` (``req_`` 133, ``beat_`` 1,042, ``stat_`` 4). The pins of the
-block are listed in the following table (layout r39).
+block are listed in the following table (layout r45). Each group keeps the
+side, region and layer of layout r39, but the pin placer placed the pins
+within their regions anew, so their positions along the edge differ from
+those of layout r39 (``dma_*`` 18.1 to 88.5 um, other ``host_*`` 272.2 to
+285.7 um), and the chip must take them from the LEF of layout r45.
 
 =======================================================  ===============================  ==============================
 Pins                                                     Side and place                   Layers
@@ -307,9 +315,9 @@ Pins                                                     Side and place         
 ``macN_*``, ``port_clk_N``, ``port_rst_n_N``             north, above ``u_portN``         M3, M5 (clock and reset on M3)
 ``host_data`` slice k (bits 128k+127:128k)               south, under the channel of      M5
                                                          reorder pair k
-other ``host_*``                                         south, x = 272.2 to 285.7 um     M5
+other ``host_*``                                         south, x = 273.9 to 283.4 um     M5
 ``core_clk``, ``core_rst_n``                             south, x = 288.35 and 286.38 um  M5
-``dma_*``                                                south, x = 18.1 to 88.5 um       M5
+``dma_*``                                                south, x = 17.1 to 88.5 um       M5
 ``cmd_*``, ``cfg_*``, ``hclk``, ``hresetn``, ``scan_*``  west                             M4
 VDD, VSS                                                 the M9 mesh, 53 shapes of each   M9
 =======================================================  ===============================  ==============================
@@ -343,17 +351,18 @@ to one period of its own clock, and the crossings between ``hclk`` and
 
 A budget counts from the mean clock arrival at the registers of its clock,
 not from the clock port, and the port registers must arrive within 5% of the
-period of that mean. In the top's sign-off of layout r39 the means are
-404.2, 301.4 and 243.0 ps for ``core_clk`` and 112.0, 79.8 and 62.4 ps for
+period of that mean. In the top's sign-off of layout r45 the means are
+392.9, 292.9 and 236.3 ps for ``core_clk`` and 113.3, 80.7 and 63.3 ps for
 ``hclk`` at SS, TT and FF. In the partition's sign-off run r11 they are
 171.1, 123.2 and 96.9 ps for ``core_clk`` and 139.7, 103.0 and 82.4 ps for
 ``port_clk``, counted from its pins. The neighbours' clocks must be aligned
 to these arrivals. Note that the MAC port registers lie inside the
 partitions, so the top's sign-off, which sees each partition as its timing
 view, counts the ``macN_`` budgets from the ``port_clk_N`` edge at the port.
-Flat timing counts them from the registers' mean arrival, 153.4, 112.9 and
-89.5 ps after the port, as the constraints intend, and meets them (setup
-+187.4 ps at SS on ``macN_tx_ready``).
+Flat timing of layout r45 counts them from the registers' mean arrival, 153.3
+to 153.6, 112.8 to 113.0 and 89.5 to 90.1 ps after the port at SS, TT and FF,
+as the constraints intend, and meets them (setup +198.9 ps at SS on
+``macN_tx_ready``).
 
 Inside the block, ``cmd_valid`` and the command fields, ``dma_rsp_valid`` and
 ``dma_rsp_data`` go into registers beside their pins, and every ``host_``
@@ -363,62 +372,64 @@ pass one AND with the reset of their pin synchronizer. ``host_ready`` is the
 exception. It cannot be registered, since the host stream's valid/ready rule
 allows no ready latency, and it meets one AND-OR in front of each of the 32
 clock gates of the output register, spread under the whole reorder row. Its
-paths set the block's worst setup slack at TT and FF (+129.6 and +179.2 ps in
-the top's sign-off of layout r39), so the host side must drive it from a
-register with no more than half the period spent outside.
+paths set the block's worst setup slack at SS, TT and FF (+56.6, +152.0 and
++197.3 ps in the top's sign-off of layout r45), so the host side must drive
+it from a register with no more than half the period spent outside.
 
 8 Hold margins at the boundaries
 --------------------------------
 
-The worst hold slack at the boundaries of layout r39 is listed in the
+The worst hold slack at the boundaries of layout r45 is listed in the
 following table, in ps at SS, TT and FF. A positive slack is time in hand
 against the zero minimum delays of section 7. An input may change that much
 before the mean clock arrival of its registers, and a neighbour's capturing
 register may see its clock that much after that mean, less its own hold
-time. The source "sign-off" is the top's sign-off run of layout r39, which
-times each partition by its timing view, and "flat" is a timing session of
-both final netlists with their extracted parasitics (each partition's read
-at its instance path) and the functional constraints. Figures that rest on
-the partition's timing view are marked as estimates.
+time. The source "sign-off" is the run of the top's electrical and slack
+sign-off checks on layout r45, which times each partition by its timing
+view, and "flat" is a timing session of both final netlists with their
+extracted parasitics (each partition's read at its instance path) and the
+functional constraints. Figures that rest on the partition's timing view are
+marked as estimates.
 
 ===========================  ================================================  =====================  =========
 Boundary                     Paths                                             SS / TT / FF (ps)      Source
 ===========================  ================================================  =====================  =========
-top inputs, core_clk         ``cmd_*``, ``dma_req_ready``, ``dma_rsp_*``,      60.1 / 38.5 / 25.2     sign-off
+top inputs, core_clk         ``cmd_*``, ``dma_req_ready``, ``dma_rsp_*``,      57.1 / 39.5 / 22.3     sign-off
                              ``host_ready`` into registers
-top outputs, core_clk        ``cmd_ready``, ``dma_req_*``, ``dma_rsp_ready``,  110.1 / 68.6 / 44.0    sign-off
+top outputs, core_clk        ``cmd_ready``, ``dma_req_*``, ``dma_rsp_ready``,  117.8 / 74.8 / 50.1    sign-off
                              ``host_*``
-top inputs, hclk             ``cfg_*``                                         87.7 / 51.8 / 31.7     sign-off
-top outputs, hclk            ``cfg_hreadyout``, ``cfg_hrdata``,                133.1 / 86.3 / 59.7    sign-off
+top inputs, hclk             ``cfg_*``                                         79.1 / 50.5 / 33.1     sign-off
+top outputs, hclk            ``cfg_hreadyout``, ``cfg_hrdata``,                161.8 / 107.5 / 75.6   sign-off
                              ``cfg_hresp``, ``cfg_irq``
-top and partition inputs,    ``macN_rx_*``, ``macN_tx_ready`` into the         222.7 / 147.4 / 102.0  flat
+top and partition inputs,    ``macN_rx_*``, ``macN_tx_ready`` into the         223.7 / 146.8 / 101.3  flat
 port_clk_N                   partition's registers
-top and partition outputs,   ``macN_tx_*`` from the partition's registers      138.9 / 87.8 / 59.5    flat
+top and partition outputs,   ``macN_tx_*`` from the partition's registers      142.9 / 90.1 / 61.1    flat
 port_clk_N
-partition inputs, core_clk   ``req_*``, ``beat_grant`` from the plane links    153.3 / 96.1 / 62.0    flat
+partition inputs, core_clk   ``req_*``, ``beat_grant`` from the plane links    134.6 / 82.7 / 49.3    flat
                              and the arbiter
-partition outputs, core_clk  ``req_ready``, ``beat_*``, ``stat_*`` into the    89.1 / 51.1 / 27.5     flat
+partition outputs, core_clk  ``req_ready``, ``beat_*``, ``stat_*`` into the    96.6 / 63.3 / 38.6     flat
                              merge and the plane links
-scan inputs, shift mode      ``scan_in`` into the top's chains                 58.8 / 27.5 / 8.1      sign-off
-scan inputs, shift mode      ``scan_in`` into the partitions' chains           86.8 / 47.4 / 22.3     sign-off,
+scan inputs, shift mode      ``scan_in`` into the top's chains                 59.2 / 31.5 / 12.1     sign-off
+scan inputs, shift mode      ``scan_in`` into the partitions' chains           85.3 / 47.4 / 23.6     sign-off,
                                                                                                       estimate
-scan outputs, shift mode     ``scan_out`` from the top's chains                158.4 / 115.2 / 87.0   sign-off
-scan outputs, shift mode     ``scan_out`` from the partitions' chains          206.3 / 141.5 / 104.8  sign-off,
+scan outputs, shift mode     ``scan_out`` from the top's chains                199.3 / 137.6 / 104.5  sign-off
+scan outputs, shift mode     ``scan_out`` from the partitions' chains          213.5 / 144.1 / 106.3  sign-off,
                                                                                                       estimate
 ===========================  ================================================  =====================  =========
 
-The tightest boundary is the tester's ``scan_in[55]`` at FF, 8.1 ps, whose
+The tightest boundary is the tester's ``scan_in[54]`` at FF, 12.1 ps, whose
 chain starts in the ``core_clk`` registers of the configuration block. Over
-the eight partitions the worst core-side input slack at SS ranges from 153.3 ps
-(``u_port7``) to 209.7 ps (``u_port4``), and the worst output slack from
-89.1 ps (``u_port5``) to 109.3 ps (``u_port3``). The top's sign-off, which
-times the partition pins against the timing view, gives 159.1, 99.1 and
-64.4 ps into the partitions and 93.8, 54.5 and 29.6 ps out of them
-(estimates), within 6 ps of the flat figures. For the MAC streams it gives
-93.5, 52.2 and 25.2 ps on the inputs and 288.4, 198.0 and 147.0 ps on the
+the eight partitions the worst core-side input slack at SS ranges from 134.6 ps
+(``u_port5``) to 191.8 ps (``u_port4``), and the worst output slack from
+96.6 ps (``u_port2``) to 134.5 ps (``u_port5``). The top's sign-off, which
+times the partition pins against the timing view, gives 137.9, 85.0 and
+51.2 ps into the partitions and 101.5, 67.1 and 41.3 ps out of them
+(estimates), within 5 ps of the flat figures. For the MAC streams it gives
+95.1, 52.3 and 25.1 ps on the inputs and 293.4, 200.8 and 148.9 ps on the
 outputs, because it counts their budgets from the port clock's edge
-(section 7). The worst hold slack of the whole hierarchy, 27.4, 16.3 and
-7.1 ps at SS, TT and FF, lies inside the top, away from every boundary.
+(section 7). The worst hold slack of the whole hierarchy, 28.7, 16.2 and
+5.9 ps at SS, TT and FF, lies inside the top, away from every boundary. The
+flat session gives the same three figures as the sign-off.
 
 9 Power
 -------
@@ -448,6 +459,9 @@ The static IR drop limit of 3% per rail is shared between the levels, since
 their drops add. The partition is allowed 0.75% and the top 2.25%. The drops
 measured in sign-off, each with ideal supplies at the level's own supply
 pins, are listed in the following table as shares of the 0.7 V supply at TT.
+The top's drop has not been measured on layout r45 yet, so its row is the
+figure of layout r39, whose power grid and macro places layout r45 keeps
+with a slightly different cell placement.
 
 ============  ======================  ===================  ================  ================  =====
 Level         Run                     Power                VDD               VSS               Limit
@@ -471,7 +485,8 @@ a ``core_clk`` leaf buffer.
 
 The block has 57 scan chains, none of which crosses a clock domain, so no
 lockup latch is needed. They are listed in the following table, with their
-lengths in layout r39 (88,105 scan flops, partitions included).
+lengths in layout r45 (88,105 scan flops, partitions included), which are
+those of layout r39.
 
 ==========  ===========  ==========  ==========  ========  ===================================
 Chains      Level        Clock       Flops       Inverted  Partition pins
@@ -491,8 +506,9 @@ pins on its own west edge, with no top flop between them and the block's
 ports. A full load takes 2,286 shift cycles (22.9 us at 100 MHz). Shift runs
 with ``scan_en`` and ``scan_mode`` at 1 and ``scan_clk`` on every clock port.
 ``scan_out`` carries the last flop of its chain in both modes and has no
-function in the functional mode. The scan shift check of layout r39 moved a
-pattern through all 57 chains with no bit wrong.
+function in the functional mode. The project's scan shift check on the final
+netlists of layout r45 and partition run r11 moved a pattern through all 57
+chains with no bit wrong.
 
 11 Routing resources
 --------------------
@@ -517,7 +533,7 @@ The two bands hold 36.99 um, 577 of the partition's 1,733 M6 tracks. The
 supply pair in the gap between them keeps the drop of the partition's south
 third within its 0.75%. The top's own M6 supply straps cross each partition
 in four pairs, centred 4.64, 15.45, 26.26 and 37.06 um above its south edge
-(layout r39), and with their spacing take about 55 of the 577 tracks. The
-partition's abstract obstructs M1 to M5 over its whole outline and nothing on
-M7 or above, so M7 over the partitions belongs to the top, less the M7
-supply pairs of section 9.
+(layout r45, as in r39), and with their spacing take about 55 of the 577
+tracks. The partition's abstract obstructs M1 to M5 over its whole outline
+and nothing on M7 or above, so M7 over the partitions belongs to the top,
+less the M7 supply pairs of section 9.
