@@ -1591,6 +1591,62 @@ module tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Every register read once with the counters apart
+  // ------------------------------------------------------------------
+  // Follows the faults phase, which leaves the three counters nonzero and different from each other
+  // and from every other register, so a read that reaches the wrong register shows. Unmapped
+  // addresses one address bit away from ERROR_COUNT, and 0x03C, must end with ERROR, and each is
+  // followed by a counter read, which must not return a stale word.
+  task automatic check_register_reads();
+    localparam logic [31:0] FILL_KEY_VALUE  = 32'hC3A5_5A3C;
+    localparam logic [31:0] BASE_LOW_VALUE  = 32'h7654_3ABC;
+    localparam logic [31:0] BASE_HIGH_VALUE = 32'h0009_8E71;
+    localparam logic [31:0] LENGTH_VALUE    = 32'h00AB_0CD1;
+    logic [31:0] data;
+    logic [11:0] unmapped[$] = '{12'h038, 12'h03C, 12'h070, 12'h0B0, 12'h130, 12'h230, 12'h430, 12'h830};
+
+    if (rows_failed == 0 || rows_failed == expected_timeouts || rows_failed == expected_drops ||
+        expected_timeouts == expected_drops) begin
+      fail("registers", $sformatf("counters not apart (ERROR_COUNT %0d, TIMEOUT_COUNT %0d, DROP_COUNT %0d)",
+                                  rows_failed, expected_timeouts, expected_drops));
+    end
+
+    // Fill fields without a key command, so the key cache is untouched
+    sequence_lock();
+    u_ahb.write(REG_FILL_KEY, FILL_KEY_VALUE);
+    u_ahb.write(REG_FILL_BASE_LOW, BASE_LOW_VALUE);
+    u_ahb.write(REG_FILL_BASE_HIGH, BASE_HIGH_VALUE);
+    u_ahb.write(REG_FILL_LENGTH, LENGTH_VALUE);
+
+    // Every offset in turn; MISS_KEY is defined only while a miss is pending
+    u_ahb.read_expect(REG_ID, ENGINE_ID);
+    u_ahb.read_expect(REG_CONTROL, 32'h0000_FF01);
+    u_ahb.read_expect(REG_LIFETIME, 32'(lifetime_units));
+    u_ahb.read_expect(REG_STATUS, 32'h0000_FF06);
+    u_ahb.read_expect(REG_MISS_KEY, 32'h0, 32'h0);
+    u_ahb.read_expect(REG_FILL_KEY, FILL_KEY_VALUE);
+    u_ahb.read_expect(REG_FILL_BASE_LOW, BASE_LOW_VALUE & 32'hFFFF_F000);
+    u_ahb.read_expect(REG_FILL_BASE_HIGH, BASE_HIGH_VALUE & 32'h000F_FFFF);
+    u_ahb.read_expect(REG_FILL_LENGTH, LENGTH_VALUE & 32'h00FF_FFFF);
+    u_ahb.read_expect(REG_KEY_COMMAND, 32'h0);
+    u_ahb.read_expect(REG_IRQ_ENABLE, 32'h1);
+    u_ahb.read_expect(REG_TIMEOUT_COUNT, expected_timeouts);
+    u_ahb.read_expect(REG_ERROR_COUNT, rows_failed);
+    u_ahb.read_expect(REG_DROP_COUNT, expected_drops);
+
+    // Unmapped neighbours of ERROR_COUNT, each between two reads of other counters
+    foreach (unmapped[i]) begin
+      u_ahb.read_expect(REG_TIMEOUT_COUNT, expected_timeouts);
+      u_ahb.read(unmapped[i], data, 1);
+      u_ahb.read_expect(REG_DROP_COUNT, expected_drops);
+    end
+    u_ahb.read_expect(REG_ERROR_COUNT, rows_failed);
+    sequence_unlock();
+    $display("register reads: 14 offsets and %0d unmapped, ERROR_COUNT %0d, TIMEOUT_COUNT %0d, DROP_COUNT %0d",
+             unmapped.size(), rows_failed, expected_timeouts, expected_drops);
+  endtask
+
+  // ------------------------------------------------------------------
   // Long and random host stalls, stalls on every other stream
   // ------------------------------------------------------------------
   task automatic phase_backpressure();
@@ -2408,6 +2464,7 @@ module tb;
     run_phase(PHASE_COMMANDS);
     run_phase(PHASE_KEYS);
     run_phase(PHASE_FAULTS);
+    check_register_reads();
     run_phase(PHASE_BACKPRESSURE);
 
     // Port and hclk resets, then the core resets with the hclk cases in their quiet period, and a
