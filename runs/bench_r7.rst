@@ -206,3 +206,72 @@ Gate-level simulation, the four-state simulator and the partition's own
 draw (``gre_port.toml``) were not run on the new bench. The runs are over the
 command's aim of 40 s, as they were in bench r6, and the case adds 2.0 us to
 short_resets.
+
+5 Register reads with the counters apart
+----------------------------------------
+
+The third draw's mutant 9 holds ``bundle_index[1]`` at 0 in the comparison
+that selects ERROR_COUNT in the core side's read multiplexer of
+``gre_cfg``. The comparison then matches index 12 (0x030) and index 14
+(0x038), so the only other address that would return ERROR_COUNT is 0x038,
+which is unmapped. An access to it ends with ERROR on the AHB side and never
+loads the bundle, because the bundle is loaded only by a legal access, whose
+index is 13 at most. The bundle has no reset, but the mutant runs start it
+at 15 (ones) or 0, where the mutant changes nothing, and a core reply loaded
+from a start value is replaced at the first access's request edge before
+the AHB side reads it. No sequence at the ports can show the mutant, so it
+is equivalent. Earlier sign-off runs of the same draw proved it so. It
+survives only where the command's proof does not finish under its CPU
+limit on the loaded machine.
+
+The bench had read every register only at its reset value, with the
+counters at zero. The new case, ``check_register_reads``, follows the
+faults phase of the resets run, when the three counters are nonzero and
+differ from each other. It writes the four fill fields with distinct words
+(no key command follows), reads every offset once and checks each word
+against the register map, with MISS_KEY unchecked since it is defined only
+while a miss is pending. It then reads eight unmapped addresses (0x038,
+0x03C, and 0x030 with one of address bits 6 to 11 set), each between reads
+of TIMEOUT_COUNT and DROP_COUNT, and every one must end with ERROR. The
+line that the case prints in the run on the branch follows::
+
+    register reads: 14 offsets and 8 unmapped, ERROR_COUNT 1427, TIMEOUT_COUNT 425, DROP_COUNT 36
+
+The mutant was reproduced in a scratch copy of ``gre_cfg.sv``, with the
+ERROR_COUNT item taken out of the case and selected after it by
+``{bundle_index[3:2], 1'b0, bundle_index[0]} == REG_ERROR_COUNT``. A
+control copy selects it by ``{bundle_index[3], 1'b1, bundle_index[1:0]}``
+instead (bit 2 held at 1), so that a read of FILL_LENGTH returns
+ERROR_COUNT. Both were built as the command builds the bench and run with a
+start of ones, and the mutant's copy also with a start of zeros. The
+results are listed in the following table.
+
+==========================================  ============================  ===================
+Run                                         Result                        Folder
+==========================================  ============================  ===================
+sign-off: lock, design, bench (``-j 3``)    pass, 15 of 15 items          ``build/so_bench``
+resets on the copy with mutant 9, start     pass, 0 errors (not caught)   scratch build
+of ones and of zeros
+resets on the control copy, start of ones   fails, 2 errors               scratch build
+==========================================  ============================  ===================
+
+The control copy fails twice. The first failure comes from the older read
+back at the reset values, because the copy replaces FILL_LENGTH's word
+where the sign-off command's netlist may OR the two selected words. The
+second comes from the new case, with ERROR_COUNT in place of FILL_LENGTH::
+
+    ERROR 481.560 ns ahb: register 0x020 reads 00000000, expected 00ffffff (mask ffffffff)
+    ERROR 37301.560 ns ahb: register 0x020 reads 00000593, expected 00ab0cd1 (mask ffffffff)
+    run resets: 10403 beats, 0 rows (0 with error), 2 errors at 69801.6 ns
+
+The case adds 2.3 us to the resets run (69.8 us against 67.5 us). The
+three runs took 62 s in the sign-off run (54 s in a run before the case
+printed its line), against the command's aim of 40 s, with the machine
+loaded by other jobs. The workload's figures are unchanged (775.9, 711.6
+and 1,196.7 Gb/s).
+
+Reason I. With the mutation, ERROR_COUNT's word is selected for a bundle
+index of 12 or 14, and the bundle is loaded only with a legal index of 13
+at most, so no read changes. Mutant 9 is not caught, and no case can catch
+it, so it gets this reason and no test. The mutant check of the third draw was
+not run again through the command on this bench.
