@@ -13,8 +13,10 @@ figures come from its sign-off run r11, which signed off the routed
 partition of run r9, and layout r45 places that partition unchanged. The
 top's figures of layout r45 were measured on its final database, in a
 sign-off run of its electrical and slack checks, and in timing sessions of
-its final netlist and parasitics. Its static IR drop (section 9) has not
-been measured on layout r45, so that figure still comes from layout r39.
+its final netlist and parasitics. The release run of v1.1 (``make signoff``
+from a clean checkout of commit ea83cf0, `runs/release_v1_1.rst`) rebuilt
+layout r45 with an identical DEF, and its sign-off gives the static IR drop
+of section 9.
 Each table names its source. The levels are listed in the following table.
 
 ============  ==================  ===============  =========
@@ -459,16 +461,14 @@ The static IR drop limit of 3% per rail is shared between the levels, since
 their drops add. The partition is allowed 0.75% and the top 2.25%. The drops
 measured in sign-off, each with ideal supplies at the level's own supply
 pins, are listed in the following table as shares of the 0.7 V supply at TT.
-The top's drop has not been measured on layout r45 yet, so its row is the
-figure of layout r39, whose power grid and macro places layout r45 keeps
-with a slightly different cell placement.
+Both rows come from the release run of v1.1.
 
 ============  ======================  ===================  ================  ================  =====
 Level         Run                     Power                VDD               VSS               Limit
 ============  ======================  ===================  ================  ================  =====
-gre_port      sign-off run r11        4.63 mW              0.210% (1.47 mV)  0.242% (1.69 mV)  0.75%
-torpoint_gre  sign-off of layout r39  197.6 mW (estimate)  0.951% (6.66 mV)  0.851% (5.96 mV)  2.25%
-both levels   sum of the two                               1.16%             1.09%             3%
+gre_port      release run of v1.1     4.82 mW              0.223% (1.56 mV)  0.254% (1.78 mV)  0.75%
+torpoint_gre  release run of v1.1     200.9 mW (estimate)  0.950% (6.65 mV)  0.850% (5.95 mV)  2.25%
+both levels   sum of the two                               1.17%             1.10%             3%
 ============  ======================  ===================  ================  ================  =====
 
 Both runs take the activity of the bench's workload run at TT. The top's

@@ -865,23 +865,23 @@ torpoint_gre    41,465 (own)     6,639 um2       18,000 planned. The four 1,024-
                                                  locked limit of 36,000 admits at 1.5 times.
 ==============  ===============  ==============  ============================================
 
-The standard cells as placed on the release layouts (partition layout r9,
-top layout r39, `make cell-count`) are listed in the following table. Fill,
-tap and decap cells are left out, and the buffers that repair and the clock
-tree add are shown apart.
+The standard cells as placed on the layouts of release 1.1 (partition
+layout r9, top layout r45, `make cell-count`) are listed in the following
+table. Fill, tap and decap cells are left out, and the buffers that repair
+and the clock tree add are shown apart.
 
 ==================  ========  ============  ===================
 Cells               gre_port  torpoint_gre  8 x gre_port + top
 ==================  ========  ============  ===================
-logic and flops     17,997    50,941        194,917
-hold buffers        2,633     8,315         29,379
-repair buffers      2,441     12,684        32,212
-clock tree buffers  541       1,086         5,414
-tie cells           4         32            64
-all                 23,616    73,058        261,986
+logic and flops     17,997    50,820        194,796
+hold buffers        2,633     7,613         28,677
+repair buffers      2,441     12,183        31,711
+clock tree buffers  541       1,181         5,509
+tie cells           4         33            65
+all                 23,616    71,830        260,758
 ==================  ========  ============  ===================
 
-The design is 261,986 cells as placed, 20.2% over the 218,000 of the
+The design is 260,758 cells as placed, 19.6% over the 218,000 of the
 requirements, because the top holds about 2.8 times the 18,000 cells of its
 estimate (the merge chains, slice registers and slot bits above) while each
 partition holds 5.5% fewer than its 25,000.
@@ -925,8 +925,8 @@ band's own on 1,343 tracks. With the new partition and the 28.08 um band
 (r42) the die is 557.28 x 223.02 um (124,285 um2), global routing overflows
 43 tracks, and the region starts at 48.1%. The merge therefore needs a band
 of about 28 um, and a narrower beat bus would carry less than the merge's
-load of up to 0.82 beats a cycle (section 6.1). The outline of r39 stays
-and the miss is listed as open.
+load of up to 0.82 beats a cycle (section 6.1). Layout r45 of release 1.1
+keeps the outline of r39, and the miss is listed as open.
 
 7.3 Regions
 ~~~~~~~~~~~

@@ -23,11 +23,11 @@ torpoint_gre,core_area_um2,132265
 torpoint_gre,die_area_um2,133136
 torpoint_gre,excepted_endpoints,1024
 torpoint_gre,exceptions,28
-torpoint_gre,hold_slack_ns,0.007069
+torpoint_gre,hold_slack_ns,0.005864
 torpoint_gre,max_delays_ns,4.63333
 torpoint_gre,period_ns,0.853333
 torpoint_gre,power_mw,197.623
-torpoint_gre,setup_slack_ns,0.019776
+torpoint_gre,setup_slack_ns,0.056606
 torpoint_gre,synth_cells,50911
 torpoint_gre,timed_endpoints,88091
 torpoint_gre,wire_length_um,1.84793e+06

@@ -12,7 +12,7 @@ the front end, the beat merge, the 64 KB reorder store and all 21 SRAMs.
 
 ![torpoint_gre, release layout](doc/images/torpoint_gre.png)
 
-The top (576.72 x 230.85 um, layout r39): the eight partitions along the north
+The top (576.72 x 230.85 um, layout r45): the eight partitions along the north
 edge (blue, their reserved M6 bands pink), the merge band under them, the
 reorder store's sixteen SRAMs in facing pairs and the front end's five SRAMs
 in the west (green), with the supply mesh and fill left out. The partition is
@@ -20,98 +20,103 @@ in [doc/images/gre_port.png](doc/images/gre_port.png).
 
 ## Status
 
-Release **v1.0** is the commit tagged `v1.0`. Its figures come from the
-release run: `make signoff` from a clean checkout of commit f1e3550 on an
-empty build folder (`runs/release_v1.rst`), which rebuilt the partition's
-layout r9 and the top's layout r39 unchanged (identical DEF, GDS equal but
-for date stamps). Later commits change the bench, documents, records and
-the hand-off scripts. Of the layout flow they change only the partition's
-abstract script, whose views from the release build are identical to those
-that the top read, and `make port-final`, which now also writes the placed
-DEF; a rebuild of the partition at commit c3affc3 gave the same DEF.
+Release **v1.1** is the commit tagged `v1.1`. It repairs a fault of release
+v1.0 in the merge: after a core reset of two clock edges (a raw pulse
+shorter than one core cycle), the words of a beat granted just before the
+reset stayed in a chain-end register and were ORed into every later beat of
+the other chain (design review R47). The mid registers' load flags are now
+set in reset, so each chain-end register loads once after reset. The bench's
+new `short_resets` run fails on v1.0's RTL and passes on v1.1's
+(`runs/bench_r6.rst`).
+
+The figures below come from the release run of v1.1: `make signoff
+SIGNOFF_JOBS=8` from a clean checkout of commit ea83cf0 on an empty build
+folder (`runs/release_v1_1.rst`). It rebuilt the partition's layout r9 and
+the top's layout r45 with identical DEF (`runs/torpoint_gre_r44.rst`). Later
+commits change the bench, documents and records.
 
 - The partition `gre_port` is **signed off**: SIGNOFF PASS (28 checks) in the
-  release run, and every own check passes (utilization on the same build
-  after commit c3affc3, since the release run had no placed DEF to read).
+  release run, SIGNOFF PASS with the release bars (`signoff run --release`,
+  28 checks including the record), and every own check passes.
 - The top `torpoint_gre` is **not signed off** at the specification's
-  outline: SIGNOFF OPEN, with 29 checks passing and one open item, the die
-  area goal (133,136 um2 against at most 119,014 um2). Setup and hold are met
-  in both modes at SS, TT and FF, and every electrical, placement, routing,
-  DRC, LVS, grid, IR drop, clock, constraint, crossing, equivalence, netlist
-  simulation, bench, coverage and mutant check passes. Of the own checks,
-  all pass but the starting utilization (42.7% against 52%).
-- The RTL is frozen at commit 0d4e221.
-- With the release bars (`signoff run --release` at commit 95684b3, whose
-  bench adds the tests of `runs/bench_r5.rst`), the partition fails only the
-  record check, since the new bench runs raise its workload power from 4.63
-  to 4.82 mW (a `--record` run then passed and wrote the new figures), and
-  the top's run was stopped unfinished at landing: its checks through the
-  mutants had passed (22 checks), and DRC, the clock and constraint checks,
-  levels, goals and record had not ended.
+  outline. The release run ended SIGNOFF FAIL with 28 checks passing, the
+  die area goal open (133,136 um2 against at most 119,014 um2, listed in
+  `signoff/pending`) and the record check failed: layout r45's setup slack
+  (+56.6 ps) lies further than 2% of the period from the +19.8 ps recorded
+  for r39. A run of the slack check with `--record` on the release build (15 min) then wrote r45's slack to
+  runs/signoff.csv; the whole run was not repeated with it. Setup and hold are met in both modes at SS, TT and
+  FF, and every electrical, placement, routing, DRC, LVS, grid, IR drop,
+  clock, constraint, crossing, equivalence, netlist simulation, bench,
+  coverage and mutant check passes. Of the own checks, all pass but the
+  starting utilization (42.7% against 52%).
+- The RTL was changed after its freeze at 0d4e221 for the fault above (commit
+  4a90d8a) and in simulation checks only (ab68488, ea83cf0); it is frozen
+  again at ea83cf0.
+- The top's run with the release bars was not made for v1.1 (v1.0's second
+  attempt passed 20 checks before it was stopped, `runs/release_v1.rst`). Its
+  goals check fails on the die area, and its record check would need a
+  `--record` run first.
 
-The bench of commit 1e1793f, after the tag, watches STATUS again during the
-key cache sweep and adds `make formal` (outside CI), which proves the merge
-arbiter's grant bound of specification section 6.4 on the RTL and shows the
-surviving bank-index mutant failing it. Its draws catch 28, 28 and 27 of 30
-(17, 20 and 17 of 20 in control) with 99.4% of lines and 98.2% of branches
-covered (`runs/bench_r5.rst`); the release figures above predate it.
-
-Both open items are the same miss. At 52% the band under the partitions can
-be at most 23.37 um tall, and the RTL's two merge chains need about 28 um of
-it. Two outlines within the limit (runs r40 and r41, a 65.178 x 103.14 um
-partition that signs off as run r12 and a 23.22 um band) overflowed global
-routing by 17,332 and 17,800 tracks in the band. With that partition and the
-28.08 um band (r42) the die shrinks to 557.28 x 223.02 um (124,285 um2, 48.1%)
-and routes; it still misses both targets, so r39 stays the release layout
-(`runs/torpoint_gre_r40.rst`, specification section 7.2). The change that
-would reach 52%, a merge of each slice at its reorder pair, alters the RTL
-after freeze and was not made.
+The top's outline at 52% was tried three times within the locked die area
+(runs r40, r41 and r43 at 545.18 x 218.16 um, `runs/torpoint_gre_r40.rst`).
+Each overflowed global routing by 17,000 to 30,000 tracks in the merge band,
+whose every cut carries the chain's 1,038 wires. Moving the chain ends into
+the slice channels (r41) and merging each slice toward its reorder pair (an
+RTL change on a branch, r43, reviewed as design review R48) left the band as
+full as before. The band needs about 28 um and 52% admits 23.37 um, so r45
+keeps r39's outline, and the die area and utilization stay listed in
+`signoff/pending` (specification section 7.2).
 
 ## Targets and results
 
 The following table holds the specification's targets against the figures
-of the release run (commit f1e3550) and the own checks on its layouts. Flat
-timing comes from the release run; its script read the constraints before
-the parasitics there, which commit c3214ec reversed afterwards. The rerun
-in the new order was stopped when the machine's disk filled, and was not
-repeated.
+of the release run of v1.1 (commit ea83cf0) and the own checks on its
+layouts.
 
 | Target | Limit | gre_port | torpoint_gre |
 |---|---|---|---|
-| setup WNS, SS 0.63 V 100 C, 5% OCV | >= 0 | +42.9 ps (func), +479.4 ps (shift) | +19.8 ps (func), +250.2 ps (shift) |
-| setup WNS at TT / FF (func) | >= 0 | +122.1 / +159.7 ps | +129.6 / +179.2 ps |
-| hold WNS, SS / TT / FF (func) | >= 0 | +32.4 / +16.9 / +7.9 ps | +27.4 / +16.3 / +7.1 ps |
-| hold WNS, SS / TT / FF (shift) | >= 0 | +28.1 / +14.8 / +6.0 ps | +27.4 / +16.3 / +7.1 ps |
-| flat timing across the hierarchy, SS / TT / FF | setup and hold >= 0 | - | setup +27.5 / +140.2 / +190.9 ps, hold +27.4 / +16.3 / +7.1 ps |
-| clock skew | 80 ps per partition domain, 100 ps through the hierarchy | 15.9 ps (own check) | core_clk 43.5 ps at the top's sinks, 52.7 ps through the hierarchy (SS) |
-| insertion delay | 350 ps port_clk, 595 ps core_clk | 157.1 ps (port_clk, SS) | core_clk 453.7 ps (SS), port_clk at most 158.5 ps with at most 9.9 ps of skew (SS) |
-| hold buffers | < 8% partition, < 10% top of cell area | 4.33% (2,633) | 5.46% (8,315) |
-| SLVT share | <= 35% of cells | 0.34% | 4.43% |
+| setup WNS, SS 0.63 V 100 C, 5% OCV | >= 0 | +42.9 ps (func), +479.4 ps (shift) | +56.6 ps (func), +116.4 ps (shift) |
+| setup WNS at TT / FF (func) | >= 0 | +122.1 / +159.7 ps | +152.0 / +197.3 ps |
+| hold WNS, SS / TT / FF (func) | >= 0 | +32.4 / +16.9 / +7.9 ps | +28.7 / +16.2 / +5.9 ps |
+| hold WNS, SS / TT / FF (shift) | >= 0 | +28.1 / +14.8 / +6.0 ps | +28.7 / +16.2 / +5.9 ps |
+| flat timing across the hierarchy, SS / TT / FF | setup and hold >= 0 | - | setup +53.8 / +147.2 / +193.0 ps, hold +28.7 / +16.2 / +5.9 ps |
+| clock skew | 80 ps per partition domain, 100 ps through the hierarchy | 15.9 ps (own check) | core_clk 47.9 ps at the top's sinks and through the hierarchy (SS, own checks) |
+| insertion delay | 350 ps port_clk, 595 ps core_clk | 157.1 ps (port_clk, SS) | core_clk 445.6 ps (SS), port_clk at most 158.6 ps with at most 9.9 ps of skew (SS) |
+| hold buffers | < 8% partition, < 10% top of cell area | 4.33% (2,633) | 5.15% (7,613) |
+| SLVT share | <= 35% of cells | 0.34% | 3.81% |
 | starting utilization | 52% | 52.0% | **42.7% (open)** |
 | die area (outline at freeze) | 6,724 / 119,014 um2 | 6,723.5 um2 | **133,136 um2 (open)** |
 | channels between partitions | <= 12 um | - | 11.99 um |
-| static IR drop | 0.75% partition, 2.25% top | 0.242% (4.63 mW) | 0.951% (197.6 mW, an estimate on the SRAMs' typical-only views) |
-| DRC, LVS | no class beyond a stock block's | pass | pass, on 279 of 1,392 windows for each of the default draw and `--seed 2` and `--seed 3` |
-| routing | no overflow, no router violation | 0 violations | 39 tracks over at global route, all with free tracks beside; 0 violations |
+| static IR drop | 0.75% partition, 2.25% top | 0.254% (4.82 mW) | 0.950% (200.9 mW, an estimate on the SRAMs' typical-only views) |
+| DRC, LVS | no class beyond a stock block's | pass | pass, on 279 of 1,392 windows |
+| routing | no overflow, no router violation | 0 violations | 10 tracks over at global route, all with free tracks beside; 0 violations |
 | scan shift | every chain | 6 chains pass | 57 chains, 88,105 flops, no bit wrong |
-| four-state reset | no control output unknown | pass | pass (83 control outputs) |
-| payload, 512-byte rows | >= 760 Gb/s | 776.2 Gb/s (775.9 with the bench of 95684b3) | |
+| four-state reset | no control output unknown | pass | pass |
+| payload, 512-byte rows | >= 760 Gb/s | 775.9 Gb/s | |
 | payload, 128-byte rows | >= 697 Gb/s | 711.6 Gb/s | |
 | retirement | >= 1,176 Gb/s | 1,196.7 Gb/s | |
-| coverage, lines / branches (bench of 95684b3) | 90% / 90% | 100% / 99.3% | 99.4% / 98.2% |
-| mutants killed, all / control (bench of 95684b3) | 85% / 70% | 28 of 30 / 17 of 20 | 27 of 30 / 19 of 20 (release-bar run; CI's run of the same draw 27 / 16) |
-| cells as placed | about 218,000 in all | 23,616 | 73,058; 261,986 in all (+20.2%) |
+| coverage, lines / branches | 90% / 90% | 100% / 99.3% | 99.4% / 98.2% |
+| mutants killed, all / control | 85% / 70% | 28 of 30 / 17 of 20 | 28 of 30 / 17 of 20 (default draw); 29 / 20 (`--seed 2`) and 27 / 18 (`--seed 3`) on the bench of commit 018d30f |
+| cells as placed | about 218,000 in all | 23,616 | 71,830; 260,758 in all (+19.6%) |
 
 ### Open items
 
 - The top's die area (133,136 um2 against 119,014) and starting utilization
   (42.7% against 52%), above. Both stand in `signoff/pending`.
+- The top's run with the release bars (`--record`, then `--release`) was not
+  made for v1.1.
 - Mutants: every draw passes its bars. Survivors that no port of the top
-  shows stay in the counts with a written reason or a formal check (the
-  merge's chain clear flags, the arbiter's bank and steal pointers, one
-  intake entry's clock, core reset terms of the partition), as
-  `runs/bench_r5.rst` lists. The bound of seven beats ahead of a waiting one
-  is checked by `make formal` on the RTL, not asserted in the bench.
+  shows stay in the counts with a written reason, a formal check or an
+  equivalence proof (the merge's chain clear flags, the arbiter's bank and
+  steal pointers, one intake entry's clock, core reset terms of the
+  partition, an owed drop marker's term), as `runs/bench_r5.rst` to
+  `runs/bench_r7.rst` list. The default draw's control mutant 93 (reset
+  of a reorder slice's `write_valid`) survives with no test or written
+  reason yet.
+- The interface leaves open whether frames lost while a plane is stopped
+  count in DROP_COUNT; the bench expects them counted.
+- The bench's three runs take about 60 s against the sign-off command's aim
+  of 40 s, which slows its netlist simulation and mutant checks.
 - Weaknesses found at hand-off and not changed: the top's constraints count
   the MAC stream budgets from the port clock's edge, since the MAC registers
   lie inside the partition views, which is about 150 ps looser on inputs than
@@ -125,11 +130,13 @@ repeated.
 `make views` writes each level's GDS, LEF, Liberty at SS, TT and FF (one
 session a corner, no driving cell on the clocks), routed netlists with and
 without physical cells, SPEF at each corner and the SDC of both modes from
-the final routed databases (2 min 29 s on the release build). The hold-buffer
-report of each level (`make hold-report`) is in
+the final routed databases (1 min 23 s for the top on the release build of
+v1.1). The hold-buffer report of each level (`make hold-report`, on the
+release build of v1.1) is in
 [runs/hold_buffers_gre_port.txt](runs/hold_buffers_gre_port.txt) and
 [runs/hold_buffers_torpoint_gre.txt](runs/hold_buffers_torpoint_gre.txt), and
-[doc/integration.rst](doc/integration.rst) holds the integration notes.
+[doc/integration.rst](doc/integration.rst) holds the integration notes, with
+the top's figures from layout r45.
 
 ## Building
 
