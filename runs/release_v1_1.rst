@@ -36,7 +36,7 @@ The verdicts are listed in the following table, with the excerpts in
 Level         Verdict                               Open or failed
 ============  ====================================  ==========================================
 gre_port      SIGNOFF PASS, 28 checks pass          none
-torpoint_gre  SIGNOFF FAIL, 28 checks pass        goals: die_area_um2 133,136 against at
+torpoint_gre  SIGNOFF FAIL, 28 checks pass          goals: die_area_um2 133,136 against at
                                                     most 119,014 (listed in signoff/pending);
                                                     record: setup_slack_ns 0.056606 against
                                                     the 0.019776 recorded for r39 (within
@@ -81,11 +81,9 @@ record.
 
 ``signoff run --release`` on the partition, on the release build at commit
 ea83cf0 (47 min at ``-j 3``), ended SIGNOFF PASS with 28 checks, the record
-check among them: the partition's figures equal those recorded in
-runs/signoff.csv. The top's run with the release bars was not made for
-v1.1. Its goals check would fail on the die area, and its record check needs
-a ``--record`` run first, since the top's power and bench figures changed
-with the bench of bench r6.
+check among them: the partition's figures lie within 2% of those
+recorded in runs/signoff.csv. The top's run with the release bars was not made for
+v1.1. Its goals check would fail on the die area.
 
 4 Own checks
 ------------
@@ -138,4 +136,12 @@ Draw   All          Control       Survivors
 - The top's run with ``--release`` (section 3).
 - DRC covers 279 of the top's 1,392 windows in the default draw; the draws
   of ``--seed 2`` and ``--seed 3`` were not repeated on layout r45.
-- @NOTRUN@
+- The bench after the release commit (the timeout race case and the
+  register reads of bench r7) ran through the bench, coverage and mutant
+  checks and CI (commit 90ba97a), not through a whole sign-off run or the
+  netlist simulation.
+- The second and third draws ran on the RTL only; the partition's own draw
+  ran in the release run's default draw alone.
+- The figures of the integration notes come from run r45 and its sign-off
+  of the electrical and slack checks on the identical layout
+  (`doc/integration.rst`), not from the release build.

@@ -43,8 +43,9 @@ commits change the bench, documents and records.
   die area goal open (133,136 um2 against at most 119,014 um2, listed in
   `signoff/pending`) and the record check failed: layout r45's setup slack
   (+56.6 ps) lies further than 2% of the period from the +19.8 ps recorded
-  for r39. A run of the slack check with `--record` on the release build (15 min) then wrote r45's slack to
-  runs/signoff.csv; the whole run was not repeated with it. Setup and hold are met in both modes at SS, TT and
+  for r39. A run of the slack check with `--record` on the release build
+  (15 min) then wrote r45's slack to `runs/signoff.csv`; the whole run was
+  not repeated with it. Setup and hold are met in both modes at SS, TT and
   FF, and every electrical, placement, routing, DRC, LVS, grid, IR drop,
   clock, constraint, crossing, equivalence, netlist simulation, bench,
   coverage and mutant check passes. Of the own checks, all pass but the
@@ -54,8 +55,7 @@ commits change the bench, documents and records.
   again at ea83cf0.
 - The top's run with the release bars was not made for v1.1 (v1.0's second
   attempt passed 20 checks before it was stopped, `runs/release_v1.rst`). Its
-  goals check fails on the die area, and its record check would need a
-  `--record` run first.
+  goals check fails on the die area.
 
 The top's outline at 52% was tried three times within the locked die area
 (runs r40, r41 and r43 at 545.18 x 218.16 um, `runs/torpoint_gre_r40.rst`).
@@ -103,8 +103,9 @@ layouts.
 
 - The top's die area (133,136 um2 against 119,014) and starting utilization
   (42.7% against 52%), above. Both stand in `signoff/pending`.
-- The top's run with the release bars (`--record`, then `--release`) was not
-  made for v1.1.
+- The top's run with the release bars (`--release`) was not made for v1.1,
+  and its full sign-off was not repeated after the slack figures were
+  recorded.
 - Mutants: every draw passes its bars. Survivors that no port of the top
   shows stay in the counts with a written reason, a formal check or an
   equivalence proof (the merge's chain clear flags, the arbiter's bank and
@@ -146,9 +147,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Output goes to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (27 min 39 s, rc 0, in a clean checkout of commit 95684b3 from `.ci/run` with an empty HOME and a bare PATH, on a loaded machine): bench, coverage and mutants of the top on the RTL, the partition through placement with its floorplan check and equivalence, early sign-off of both levels, reference-model tests, the checks' self-tests |
+| `make ci` | the test command (26 min 28 s, rc 0, in a clean checkout of commit 90ba97a from `.ci/run` with an empty HOME and a bare PATH; later commits change documents and records only): bench, coverage and mutants of the top on the RTL, the partition through placement with its floorplan check and equivalence, early sign-off of both levels, reference-model tests, the checks' self-tests |
 | `make port-final`, `make top-final` | a level to its final DEF, GDS and abstract |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks (the release run took 211 min at 8 sign-off jobs) |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks (the release run of v1.1 reached the end of the top's sign-off in 141 min at 8 sign-off jobs) |
 | `make checks` | the project's own measurements |
 | `make views` | the hand-off views |
 | `make hold-report`, `make cell-count` | the hold-buffer report and the cells as placed |
