@@ -91,7 +91,10 @@ v1.1. Its goals check would fail on the die area.
 The project's own checks on the release build are listed in the following
 table. They were run from a checkout of the same commit while the top's
 sign-off run went on, as soon as its parasitics were written
-(``make checks CHECK_THREADS=2`` with its own work folder, 53 min). @CHECKS_RERUN@
+(``make checks CHECK_THREADS=2`` with its own work folder, 53 min). The
+release run's own ``make checks`` then ended at 18:40:53 with the same
+figures (186 min for the whole run, exit 2 for the top's sign-off and
+utilization).
 
 ================  ==========================================  ==========================================
 Check             gre_port                                    torpoint_gre

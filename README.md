@@ -149,7 +149,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Output goes to `build/`.
 |---|---|
 | `make ci` | the test command (26 min 28 s, rc 0, in a clean checkout of commit 90ba97a from `.ci/run` with an empty HOME and a bare PATH; later commits change documents and records only): bench, coverage and mutants of the top on the RTL, the partition through placement with its floorplan check and equivalence, early sign-off of both levels, reference-model tests, the checks' self-tests |
 | `make port-final`, `make top-final` | a level to its final DEF, GDS and abstract |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks (the release run of v1.1 reached the end of the top's sign-off in 141 min at 8 sign-off jobs) |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks (the release run of v1.1 took 186 min at 8 sign-off jobs, 141 min to the end of the top's sign-off) |
 | `make checks` | the project's own measurements |
 | `make views` | the hand-off views |
 | `make hold-report`, `make cell-count` | the hold-buffer report and the cells as placed |
