@@ -177,17 +177,24 @@ model-variants:
 # ----------------------------------------------------------------------------
 # Outside CI. The write-cycle grant bound is proved on the RTL and must fail
 # on a copy whose choice reads the other bank's pointer, a mutant that the
-# top's bench cannot show at its ports.
+# top's bench cannot show at its ports. The store's read terms are proved
+# the same with write_valid and write_bank kept without reset, and must
+# differ on a copy whose any_valid keeps no reset.
 FORMAL = $(BUILD)/formal
 
 .PHONY: formal
 
 formal:
-	mkdir -p $(FORMAL)/mutant
+	mkdir -p $(FORMAL)/mutant $(FORMAL)/control
 	sed 's/bank_pointer\[target_bank\])/bank_pointer[~target_bank])/' rtl/gre_merge_arbiter.sv \
 	    > $(FORMAL)/mutant/gre_merge_arbiter.sv
 	sby -f -d $(FORMAL)/grant_bound_rtl tb/formal/grant_bound.sby rtl
 	sby -f -d $(FORMAL)/grant_bound_mutant tb/formal/grant_bound.sby mutant
+	sed "s/any_valid      <= 1'b0;/any_valid      <= (|slot_valid) | (|merge_touched) | (|fail_touched);/" \
+	    rtl/gre_reorder.sv > $(FORMAL)/control/gre_reorder.sv
+	! cmp -s rtl/gre_reorder.sv $(FORMAL)/control/gre_reorder.sv
+	sby -f -d $(FORMAL)/write_valid_reset_rtl tb/formal/write_valid_reset.sby rtl
+	sby -f -d $(FORMAL)/write_valid_reset_control tb/formal/write_valid_reset.sby control
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed partition

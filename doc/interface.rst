@@ -262,7 +262,7 @@ Offset   Name            Type  Domain  Reset        Fields
 0x028    IRQ_ENABLE      RW    core    0x00000000   [0] miss interrupt enable
 0x02C    TIMEOUT_COUNT   RO    core    0x00000000   reads that timed out, saturating
 0x030    ERROR_COUNT     RO    core    0x00000000   rows retired with the error flag, saturating
-0x034    DROP_COUNT      RO    core    0x00000000   response frames dropped, saturating
+0x034    DROP_COUNT      RO    core    0x00000000   response frames dropped (section 7.3), saturating
 =======  ==============  ====  ======  ===========  ==============================================
 
 CONTROL.enable must be 1 for ``cmd_ready`` to rise. A plane is given new reads
@@ -385,6 +385,18 @@ generation has four bits, this holds only while the network delivers every
 response within L of its request, which is the network's duty. The timer
 counts in units of 1,024 core cycles, so a timeout comes between L and L plus
 one unit after allocation.
+
+Frames that a plane cannot take are dropped whole in the partition before
+any rule applies. This happens to a frame whose first word arrives while the
+plane's response FIFO has no room for it or still owes the end of an earlier
+frame that lost a word, or while the plane is stopped after a core reset
+until its handshake has completed (section 10). The partition
+keeps one owed drop flag for each plane and sends a single drop marker to the
+core side when the FIFO next takes a word between frames, so DROP_COUNT
+counts each spell in which one or more frame starts were lost once. The count
+is a lower bound on the frames lost in such spells. Words that arrive while
+``port_rst_n_N`` holds the port domain in reset are dropped and not counted,
+since the counters belong to the core domain.
 
 8 Port partition (gre_port)
 ---------------------------

@@ -356,7 +356,9 @@ outstanding read when ``port_rst_n_N`` is asserted  commit-only beat     ERROR_C
 ==================================================  ===================  =================================
 
 ERROR_COUNT counts rows when they retire. DROP_COUNT counts the response frames
-that the matching rules drop.
+that the matching rules drop, and once for each spell the frame starts that a
+plane could not take while its response FIFO was full or while it was stopped
+after a core reset (Torpoint-GRE interface, section 7.3).
 
 3 Clocks, resets and modes
 --------------------------

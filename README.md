@@ -111,11 +111,11 @@ layouts.
   equivalence proof (the merge's chain clear flags, the arbiter's bank and
   steal pointers, one intake entry's clock, core reset terms of the
   partition, an owed drop marker's term), as `runs/bench_r5.rst` to
-  `runs/bench_r7.rst` list. The default draw's control mutant 93 (reset
-  of a reorder slice's `write_valid`) survives with no test or written
-  reason yet.
-- The interface leaves open whether frames lost while a plane is stopped
-  count in DROP_COUNT; the bench expects them counted.
+  `runs/bench_r8.rst` list. The default draw's control mutant 93 (the
+  store's `write_valid` without its reset) is equivalent: a formal check
+  (`make formal`) proves that the only terms that read it are the same with
+  and without its reset (reason J, `runs/bench_r8.rst`); the sign-off's
+  own mutant check still lists it where its proof does not end.
 - The bench's three runs take about 60 s against the sign-off command's aim
   of 40 s, which slows its netlist simulation and mutant checks.
 - Weaknesses found at hand-off and not changed: the top's constraints count
@@ -155,7 +155,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Output goes to `build/`.
 | `make hold-report`, `make cell-count` | the hold-buffer report and the cells as placed |
 | `make route-cuts` | the global-route guides across the row, by region and layer |
 | `make pictures` | the layout pictures in `doc/images` |
-| `make formal` | the formal check of the merge arbiter's grant bound, and of its bank-index mutant failing it, outside CI |
+| `make formal` | the formal checks, outside CI: the merge arbiter's grant bound (and its bank-index mutant failing it) and the store's read terms with its write flag kept without reset (and a control copy failing it) |
 | `make model` | the protocol models, outside CI |
 
 ## Contents
