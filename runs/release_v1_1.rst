@@ -82,8 +82,39 @@ record.
 ``signoff run --release`` on the partition, on the release build at commit
 ea83cf0 (47 min at ``-j 3``), ended SIGNOFF PASS with 28 checks, the record
 check among them: the partition's figures lie within 2% of those
-recorded in runs/signoff.csv. The top's run with the release bars was not made for
-v1.1. Its goals check would fail on the die area.
+recorded in runs/signoff.csv.
+
+``signoff run --release`` on the top ran from a checkout of tag v1.1 (commit
+26bae06) on the same release build (94 min at ``-j 8``,
+`release_v1_1_torpoint_gre_release.txt`). The two commits differ in the
+bench (bench r7), documents and records, so the bench, coverage, netlist
+simulation and mutant checks ran on the bench of v1.1 and every other check
+on the release layouts. It ended SIGNOFF FAIL with 29 checks passing and one
+failed, goals, on the die area alone (133,136 um2 against at most 119,014
+um2), which the release bars do not let a pending row carry. The record
+check passed with 18 of 18 figures, against the slack that the run of
+section 2 had recorded. The following table lists the checks whose
+figures differ from the run of section 2.
+
+===========  ===========================================  ===========================================
+Check        Release run (section 2)                      With the release bars
+===========  ===========================================  ===========================================
+goals        pass (die area listed in signoff/pending)    fail on the die area, 3 of 4 items
+record       fail on setup slack, 17 of 18                pass, 18 of 18
+bench        3 runs in about 60 s                         3 runs in 57 s
+mutants      28 of 30 (1 equivalent), 17 of 20 (two set   28 of 30 (1 equivalent), 18 of 20 (3
+             aside)                                       equivalent, 1 set aside)
+DRC          279 of 1,392 windows, no class beyond a      279 of 1,392 windows, 336,637 markers in 16
+             stock block's                                rules that stock blocks break, none other
+===========  ===========================================  ===========================================
+
+The draw differs from that of section 2 because the bench of bench r7 is
+part of it. Its survivors are 3 and 14 (the east mid register's clear flag,
+reason A, and the arbiter's bank pointer, answered by the formal check of
+bench r5) and, in control, 92 (the steal pointer, reason B) and 112
+(partition 7's port reset synchronizer, whose second stage is never reset).
+Mutant 112 is new in this draw and has no test or written reason in this
+record.
 
 4 Own checks
 ------------
@@ -136,7 +167,8 @@ Draw   All          Control       Survivors
 6 Not run or not checked
 ------------------------
 
-- The top's run with ``--release`` (section 3).
+- Control mutant 112 of the top's run with the release bars (section 3)
+  survives with no test or written reason.
 - DRC covers 279 of the top's 1,392 windows in the default draw; the draws
   of ``--seed 2`` and ``--seed 3`` were not repeated on layout r45.
 - The bench after the release commit (the timeout race case and the

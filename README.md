@@ -53,9 +53,11 @@ commits change the bench, documents and records.
 - The RTL was changed after its freeze at 0d4e221 for the fault above (commit
   4a90d8a) and in simulation checks only (ab68488, ea83cf0); it is frozen
   again at ea83cf0.
-- The top's run with the release bars was not made for v1.1 (v1.0's second
-  attempt passed 20 checks before it was stopped, `runs/release_v1.rst`). Its
-  goals check fails on the die area.
+- The top's run with the release bars (`signoff run --release`, from tag
+  v1.1 on the release build, 94 min) ended SIGNOFF FAIL with 29 checks
+  passing and goals failed on the die area alone, which the release bars
+  do not let a pending row carry. Its record check passed with every
+  figure (`runs/release_v1_1_torpoint_gre_release.txt`).
 
 The top's outline at 52% was tried three times within the locked die area
 (runs r40, r41 and r43 at 545.18 x 218.16 um, `runs/torpoint_gre_r40.rst`).
@@ -103,9 +105,6 @@ layouts.
 
 - The top's die area (133,136 um2 against 119,014) and starting utilization
   (42.7% against 52%), above. Both stand in `signoff/pending`.
-- The top's run with the release bars (`--release`) was not made for v1.1,
-  and its full sign-off was not repeated after the slack figures were
-  recorded.
 - Mutants: every draw passes its bars. Survivors that no port of the top
   shows stay in the counts with a written reason, a formal check or an
   equivalence proof (the merge's chain clear flags, the arbiter's bank and
@@ -115,7 +114,10 @@ layouts.
   store's `write_valid` without its reset) is equivalent: a formal check
   (`make formal`) proves that the only terms that read it are the same with
   and without its reset (reason J, `runs/bench_r8.rst`); the sign-off's
-  own mutant check still lists it where its proof does not end.
+  own mutant check still lists it where its proof does not end. The top's
+  run with the release bars drew control mutant 112 (the second stage of
+  partition 7's port reset synchronizer without its reset), which survives
+  with no test or written reason yet.
 - The bench's three runs take about 60 s against the sign-off command's aim
   of 40 s, which slows its netlist simulation and mutant checks.
 - Weaknesses found at hand-off and not changed: the top's constraints count
