@@ -43,7 +43,12 @@ aside, which stays high as AHB-Lite requires), and words on a
 MAC receive stream are dropped. ``cmd_ready``, ``dma_req_valid``,
 ``dma_rsp_ready`` and ``host_valid`` fall as soon as ``core_rst_n`` is
 asserted, without waiting for a clock edge, so a core reset withdraws a DMA
-request or a host beat that is on offer.
+request or a host beat that is on offer. The port domain's outputs are
+registers that fall at the first ``port_clk_N`` edge after ``port_rst_n_N``
+is asserted, so ``macN_tx_valid`` is low at the second edge and at every
+later edge until plane N sends again. The word still on offer at the first
+edge belongs to a frame that the reset cuts, and the MAC, which is reset
+with the plane, drops it. Receive words are dropped from the first edge.
 
 Each reset is released by synchronizers in its own domain. The domain leaves
 reset at the third rising edge of its clock after its reset port rises, or at
