@@ -90,7 +90,7 @@ layouts.
 | die area (outline at freeze) | 6,724 / 119,014 um2 | 6,723.5 um2 | **133,136 um2 (open)** |
 | channels between partitions | <= 12 um | - | 11.99 um |
 | static IR drop | 0.75% partition, 2.25% top | 0.254% (4.82 mW) | 0.950% (200.9 mW, an estimate on the SRAMs' typical-only views) |
-| DRC, LVS | no class beyond a stock block's | pass | pass, on 279 of 1,392 windows |
+| DRC, LVS | no class beyond a stock block's | pass | pass, on 279 of 1,392 windows in each of three draws (default, `--seed 2`, `--seed 3`) |
 | routing | no overflow, no router violation | 0 violations | 10 tracks over at global route, all with free tracks beside; 0 violations |
 | scan shift | every chain | 6 chains pass | 57 chains, 88,105 flops, no bit wrong |
 | four-state reset | no control output unknown | pass | pass |
