@@ -172,8 +172,8 @@ Draw   All          Control       Survivors
 - DRC covers 279 of the top's 1,392 windows in each draw. The draws of
   ``--seed 2`` and ``--seed 3`` on layout r45 pass too (341,055 and 341,478
   markers, all in the 16 rules that stock blocks break,
-  `release_v1_1_drc_seeds.txt`), so 837 window draws in all were checked,
-  some of them more than once; windows that no draw took stay unchecked.
+  `release_v1_1_drc_seeds.txt`). The three draws of 279 windows may
+  overlap, and windows that no draw took stay unchecked.
 - The bench after the release commit (the timeout race case and the
   register reads of bench r7) ran through the bench, coverage and mutant
   checks and CI (commit 90ba97a), not through a whole sign-off run or the
