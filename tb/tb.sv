@@ -67,12 +67,12 @@ module tb;
   logic          cfg_hresp;
   logic          cfg_irq;
 
-  // Port clocks share one phase, so the simulator evaluates their edges together and runs about
-  // three times faster. The core clock's half period rounds to 427 ps, so its phase to every port
-  // clock still drifts through all values.
+  // Port clocks share one phase and one process, so the simulator evaluates their edges together.
+  // The core clock's half period rounds to 427 ps, so its phase to every port clock still drifts
+  // through all values.
   realtime       core_half_ns;
   realtime       hclk_half_ns = 1.25;
-  realtime       port_half_ns [PLANES] = '{0.640, 0.640, 0.640, 0.640, 0.640, 0.640, 0.640, 0.640};
+  realtime       port_half_ns = 0.640;
   realtime       port_edge_ns [PLANES];
 
   string         test_name;
@@ -94,6 +94,20 @@ module tb;
     #(0.31);
     forever begin
       #(hclk_half_ns) hclk = ~hclk;
+    end
+  end
+
+  initial begin
+    port_clk = '{default: 1'b0};
+    #(0.05);
+    forever begin
+      #(port_half_ns);
+      for (int n = 0; n < PLANES; n++) begin
+        port_clk[n] = ~port_clk[n];
+      end
+      if (port_clk[0]) begin
+        port_edge_ns = '{default: $realtime};
+      end
     end
   end
 
@@ -229,18 +243,6 @@ module tb;
   // Models
   // ------------------------------------------------------------------
   for (genvar n = 0; n < PLANES; n++) begin : gen_plane
-    initial begin
-      port_clk[n] = 0;
-      #(0.05);
-      forever begin
-        #(port_half_ns[n]) port_clk[n] = ~port_clk[n];
-      end
-    end
-
-    always @(posedge port_clk[n]) begin
-      port_edge_ns[n] = $realtime;
-    end
-
     tb_plane #(
       .PLANE (n)
     ) u_plane (
@@ -381,7 +383,7 @@ module tb;
   task automatic clear_of_port_edge(int plane);
     realtime since;
     since = $realtime - port_edge_ns[plane];
-    if (since < 0.02 || since > 2.0 * port_half_ns[plane] - 0.02) begin
+    if (since < 0.02 || since > 2.0 * port_half_ns - 0.02) begin
       #(0.04);
     end
   endtask
@@ -389,7 +391,7 @@ module tb;
   task automatic port_reset(int plane, int cycles);
     clear_of_port_edge(plane);
     port_rst_n[plane] = 0;
-    #(cycles * 2.0 * port_half_ns[plane]);
+    #(cycles * 2.0 * port_half_ns);
     port_rst_n[plane] = 1;
   endtask
 
@@ -415,7 +417,7 @@ module tb;
     end
     for (int p = 0; p < PLANES; p++) begin
       realtime release_ns;
-      release_ns = started + cycles * 2.0 * port_half_ns[p];
+      release_ns = started + cycles * 2.0 * port_half_ns;
       if (release_ns > $realtime) begin
         #(release_ns - $realtime);
       end
@@ -455,7 +457,7 @@ module tb;
       begin
         for (int p = 0; p < PLANES; p++) begin
           realtime release_ns;
-          release_ns = cycles * 2.0 * port_half_ns[p] + 0.2 + 0.1 * p;
+          release_ns = cycles * 2.0 * port_half_ns + 0.2 + 0.1 * p;
           if (release_ns > $realtime) begin
             #(release_ns - $realtime);
           end
@@ -796,7 +798,7 @@ module tb;
     end
     gbps = 8.0 * (samples * sum_tb - sum_t * sum_b) / (samples * sum_tt - sum_t * sum_t);
     $display("%0d-byte rows: receive links busy %0.1f%% of the window", row_bytes,
-             100.0 * (rx_words - first_words) * 2.0 * port_half_ns[0] / (PLANES * ($realtime - first_ns)));
+             100.0 * (rx_words - first_words) * 2.0 * port_half_ns / (PLANES * ($realtime - first_ns)));
     $display("FIGURE %s %0.1f", figure, gbps);
     if (gbps < goal_gbps) begin
       fail("payload", $sformatf("%s is %0.1f Gb/s, under its goal of %0.1f", figure, gbps, goal_gbps));
@@ -2050,7 +2052,7 @@ module tb;
     chain       = (plane < PLANES / 2) ? 8'h0F : 8'hF0;
     other       = ~chain;
     period      = core_step_ns;
-    port_period = 2.0 * port_half_ns[plane];
+    port_period = 2.0 * port_half_ns;
 
     // Traffic on every plane from a random state of tags and slots
     configure();

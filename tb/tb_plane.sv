@@ -116,6 +116,7 @@ module tb_plane #(
     realtime     now;
     realtime     ready;
     int          spread;
+    int          busy;
     response_c   unused;
 
     now        = $realtime;
@@ -174,8 +175,9 @@ module tb_plane #(
 
     tag_busy[tag]         = 1;
     tag_known[tag]        = 1;
-    if (tag_busy.sum() with (int'(item)) > tags_busy_most[PLANE]) begin
-      tags_busy_most[PLANE] = tag_busy.sum() with (int'(item));
+    busy                  = tag_busy.sum() with (int'(item));
+    if (busy > tags_busy_most[PLANE]) begin
+      tags_busy_most[PLANE] = busy;
     end
     tag_generation[tag]   = generation;
     tag_requested_ns[tag] = now;
