@@ -1963,10 +1963,9 @@ module tb;
     release_held_frame(0);
     release_held_frame(PLANES - 1);
 
-    // The planes stay down for L plus one unit at its reset value, and the hclk cases and the last
-    // sets of the key cache run meanwhile, while STATUS is watched for a plane that comes up early.
-    // The interrupt case waits on the miss of a key that firmware does not know, which is rejected
-    // here.
+    // The planes stay down for L plus one unit at its reset value, and the hclk cases run meanwhile,
+    // while STATUS is watched for a plane that comes up early. The interrupt case waits on the miss
+    // of a key that firmware does not know, which is rejected here.
     configure();
     hclk_write_resets();
     hclk_resets_after_request();
@@ -1976,10 +1975,7 @@ module tb;
     u_ahb.write(REG_KEY_COMMAND, 32'd3);
     note_reject(KEY_ABSENT);
     sequence_unlock();
-    fork
-      phase_key_ways(key_way_sets);
-      wait_planes_up(8'hFF, 20000.0);
-    join
+    wait_planes_up(8'hFF, 20000.0);
     firmware_on = 1;
     hold_after_core_reset = 0;
 
@@ -2402,8 +2398,9 @@ module tb;
   // Runs
   // ==================================================================
 
-  // Sets of the key cache for each quiet window: the workload's power-up, and the two quiet periods
-  // of the resets run. The sets that later phases of the resets run use go to the workload.
+  // Sets of the key cache for each quiet window: the workload's power-up, the first quiet period of
+  // the resets run and the power-up of the short_resets run. The sets that later phases of the
+  // resets run use go to the workload.
   function automatic void choose_key_ways(int window);
     int unsigned used[$] = '{8'h00, 8'h01, 8'h11, 8'h22, 8'h33, 8'h40, 8'h5A, 8'h66, 8'h77, 8'h80, 8'h88,
                              8'h90, 8'h99, 8'hA0, 8'hC0, 8'hC8, 8'hC9, 8'hDD, 8'hF4};
@@ -2440,10 +2437,10 @@ module tb;
   endtask
 
   // resets: every domain's reset at the minimum length behind one power-up at that length, with
-  // the datapath cases in the traffic between them. The cases without traffic, among them the other
-  // two thirds of the key cache's sets, use the planes' quiet periods after the core resets, which
-  // are L plus one unit at its reset value (11.4 us). The timeouts of every tag follow the first
-  // of them at once, while the unit count still stands at 13.
+  // the datapath cases in the traffic between them. The cases without traffic, among them a third
+  // of the key cache's sets, use the planes' quiet periods after the core resets, which are L plus
+  // one unit at its reset value (11.4 us). The timeouts of every tag follow the first of them at
+  // once, while the unit count still stands at 13.
   task automatic run_resets();
     firmware_on = 0;
     firmware_keys[KEY_MAIN] = main_regime();
@@ -2479,7 +2476,6 @@ module tb;
     run_phase(PHASE_RESETS_TOGETHER);
     run_phase(PHASE_PAUSED_MAC);
     tx_ready_percent = 100;
-    choose_key_ways(2);
     run_phase(PHASE_CORE_RESETS);
     check_counters();
     run_phase(PHASE_OVERFLOW_DROPS);
@@ -2487,9 +2483,14 @@ module tb;
 
   // short_resets: core reset pulses shorter than a core cycle, each in the cycle of a grant to plane
   // 0, 1, 6 or 7, and one of a core period. Each is followed by the quiet period of L plus one unit.
+  // The last third of the key cache's sets runs in the quiet period of the power-up.
   task automatic run_short_resets();
     start_with_main_key(4);
-    wait_planes_up(8'hFF, 20000.0);
+    choose_key_ways(2);
+    fork
+      run_phase(PHASE_KEY_WAYS);
+      wait_planes_up(8'hFF, 20000.0);
+    join
     run_phase(PHASE_SHORT_RESETS);
     check_counters();
   endtask
