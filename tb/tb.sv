@@ -2050,6 +2050,12 @@ module tb;
     period      = core_step_ns;
     port_period = 2.0 * port_half_ns;
 
+    // The DMA and the network answer quickly in the steps without an aim. The pulse and the
+    // timeout races are aimed with constants measured at the usual latencies, and a pulse aimed at
+    // the short ones missed its grant cycle in two of four seeds.
+    dma_latency_cycles = 20;
+    round_trip_ns      = 60.0;
+
     // Traffic on every plane from a random state of tags and slots
     configure();
     start_feeder(KEY_MAIN, '{128, 256, 512}, 4, 12);
@@ -2059,6 +2065,8 @@ module tb;
 
     // Reference and target rows on the plane alone, in slots of one bank: the row between them
     // is out of bounds, so it takes a slot and issues no read. Both frames wait on the plane.
+    dma_latency_cycles = 400;
+    round_trip_ns      = 300.0;
     enable_engine(8'(1 << plane));
     rx_freeze[plane] = 1;
     jitter_before    = jitter_ns;
@@ -2119,8 +2127,10 @@ module tb;
     $display("short reset: plane %0d, %0.3f ns pulse from %0.3f ns into the grant cycle ending at %0.3f ns, %0d reset edges",
              plane, width_ns, offset_ns, grant_end, short_reset_edges);
     u_cmd.flush();
-    rx_freeze[plane] = 0;
-    jitter_ns        = jitter_before;
+    rx_freeze[plane]   = 0;
+    jitter_ns          = jitter_before;
+    dma_latency_cycles = 20;
+    round_trip_ns      = 60.0;
 
     // The register block sees the core reset through an hclk synchronizer, so an access just after
     // the pulse may still end with ERROR
@@ -2131,7 +2141,11 @@ module tb;
     errors_before = errors;
     configure(other);
     if (with_race) begin
+      dma_latency_cycles = 400;
+      round_trip_ns      = 300.0;
       timeout_race(other);
+      dma_latency_cycles = 20;
+      round_trip_ns      = 60.0;
     end else begin
       wait_planes_up(other, 20000.0);
     end
@@ -2147,7 +2161,9 @@ module tb;
     enable_engine(chain);
     u_cmd.send(make_command(KEY_MAIN, 128, 2));
     wait_drained(20000.0);
-    short_target = -1;
+    short_target       = -1;
+    dma_latency_cycles = 400;
+    round_trip_ns      = 300.0;
   endtask
 
   // ------------------------------------------------------------------
