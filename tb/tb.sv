@@ -67,12 +67,12 @@ module tb;
   logic          cfg_hresp;
   logic          cfg_irq;
 
-  // Port clocks share one phase, so the simulator evaluates their edges together and runs about
-  // three times faster. The core clock's half period rounds to 427 ps, so its phase to every port
-  // clock still drifts through all values.
+  // Port clocks share one phase and one process, so the simulator evaluates their edges together.
+  // The core clock's half period rounds to 427 ps, so its phase to every port clock still drifts
+  // through all values.
   realtime       core_half_ns;
   realtime       hclk_half_ns = 1.25;
-  realtime       port_half_ns [PLANES] = '{0.640, 0.640, 0.640, 0.640, 0.640, 0.640, 0.640, 0.640};
+  realtime       port_half_ns = 0.640;
   realtime       port_edge_ns [PLANES];
 
   string         test_name;
@@ -94,6 +94,20 @@ module tb;
     #(0.31);
     forever begin
       #(hclk_half_ns) hclk = ~hclk;
+    end
+  end
+
+  initial begin
+    port_clk = '{default: 1'b0};
+    #(0.05);
+    forever begin
+      #(port_half_ns);
+      for (int n = 0; n < PLANES; n++) begin
+        port_clk[n] = ~port_clk[n];
+      end
+      if (port_clk[0]) begin
+        port_edge_ns = '{default: $realtime};
+      end
     end
   end
 
@@ -229,18 +243,6 @@ module tb;
   // Models
   // ------------------------------------------------------------------
   for (genvar n = 0; n < PLANES; n++) begin : gen_plane
-    initial begin
-      port_clk[n] = 0;
-      #(0.05);
-      forever begin
-        #(port_half_ns[n]) port_clk[n] = ~port_clk[n];
-      end
-    end
-
-    always @(posedge port_clk[n]) begin
-      port_edge_ns[n] = $realtime;
-    end
-
     tb_plane #(
       .PLANE (n)
     ) u_plane (
@@ -381,7 +383,7 @@ module tb;
   task automatic clear_of_port_edge(int plane);
     realtime since;
     since = $realtime - port_edge_ns[plane];
-    if (since < 0.02 || since > 2.0 * port_half_ns[plane] - 0.02) begin
+    if (since < 0.02 || since > 2.0 * port_half_ns - 0.02) begin
       #(0.04);
     end
   endtask
@@ -389,7 +391,7 @@ module tb;
   task automatic port_reset(int plane, int cycles);
     clear_of_port_edge(plane);
     port_rst_n[plane] = 0;
-    #(cycles * 2.0 * port_half_ns[plane]);
+    #(cycles * 2.0 * port_half_ns);
     port_rst_n[plane] = 1;
   endtask
 
@@ -415,7 +417,7 @@ module tb;
     end
     for (int p = 0; p < PLANES; p++) begin
       realtime release_ns;
-      release_ns = started + cycles * 2.0 * port_half_ns[p];
+      release_ns = started + cycles * 2.0 * port_half_ns;
       if (release_ns > $realtime) begin
         #(release_ns - $realtime);
       end
@@ -455,7 +457,7 @@ module tb;
       begin
         for (int p = 0; p < PLANES; p++) begin
           realtime release_ns;
-          release_ns = cycles * 2.0 * port_half_ns[p] + 0.2 + 0.1 * p;
+          release_ns = cycles * 2.0 * port_half_ns + 0.2 + 0.1 * p;
           if (release_ns > $realtime) begin
             #(release_ns - $realtime);
           end
@@ -796,7 +798,7 @@ module tb;
     end
     gbps = 8.0 * (samples * sum_tb - sum_t * sum_b) / (samples * sum_tt - sum_t * sum_t);
     $display("%0d-byte rows: receive links busy %0.1f%% of the window", row_bytes,
-             100.0 * (rx_words - first_words) * 2.0 * port_half_ns[0] / (PLANES * ($realtime - first_ns)));
+             100.0 * (rx_words - first_words) * 2.0 * port_half_ns / (PLANES * ($realtime - first_ns)));
     $display("FIGURE %s %0.1f", figure, gbps);
     if (gbps < goal_gbps) begin
       fail("payload", $sformatf("%s is %0.1f Gb/s, under its goal of %0.1f", figure, gbps, goal_gbps));
@@ -1961,10 +1963,9 @@ module tb;
     release_held_frame(0);
     release_held_frame(PLANES - 1);
 
-    // The planes stay down for L plus one unit at its reset value, and the hclk cases and the last
-    // sets of the key cache run meanwhile, while STATUS is watched for a plane that comes up early.
-    // The interrupt case waits on the miss of a key that firmware does not know, which is rejected
-    // here.
+    // The planes stay down for L plus one unit at its reset value, and the hclk cases run meanwhile,
+    // while STATUS is watched for a plane that comes up early. The interrupt case waits on the miss
+    // of a key that firmware does not know, which is rejected here.
     configure();
     hclk_write_resets();
     hclk_resets_after_request();
@@ -1974,10 +1975,7 @@ module tb;
     u_ahb.write(REG_KEY_COMMAND, 32'd3);
     note_reject(KEY_ABSENT);
     sequence_unlock();
-    fork
-      phase_key_ways(key_way_sets);
-      wait_planes_up(8'hFF, 20000.0);
-    join
+    wait_planes_up(8'hFF, 20000.0);
     firmware_on = 1;
     hold_after_core_reset = 0;
 
@@ -2050,7 +2048,13 @@ module tb;
     chain       = (plane < PLANES / 2) ? 8'h0F : 8'hF0;
     other       = ~chain;
     period      = core_step_ns;
-    port_period = 2.0 * port_half_ns[plane];
+    port_period = 2.0 * port_half_ns;
+
+    // The DMA and the network answer quickly in the steps without an aim. The pulse and the
+    // timeout races are aimed with constants measured at the usual latencies, and a pulse aimed at
+    // the short ones missed its grant cycle in two of four seeds.
+    dma_latency_cycles = 20;
+    round_trip_ns      = 60.0;
 
     // Traffic on every plane from a random state of tags and slots
     configure();
@@ -2061,6 +2065,8 @@ module tb;
 
     // Reference and target rows on the plane alone, in slots of one bank: the row between them
     // is out of bounds, so it takes a slot and issues no read. Both frames wait on the plane.
+    dma_latency_cycles = 400;
+    round_trip_ns      = 300.0;
     enable_engine(8'(1 << plane));
     rx_freeze[plane] = 1;
     jitter_before    = jitter_ns;
@@ -2121,8 +2127,10 @@ module tb;
     $display("short reset: plane %0d, %0.3f ns pulse from %0.3f ns into the grant cycle ending at %0.3f ns, %0d reset edges",
              plane, width_ns, offset_ns, grant_end, short_reset_edges);
     u_cmd.flush();
-    rx_freeze[plane] = 0;
-    jitter_ns        = jitter_before;
+    rx_freeze[plane]   = 0;
+    jitter_ns          = jitter_before;
+    dma_latency_cycles = 20;
+    round_trip_ns      = 60.0;
 
     // The register block sees the core reset through an hclk synchronizer, so an access just after
     // the pulse may still end with ERROR
@@ -2133,7 +2141,11 @@ module tb;
     errors_before = errors;
     configure(other);
     if (with_race) begin
+      dma_latency_cycles = 400;
+      round_trip_ns      = 300.0;
       timeout_race(other);
+      dma_latency_cycles = 20;
+      round_trip_ns      = 60.0;
     end else begin
       wait_planes_up(other, 20000.0);
     end
@@ -2149,7 +2161,9 @@ module tb;
     enable_engine(chain);
     u_cmd.send(make_command(KEY_MAIN, 128, 2));
     wait_drained(20000.0);
-    short_target = -1;
+    short_target       = -1;
+    dma_latency_cycles = 400;
+    round_trip_ns      = 300.0;
   endtask
 
   // ------------------------------------------------------------------
@@ -2400,8 +2414,9 @@ module tb;
   // Runs
   // ==================================================================
 
-  // Sets of the key cache for each quiet window: the workload's power-up, and the two quiet periods
-  // of the resets run. The sets that later phases of the resets run use go to the workload.
+  // Sets of the key cache for each quiet window: the workload's power-up, the first quiet period of
+  // the resets run and the power-up of the short_resets run. The sets that later phases of the
+  // resets run use go to the workload.
   function automatic void choose_key_ways(int window);
     int unsigned used[$] = '{8'h00, 8'h01, 8'h11, 8'h22, 8'h33, 8'h40, 8'h5A, 8'h66, 8'h77, 8'h80, 8'h88,
                              8'h90, 8'h99, 8'hA0, 8'hC0, 8'hC8, 8'hC9, 8'hDD, 8'hF4};
@@ -2438,10 +2453,10 @@ module tb;
   endtask
 
   // resets: every domain's reset at the minimum length behind one power-up at that length, with
-  // the datapath cases in the traffic between them. The cases without traffic, among them the other
-  // two thirds of the key cache's sets, use the planes' quiet periods after the core resets, which
-  // are L plus one unit at its reset value (11.4 us). The timeouts of every tag follow the first
-  // of them at once, while the unit count still stands at 13.
+  // the datapath cases in the traffic between them. The cases without traffic, among them a third
+  // of the key cache's sets, use the planes' quiet periods after the core resets, which are L plus
+  // one unit at its reset value (11.4 us). The timeouts of every tag follow the first of them at
+  // once, while the unit count still stands at 13.
   task automatic run_resets();
     firmware_on = 0;
     firmware_keys[KEY_MAIN] = main_regime();
@@ -2477,7 +2492,6 @@ module tb;
     run_phase(PHASE_RESETS_TOGETHER);
     run_phase(PHASE_PAUSED_MAC);
     tx_ready_percent = 100;
-    choose_key_ways(2);
     run_phase(PHASE_CORE_RESETS);
     check_counters();
     run_phase(PHASE_OVERFLOW_DROPS);
@@ -2485,9 +2499,14 @@ module tb;
 
   // short_resets: core reset pulses shorter than a core cycle, each in the cycle of a grant to plane
   // 0, 1, 6 or 7, and one of a core period. Each is followed by the quiet period of L plus one unit.
+  // The last third of the key cache's sets runs in the quiet period of the power-up.
   task automatic run_short_resets();
     start_with_main_key(4);
-    wait_planes_up(8'hFF, 20000.0);
+    choose_key_ways(2);
+    fork
+      run_phase(PHASE_KEY_WAYS);
+      wait_planes_up(8'hFF, 20000.0);
+    join
     run_phase(PHASE_SHORT_RESETS);
     check_counters();
   endtask
