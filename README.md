@@ -118,8 +118,12 @@ layouts.
   run with the release bars drew control mutant 112 (the second stage of
   partition 7's port reset synchronizer without its reset), which survives
   with no test or written reason yet.
-- The bench's three runs take about 60 s against the sign-off command's aim
-  of 40 s, which slows its netlist simulation and mutant checks.
+- The bench's three runs take about 50 s (61 s before bench r9) against
+  the sign-off command's aim of 40 s, which slows its netlist simulation and
+  mutant checks. The simulator's cost per time step (a third of it in the
+  clock gate cell model, evaluated at every step) and the nine quiet periods
+  of L plus one unit after core resets set the time, and the bench cannot
+  cut either without losing a check (`runs/bench_r9.rst`).
 - Weaknesses found at hand-off and not changed: the top's constraints count
   the MAC stream budgets from the port clock's edge, since the MAC registers
   lie inside the partition views, which is about 150 ps looser on inputs than
