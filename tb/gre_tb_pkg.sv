@@ -169,6 +169,8 @@ package gre_tb_pkg;
   int      unknown_frames[PLANES];
   bit      inject_at_release[PLANES];
   bit      tx_pause[PLANES];
+  bit      tx_hold_header[PLANES];
+  int      resets_mid_frame[PLANES];
   int      byte_decoys[PLANES];
   bit      stale_tags[PLANES];
   bit      tx_relaxed[PLANES];

@@ -1681,22 +1681,28 @@ module tb;
     #(500.0);
 
     // Each port reset alone in mid-traffic, with a frame arriving in the first cycle after it;
-    // every other one at the minimum length. A request frame waits on the paused MAC when the
-    // reset comes, so the reset cuts a frame on offer. The later planes may wait until the
-    // earlier ones are up again, since rows parked on a plane that is down stop retirement and,
-    // once the store is full, dispatch.
+    // every other one at the minimum length. The MAC holds a request header on offer when the
+    // reset comes, so the reset cuts a frame with its second word still to come, and a domain
+    // that leaves its reset one edge late offers that word at the second edge. The later planes
+    // may wait until the earlier ones are up again, since rows parked on a plane that is down
+    // stop retirement and, once the store is full, dispatch.
     for (int p = 0; p < PLANES; p++) begin
+      int held;
       inject_at_release[p] = 1;
-      tx_pause[p]          = 1;
-      for (int i = 0; i < 600 && mac_tx_valid[p] !== 1'b1; i++) begin
-        #(5.0);
+      tx_hold_header[p]    = 1;
+      held                 = resets_mid_frame[p];
+      for (int i = 0; i < 3000 && !(mac_tx_valid[p] === 1'b1 && mac_tx_last[p] === 1'b0 && mac_tx_ready[p] === 1'b0); i++) begin
+        @(negedge port_clk[p]);
       end
-      if (mac_tx_valid[p] !== 1'b1) begin
-        fail("resets", $sformatf("no request frame waits on plane %0d for its reset", p));
+      if (!(mac_tx_valid[p] === 1'b1 && mac_tx_last[p] === 1'b0 && mac_tx_ready[p] === 1'b0)) begin
+        fail("resets", $sformatf("no request header waits on plane %0d for its reset", p));
       end
       #(0.01 * $urandom_range(0, 128));
       port_reset(p, (p % 2 == 0) ? 4 : $urandom_range(5, 24));
-      tx_pause[p] = 0;
+      tx_hold_header[p] = 0;
+      if (resets_mid_frame[p] == held) begin
+        fail("resets", $sformatf("port reset of plane %0d did not meet a request frame with a word to come", p));
+      end
       #(80.0);
     end
 

@@ -576,8 +576,12 @@ module tb_plane #(
         reset_edges++;
         reset_edge_ns = now;
       end
+      if (reset_edges == 1 && mac_tx_valid === 1'b1 && mac_tx_last === 1'b0) begin
+        resets_mid_frame[PLANE]++;
+      end
       if (reset_edges > 1 && mac_tx_valid !== 1'b0) begin
-        fail($sformatf("plane %0d", PLANE), "mac_tx_valid not low in port reset");
+        fail($sformatf("plane %0d", PLANE), $sformatf("mac_tx_valid %b at port clock edge %0d after port_rst_n fell at %0.3f ns, expected low from the second edge",
+                                                       mac_tx_valid, reset_edges, reset_fall_ns));
       end
       request_open = 0;
       offer_held   = 0;
@@ -614,7 +618,13 @@ module tb_plane #(
         end
       end
     end
-    mac_tx_ready <= !tx_pause[PLANE] && ($urandom_range(1, 100) <= tx_ready_percent);
+    // Holding a header: a second word on offer is taken, a header never
+    if (tx_hold_header[PLANE]) begin
+      void'($urandom_range(1, 100));
+      mac_tx_ready <= mac_tx_valid === 1'b1 && (mac_tx_last === 1'b1) != (mac_tx_ready === 1'b1);
+    end else begin
+      mac_tx_ready <= !tx_pause[PLANE] && ($urandom_range(1, 100) <= tx_ready_percent);
+    end
 
     // Receive stream: back-to-back frames, regardless of reset. A frozen stream starts no frame.
     if (frame.size() == 0 && overflow_frames[PLANE] > 0) begin
