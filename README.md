@@ -110,14 +110,15 @@ layouts.
   equivalence proof (the merge's chain clear flags, the arbiter's bank and
   steal pointers, one intake entry's clock, core reset terms of the
   partition, an owed drop marker's term), as `runs/bench_r5.rst` to
-  `runs/bench_r8.rst` list. The default draw's control mutant 93 (the
+  `runs/bench_r10.rst` list. The default draw's control mutant 93 (the
   store's `write_valid` without its reset) is equivalent: a formal check
   (`make formal`) proves that the only terms that read it are the same with
   and without its reset (reason J, `runs/bench_r8.rst`); the sign-off's
   own mutant check still lists it where its proof does not end. The top's
   run with the release bars drew control mutant 112 (the second stage of
-  partition 7's port reset synchronizer without its reset), which survives
-  with no test or written reason yet.
+  partition 7's port reset synchronizer without its reset), which survived
+  it; the resets run now resets every plane while a request header is on
+  offer, and the bench catches it (`runs/bench_r10.rst`).
 - The bench's three runs take about 50 s (61 s before bench r9) against
   the sign-off command's aim of 40 s, which slows its netlist simulation and
   mutant checks. The simulator's cost per time step (a third of it in the
