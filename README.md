@@ -59,6 +59,15 @@ commits change the bench, documents and records.
   do not let a pending row carry. Its record check passed with every
   figure (`runs/release_v1_1_torpoint_gre_release.txt`).
 
+Main after v1.1 (commit d48d113: the formal check of bench r8, the faster
+bench of bench r9 and the port reset case of bench r10, documents and
+records) was signed off again on the release layouts
+(`runs/main_after_v1_1.rst`). `gre_port` ends SIGNOFF PASS (28 checks) and
+`torpoint_gre` SIGNOFF OPEN with 29 checks passing, the record among them,
+and goals open on the die area alone. Mutants: 28 of 30 and 17 of 20 in the
+partition, 28 of 30 and 18 of 20 at the top, where control mutant 112 is now
+caught. Coverage and every timing figure are those of the release run.
+
 The top's outline at 52% was tried three times within the locked die area
 (runs r40, r41 and r43 at 545.18 x 218.16 um, `runs/torpoint_gre_r40.rst`).
 Each overflowed global routing by 17,000 to 30,000 tracks in the merge band,
@@ -154,7 +163,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Output goes to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (26 min 28 s, rc 0, in a clean checkout of commit 90ba97a from `.ci/run` with an empty HOME and a bare PATH; later commits change documents and records only): bench, coverage and mutants of the top on the RTL, the partition through placement with its floorplan check and equivalence, early sign-off of both levels, reference-model tests, the checks' self-tests |
+| `make ci` | the test command (23 min 5 s, rc 0, in a clean checkout of commit b4a9a0c from `.ci/run` with an empty HOME and a bare PATH; later commits change documents and records only): bench, coverage and mutants of the top on the RTL, the partition through placement with its floorplan check and equivalence, early sign-off of both levels, reference-model tests, the checks' self-tests |
 | `make port-final`, `make top-final` | a level to its final DEF, GDS and abstract |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks (the release run of v1.1 took 186 min at 8 sign-off jobs, 141 min to the end of the top's sign-off) |
 | `make checks` | the project's own measurements |
