@@ -160,6 +160,9 @@ following rules.
 * A reset of ``port_rst_n_N`` cuts the frame that plane N is sending on
   ``macN_tx``. The MAC must discard a transmit frame that ends without
   ``macN_tx_last``, which it does when it is reset by ``port_rst_n_N`` too.
+  ``macN_tx_valid`` falls at the first ``port_clk_N`` edge after the
+  assertion, so the word on offer at that edge belongs to the cut frame and
+  must be dropped with it (Torpoint-GRE interface, section 2).
 * The MAC receive stream has no ready. Within a response frame,
   ``macN_rx_valid`` must stay high from the header word to the last word,
   since a gap ends the frame as failed.
