@@ -113,8 +113,8 @@ part of it. Its survivors are 3 and 14 (the east mid register's clear flag,
 reason A, and the arbiter's bank pointer, answered by the formal check of
 bench r5) and, in control, 92 (the steal pointer, reason B) and 112
 (partition 7's port reset synchronizer, whose second stage is never reset).
-Mutant 112 is new in this draw and has no test or written reason in this
-record.
+Mutant 112 is new in this draw. The bench of v1.1 has no case for it, and the
+bench of bench r10, after the release, catches it.
 
 4 Own checks
 ------------
@@ -168,7 +168,8 @@ Draw   All          Control       Survivors
 ------------------------
 
 - Control mutant 112 of the top's run with the release bars (section 3)
-  survives with no test or written reason.
+  survives the bench of v1.1. The bench of bench r10, after the release,
+  catches it (`main_after_v1_1.rst`).
 - DRC covers 279 of the top's 1,392 windows in each draw. The draws of
   ``--seed 2`` and ``--seed 3`` on layout r45 pass too (341,055 and 341,478
   markers, all in the 16 rules that stock blocks break,
