@@ -70,7 +70,6 @@ module gre_cfg
   localparam logic [1:0] KEY_REJECT            = 2'd3;
 
   localparam logic [7:0]  PLANE_MASK_RESET     = 8'hFF;
-  localparam logic [15:0] LIFETIME_RESET       = 16'h000C;
 
   // The core side's reply: read word, and above it the refusal flag
   localparam int          REPLY_REFUSED        = 32;

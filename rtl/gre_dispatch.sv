@@ -288,10 +288,20 @@ module gre_dispatch
   // The plane mask and LIFETIME are copied here, in the centre column, on
   // their way from the register block at the west edge, so that neither
   // crosses the die in one cycle. Both change only by a register write, so
-  // copies a cycle late are exact, and they need no reset.
+  // copies a cycle late are exact. The LIFETIME copy is reset, because the
+  // partitions take the quiet period after a core reset from the copies
+  // behind it, which would hold the old value for three edges after a
+  // short reset.
   always_ff @(posedge clk) begin
     plane_enabled <= plane_mask;
-    send_lifetime <= lifetime;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_lifetime <= LIFETIME_RESET;
+    end else begin
+      send_lifetime <= lifetime;
+    end
   end
 
   // ------------------------------------------------------------------------

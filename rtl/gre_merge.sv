@@ -75,11 +75,11 @@ module gre_merge
   // ------------------------------------------------------------------
   // A chain register reads zero whenever it holds no beat, so a mid
   // register's flag is needed only for the load of the end register. A beat
-  // granted just before a core reset leaves its partition at the first
-  // reset edge with its fields cleared but its words, and the mid register
-  // takes them at the second. The flags are set in reset, so that each end
-  // register loads once after reset and flushes those words even when the
-  // reset lasted only two edges.
+  // granted just before a core reset can enter a chain register at a reset
+  // edge, and its words can pass on from there. Every chain register takes
+  // zero fields in reset, so those words never write or commit a slot. The
+  // flags are set in reset, so that each end register loads once after
+  // reset and flushes the words even when the reset lasted only two edges.
   logic west_mid_enter;
   logic west_end_enter;
   logic east_mid_enter;
@@ -127,8 +127,9 @@ module gre_merge
   // West chain: 0 and 1, then 2 and 3
   // ------------------------------------------------------------------
   gre_merge_stage #(
-    .INPUTS (1),
-    .WIDTH  (BUS_BITS)
+    .INPUTS    (1),
+    .WIDTH     (BUS_BITS),
+    .FIELD_LOW (BEAT_BITS)
   ) u_west_mid (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -139,8 +140,9 @@ module gre_merge
   );
 
   gre_merge_stage #(
-    .INPUTS (1),
-    .WIDTH  (BUS_BITS)
+    .INPUTS    (1),
+    .WIDTH     (BUS_BITS),
+    .FIELD_LOW (BEAT_BITS)
   ) u_west_end (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -154,8 +156,9 @@ module gre_merge
   // East chain: 7 and 6, then 5 and 4
   // ------------------------------------------------------------------
   gre_merge_stage #(
-    .INPUTS (1),
-    .WIDTH  (BUS_BITS)
+    .INPUTS    (1),
+    .WIDTH     (BUS_BITS),
+    .FIELD_LOW (BEAT_BITS)
   ) u_east_mid (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -166,8 +169,9 @@ module gre_merge
   );
 
   gre_merge_stage #(
-    .INPUTS (1),
-    .WIDTH  (BUS_BITS)
+    .INPUTS    (1),
+    .WIDTH     (BUS_BITS),
+    .FIELD_LOW (BEAT_BITS)
   ) u_east_end (
     .clk      (clk),
     .rst_n    (rst_n),

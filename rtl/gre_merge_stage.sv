@@ -5,8 +5,10 @@
 module gre_merge_stage
   import gre_pkg::WORD_BITS;
 #(
-  parameter int INPUTS = 2,
-  parameter int WIDTH  = WORD_BITS
+  parameter int INPUTS    = 2,
+  parameter int WIDTH     = WORD_BITS,
+  // Bits from FIELD_LOW up carry a beat's write and commit fields
+  parameter int FIELD_LOW = WIDTH
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -20,12 +22,23 @@ module gre_merge_stage
   localparam int GROUPS = (WIDTH + WORD_BITS - 1) / WORD_BITS;
 
   logic [WIDTH-1:0] merged;
+  logic [WIDTH-1:0] taken;
 
   // Every input but one is zero in any cycle, so the merge is a plain OR
   always_comb begin
     merged = '0;
     for (int i = 0; i < INPUTS; i++) begin
       merged = merged | beat_in[i];
+    end
+  end
+
+  // A beat granted just before a core reset is still on its bus at the
+  // first reset edge. The fields load as zero in reset, so such a beat can
+  // leave its words in the chain but never writes or commits a slot.
+  always_comb begin
+    taken = merged;
+    for (int bit_index = FIELD_LOW; bit_index < WIDTH; bit_index++) begin
+      taken[bit_index] = merged[bit_index] & rst_n;
     end
   end
 
@@ -59,7 +72,7 @@ module gre_merge_stage
     );
 
     always_ff @(posedge word_clk) begin
-      word <= merged[HIGH:LOW];
+      word <= taken[HIGH:LOW];
     end
   end
 

@@ -86,6 +86,7 @@ package gre_pkg;
 
   // LIFETIME counts units of 2**LIFETIME_UNIT_BITS core cycles
   localparam int LIFETIME_UNIT_BITS = 10;
+  localparam logic [LIFETIME_BITS-1:0] LIFETIME_RESET = 16'h000C;
 
   // ------------------------------------------------------------------
   // Front end

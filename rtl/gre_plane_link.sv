@@ -115,10 +115,18 @@ module gre_plane_link
   // Static and status copies
   // ------------------------------------------------------------------
   // LIFETIME changes only by a register write, so a copy a cycle late is
-  // exact. The copies need no reset, because they follow outputs that the
+  // exact. It is reset with the dispatcher's copy in front of it. The
+  // status copies need no reset, because they follow outputs that the
   // partition resets within a cycle.
   always_ff @(posedge clk) begin
-    req_lifetime  <= lifetime;
+    if (!rst_n) begin
+      req_lifetime <= LIFETIME_RESET;
+    end else begin
+      req_lifetime <= lifetime;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     plane_up      <= stat_up;
     plane_timeout <= stat_timeout;
     plane_drop    <= stat_drop;

@@ -114,6 +114,7 @@ module gre_port_tags
   logic [SLOT_BITS-1:0]       intake_slot;
   logic [LIFETIME_BITS-1:0]   lifetime;
   logic                       quiet_over;
+  logic                       quiet_met;
 
   // Time base and plane state
   logic [LIFETIME_UNIT_BITS-1:0] prescaler;
@@ -127,9 +128,16 @@ module gre_port_tags
   logic [UNIT_LOW:0]          deadline_low;
   logic [UNIT_BITS-UNIT_LOW-1:0] deadline_high;
   logic [UNIT_BITS-1:0]       quiet_deadline;
+  logic [UNIT_BITS-1:0]       quiet_step;
   logic [UNIT_LOW:0]          quiet_low;
   logic [UNIT_BITS-UNIT_LOW-1:0] quiet_high;
   logic [UNIT_BITS-UNIT_LOW-1:0] quiet_age;
+  logic [UNIT_BITS-1:0]       ended_deadline;
+  logic [UNIT_BITS-1:0]       ended_step;
+  logic                       ended_pending;
+  logic [UNIT_LOW:0]          ended_low;
+  logic [UNIT_BITS-UNIT_LOW-1:0] ended_high;
+  logic [UNIT_BITS-UNIT_LOW-1:0] ended_age;
   logic [1:0]                 quiet_wait;
   logic                       flushing;
   logic                       stat_up_next;
@@ -159,6 +167,7 @@ module gre_port_tags
   logic                       check_outstanding;
   logic [UNIT_BITS-1:0]       check_age;
   logic [TAG_BITS-1:0]        decide_index;
+  logic [UNIT_BITS-1:0]       decide_deadline;
   logic                       decide_late;
   logic [SLOT_BITS-1:0]       decide_last_slot;
   logic [SLOT_COUNT_BITS-1:0] decide_count;
@@ -276,7 +285,11 @@ module gre_port_tags
   end
 
   always_ff @(posedge core_clk) begin
-    lifetime <= req_lifetime;
+    if (!core_rst_n) begin
+      lifetime <= LIFETIME_RESET;
+    end else begin
+      lifetime <= req_lifetime;
+    end
   end
 
   // ==========================================================================
@@ -386,43 +399,86 @@ module gre_port_tags
 
   // Deadline of a request allocated now: its unit plus L. A tag times out
   // once the unit count has passed it, in the first unit after L whole
-  // units.
+  // units. The stages are reset with the unit count, so that the quiet
+  // period never takes a value from before a core reset.
   always_ff @(posedge core_clk) begin
-    deadline_low  <= {1'b0, now[UNIT_LOW-1:0]} + {1'b0, lifetime[UNIT_LOW-1:0]};
-    deadline_high <= now[UNIT_BITS-1:UNIT_LOW] + (UNIT_BITS - UNIT_LOW)'(lifetime[LIFETIME_BITS-1:UNIT_LOW]);
-    deadline_next <= {deadline_high + (UNIT_BITS - UNIT_LOW)'(deadline_low[UNIT_LOW]), deadline_low[UNIT_LOW-1:0]};
+    if (!core_rst_n) begin
+      deadline_low  <= {1'b0, LIFETIME_RESET[UNIT_LOW-1:0]};
+      deadline_high <= (UNIT_BITS - UNIT_LOW)'(LIFETIME_RESET[LIFETIME_BITS-1:UNIT_LOW]);
+      deadline_next <= UNIT_BITS'(LIFETIME_RESET);
+    end else begin
+      deadline_low  <= {1'b0, now[UNIT_LOW-1:0]} + {1'b0, lifetime[UNIT_LOW-1:0]};
+      deadline_high <= now[UNIT_BITS-1:UNIT_LOW] + (UNIT_BITS - UNIT_LOW)'(lifetime[LIFETIME_BITS-1:UNIT_LOW]);
+      deadline_next <= {deadline_high + (UNIT_BITS - UNIT_LOW)'(deadline_low[UNIT_LOW]), deadline_low[UNIT_LOW-1:0]};
+    end
   end
 
-  // Quiet period: the deadline taken while the plane is stopped, passed
-  // after L plus one units of running
+  // Quiet period. The unit count stands while the plane is stopped, and the
+  // plane stays down until the count has passed two deadlines. The first
+  // is the latest deadline of a request allocated while the plane is
+  // stopped, of a quiet period not yet over, and after a core reset of L at
+  // its reset value. The second is the latest deadline of the reads that
+  // the sweep ends while flushing, each allocated on its own L. Each step
+  // below is a new deadline minus the one held minus one, not negative when
+  // the new one is later. A deadline is dropped once the count has passed
+  // it, so that no comparison spans more than half the count's range.
+  assign quiet_step = deadline_next + ~quiet_deadline;
+
   always_ff @(posedge core_clk) begin
-    if (!plane_running) begin
+    if (!core_rst_n) begin
+      quiet_deadline <= UNIT_BITS'(LIFETIME_RESET);
+    end else if (!plane_running && (quiet_met || !quiet_step[UNIT_BITS-1])) begin
       quiet_deadline <= deadline_next;
     end
   end
 
+  assign ended_step = decide_deadline + ~ended_deadline;
+
+  always_ff @(posedge core_clk) begin
+    if (expire && flushing && (!ended_pending || !ended_step[UNIT_BITS-1])) begin
+      ended_deadline <= decide_deadline;
+    end
+  end
+
+  // Ages: the count minus the deadline minus one, not negative once passed
   always_ff @(posedge core_clk) begin
     quiet_low  <= {1'b0, now[UNIT_LOW-1:0]} + {1'b0, ~quiet_deadline[UNIT_LOW-1:0]};
     quiet_high <= now[UNIT_BITS-1:UNIT_LOW] + ~quiet_deadline[UNIT_BITS-1:UNIT_LOW];
     quiet_age  <= quiet_high + (UNIT_BITS - UNIT_LOW)'(quiet_low[UNIT_LOW]);
+    ended_low  <= {1'b0, now[UNIT_LOW-1:0]} + {1'b0, ~ended_deadline[UNIT_LOW-1:0]};
+    ended_high <= now[UNIT_BITS-1:UNIT_LOW] + ~ended_deadline[UNIT_BITS-1:UNIT_LOW];
+    ended_age  <= ended_high + (UNIT_BITS - UNIT_LOW)'(ended_low[UNIT_LOW]);
   end
 
+  // The tests wait for the two stages of the ages after the handshakes end
+  // and after the last read is ended
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n || !plane_running) begin
-      quiet_over <= 1'b0;
-    end else if (quiet_wait == '0 && !quiet_age[UNIT_BITS-UNIT_LOW-1]) begin
-      quiet_over <= 1'b1;
-    end
-  end
-
-  // The test waits for its two stages after the handshakes end
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n || !plane_running) begin
+    if (!core_rst_n || !plane_running || flushing) begin
       quiet_wait <= '1;
     end else if (quiet_wait != '0) begin
       quiet_wait <= quiet_wait - 2'd1;
     end
   end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !plane_running) begin
+      quiet_met <= 1'b0;
+    end else if (quiet_wait == '0 && !quiet_age[UNIT_BITS-UNIT_LOW-1]) begin
+      quiet_met <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      ended_pending <= 1'b0;
+    end else if (expire && flushing) begin
+      ended_pending <= 1'b1;
+    end else if (quiet_wait == '0 && !ended_age[UNIT_BITS-UNIT_LOW-1]) begin
+      ended_pending <= 1'b0;
+    end
+  end
+
+  assign quiet_over = quiet_met && !ended_pending;
 
   // Reads outstanding when the plane stopped are ended by the sweep
   always_ff @(posedge core_clk) begin
@@ -534,6 +590,7 @@ module gre_port_tags
 
   always_ff @(posedge core_clk) begin
     decide_index       <= check_index;
+    decide_deadline    <= check_deadline;
     decide_late        <= !check_age[UNIT_BITS-1];
     decide_last_slot   <= check_slot + SLOT_BITS'(size_slots_minus_one(check_size));
     decide_count       <= size_slots_minus_one(check_size);
