@@ -132,8 +132,8 @@ other clocks must keep running until the handshakes have ended. These take
 about six port cycles and seven core cycles (14 ns), or longer while a MAC
 holds a transmit frame. A reset of one domain leaves the other domains
 running, with the effects given in Torpoint-GRE interface, section 10. After
-``core_rst_n`` the planes come up only after the response lifetime L and one
-unit of 1,024 core cycles (11.36 us at the LIFETIME reset value).
+``core_rst_n`` the planes come up only after at least the response lifetime L
+and one unit of 1,024 core cycles (11.36 us at the LIFETIME reset value).
 ``scan_mode`` holds every domain out of reset.
 
 A domain leaves reset at the third rising edge of its clock after its reset
@@ -219,7 +219,10 @@ The AHB-Lite fabric and the firmware must follow these rules.
   the MAC's pauses and the network's round trip. Until the lifetime after a
   core reset is settled (Torpoint-GRE specification, section 3.5), LIFETIME
   must stay at or below its reset value of 12 units where a core reset can
-  occur with reads outstanding.
+  occur with reads outstanding. A read keeps the L of its allocation, and a
+  plane that stops stays down until every read that the stop ended is past
+  that L plus one unit, so lowering LIFETIME never ends the wait for a
+  response already under way.
 * Firmware that changes a key's descriptor waits for STATUS.sync before it
   reuses or frees the memory that the old descriptor named.
 * A read handed to plane N waits for plane N, and rows retire in index order.

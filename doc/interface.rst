@@ -389,7 +389,19 @@ allocation, so a second response to one request is dropped. Because the
 generation has four bits, this holds only while the network delivers every
 response within L of its request, which is the network's duty. The timer
 counts in units of 1,024 core cycles, so a timeout comes between L and L plus
-one unit after allocation.
+one unit after allocation. A read times out on the L in force at its
+allocation.
+
+After a reset of either domain a plane stays down until its handshakes have
+ended and its quiet period has passed. The plane's unit count stands while the
+plane is stopped, so the quiet period counts only units in which the plane
+runs. It ends one unit after the latest of three deadlines: L from the stop,
+with L as written while the plane is stopped; the end of a quiet period that
+had not passed when the plane stopped, which after a core reset is L plus one
+unit with L at its reset value; and the deadline of every read that the stop
+ended, each on the L of its own allocation. The quiet period is therefore at
+least L plus one unit, and a response from before a reset never matches a read
+issued after it.
 
 Frames that a plane cannot take are dropped whole in the partition before
 any rule applies. This happens to a frame whose first word arrives while the
@@ -425,7 +437,7 @@ req_addr           in   64     core   remote address
 req_key            in   32     core   remote key
 req_bytes          in   10     core   row byte count
 req_slot           in   9      core   first reorder slot of the row
-req_lifetime       in   16     core   LIFETIME register, static
+req_lifetime       in   16     core   LIFETIME register, its reset value in core reset
 beat_req           out  1      core   a beat waits in the hold register
 beat_bank          out  1      core   bank of the waiting beat (slot bit 0)
 beat_urgent        out  1      core   the response FIFO is at least half full
@@ -504,16 +516,17 @@ core_rst_n                    Commands, index ring, key cache valid and LRU bits
                               beat on offer is withdrawn, and a row can end on ``host_`` without its last
                               beat. The DMA drops its earlier returns. Each plane finishes the request
                               frame it is sending, then stops, and drops response words until its
-                              handshake completes. Each plane then stays down for L plus one unit (L at
-                              its reset value). AHB accesses to core registers end with ERROR and change
-                              nothing until the core domain is out of reset.
+                              handshake completes. Each plane then stays down for the quiet period of
+                              section 7.3, at least L plus one unit with L at its reset value. AHB
+                              accesses to core registers end with ERROR and change nothing until the
+                              core domain is out of reset.
 port_rst_n_N                  Plane N stops at once, its transmit frame is cut and its receive words
                               are dropped. Every outstanding read of plane N completes with the error
-                              flag, and plane N stays down until its handshake completes and L plus
-                              one unit has passed. The one or two reads already handed to plane N and
-                              not yet taken by it wait, and are sent when plane N is up again. The
-                              other planes go on, but rows retire in index order, so retirement stops
-                              at the first waiting row until its read has completed.
+                              flag, and plane N stays down until its handshake completes and the quiet
+                              period of section 7.3 has passed. The one or two reads already handed to
+                              plane N and not yet taken by it wait, and are sent when plane N is up
+                              again. The other planes go on, but rows retire in index order, so
+                              retirement stops at the first waiting row until its read has completed.
 hresetn                       The AHB slave and ``cfg_irq`` are reset. An access whose handshake had
                               reached the core domain completes there; the result is not returned. All
                               core registers keep their values.

@@ -241,10 +241,13 @@ holds no beat. The chain-end registers and the root are therefore a plain OR
 with no mask. Each 128-bit group and the field group of a chain register has
 its own clock gate, with its own copy of the clear flag beside it, and in
 reset the chain registers load in every cycle, which clears them. A beat
-granted in the cycle before a core reset still leaves its partition at the
-first reset edge, with its fields cleared. The mid registers' load flags are
-set in reset, so that each chain-end register loads once after reset and
-flushes the beat's words even after a reset of two edges. The latency
+granted just before a core reset can still enter a chain register at a reset
+edge, because the chain loads come from the grant pipeline as it stood before
+the reset. Every chain register takes its field group as zero while the reset
+is asserted, so such a beat's words can move on but never write or commit a
+slot. The mid registers' load flags are set in reset, so that each chain-end
+register loads once after reset and flushes the words even after a reset of
+two edges. The latency
 of each partition is listed in the following table, counted in core edges from
 the partition's output register to the SRAM.
 
@@ -500,7 +503,9 @@ synchronizer, which then holds the domain in reset for two more edges, so every
 synchronous register sees at least one edge with its reset asserted. The
 pipelines behind a reset hold no state that needs flushing once reset has
 ended, since every register is cleared in reset or, in the merge chains,
-loads once in the first cycle after it (section 2.5). Each handshake across a clock boundary is
+takes no write or commit fields in reset and loads once in the first cycle
+after it (section 2.5). The LIFETIME copies, which feed the quiet period, are
+reset with their source (section 3.5). Each handshake across a clock boundary is
 carried by a flag that the reset sets and only the other domain's answer
 clears, so a handshake started by a short reset still finishes. The four-cycle
 minimum therefore covers the synchronizer's two edges with two to spare, and
@@ -527,7 +532,19 @@ gives 57.3 ms. L is used in three places:
   matched first,
 * a timed-out tag is freed at once, since its request is already L old,
 * after the handshakes of a reset of either domain have ended, the plane keeps
-  ``stat_up`` low for a quiet period of L plus one unit (1,024 core cycles).
+  ``stat_up`` low for a quiet period of at least L plus one unit (1,024 core
+  cycles).
+
+The tag table's unit count stands while the plane is stopped. At a stop the
+table takes the latest of three deadlines: L from the stop, with L as written
+while the plane is stopped; the end of a quiet period that had not passed,
+which after a core reset is L at its reset value; and the deadline of every
+read that the sweep ends while flushing, each allocated on its own L. The
+quiet period ends one unit after the count has passed that deadline, so a
+stop during an earlier quiet period, or a lower LIFETIME, never shortens the
+wait for a response that is already under way. A deadline is dropped once
+the count has passed it, so no comparison spans more than half of the count's
+17-bit range.
 
 The quiet period starts only when the handshakes have ended, which is after
 the transmit frame in progress. A request held by a paused MAC therefore
