@@ -39,8 +39,10 @@ handshakes on both clocks (section 10).
 
 While a domain is in reset, no port of that domain accepts or offers a
 transfer: every ready and valid output of the domain is low (``cfg_hreadyout``
-aside, which stays high as AHB-Lite requires), and words on a
-MAC receive stream are dropped. ``cmd_ready``, ``dma_req_valid``,
+aside, which is high in reset as AHB-Lite requires), and words on a MAC
+receive stream are dropped. The AHB-Lite side resets synchronously, so when
+``hresetn`` is asserted during a wait state, ``cfg_hreadyout`` is high from
+the first ``hclk`` edge after the assertion. ``cmd_ready``, ``dma_req_valid``,
 ``dma_rsp_ready`` and ``host_valid`` fall as soon as ``core_rst_n`` is
 asserted, without waiting for a clock edge, so a core reset withdraws a DMA
 request or a host beat that is on offer. The port domain's outputs are
@@ -65,6 +67,11 @@ hresetn       ``cfg_``        An address phase sampled at the third ``hclk`` edg
                               One sampled earlier meets a slave still in reset, whose
                               ``cfg_hreadyout`` is high. It ends at the next edge with
                               OKAY, a write changes nothing and a read returns zero.
+core_rst_n    ``cfg_``        An access to a core-domain register is served when its
+                              address phase is sampled at the third ``hclk`` edge
+                              after the second ``core_clk`` edge, or later (after the
+                              third ``core_clk`` edge in the setup-window case). One
+                              sampled earlier ends with ERROR and changes nothing.
 core_rst_n    ``dma_rsp_``    ``dma_rsp_ready`` rises at the third ``core_clk`` edge, so
                               the first return can be taken at the fourth.
 core_rst_n    ``cmd_``        ``cmd_ready`` rises only after CONTROL.enable has been
@@ -130,7 +137,12 @@ Bits 4:0 of ``cmd_index_addr`` are ignored. Index ``r`` of the command is the
 legal set completes every row of the command with the error flag, and no read
 is issued for it. A command with ``cmd_rows`` of zero is taken as one with
 16,777,216 rows. Commands are executed and retired in the order accepted, and
-rows of successive commands follow each other without a gap.
+rows of successive commands take consecutive reorder slots. A command keeps
+its entry of the four-entry command queue until its last row has been
+translated, so at most four commands wait for their indices. Commands of one
+to four rows of 128 bytes therefore run at about four commands per DMA round
+trip, 11 to 45 Gb/s at a DMA latency of 400 core cycles (Torpoint-GRE
+specification, section 6.3).
 
 3.3 DMA (dma\_)
 ~~~~~~~~~~~~~~~
@@ -179,7 +191,10 @@ host_tag           out  8      command tag
 =================  ===  =====  ===========================================================
 
 ``host_valid`` and the fields leave registers, and ``host_ready`` is used in
-the cycle in which it is high, with no latency. A core reset ends the stream
+the cycle in which it is high, with no latency. Rows that are ready leave at
+one beat a cycle while ``host_ready`` stays high. After ``host_ready`` has been
+low, one cycle without a beat can follow once the output register and its two
+skid entries have emptied. A core reset ends the stream
 where it stands (section 10). Row bytes beyond the row's byte count in its last
 beat read as zero. On a
 beat with ``host_error`` high, ``host_data`` is not defined. A row fails when
@@ -210,8 +225,9 @@ Once a transmit word is offered, it and its fields stay until accepted, and a
 frame that has started is always finished. The receive stream has no ready,
 so the engine accepts one word per ``port_clk_N`` cycle whatever the core side
 does. Within a response frame ``macN_rx_valid`` stays high from the header
-word to the last word. A gap ends the frame as failed, and the engine drops
-the words that follow until the next frame starts. A frame starts with the
+word to the last word. A gap ends the frame as failed, and the next valid
+word starts a new frame, which the rules of section 7.3 then drop and count.
+A frame starts with the
 first valid word after a last word, after a gap or after the plane's reset.
 
 3.6 Configuration (cfg\_)
@@ -249,7 +265,8 @@ or ends with ERROR and changes nothing.
 -----------
 
 The registers are listed in the following table. RW registers read back what
-was written, WO registers read as zero, and reserved bits read as zero.
+was written, WO registers read as zero, and reserved bits read as zero and
+writes to them are ignored.
 
 =======  ==============  ====  ======  ===========  ==============================================
 Offset   Name            Type  Domain  Reset        Fields
@@ -270,22 +287,27 @@ Offset   Name            Type  Domain  Reset        Fields
 0x034    DROP_COUNT      RO    core    0x00000000   response frames dropped (section 7.3), saturating
 =======  ==============  ====  ======  ===========  ==============================================
 
-CONTROL.enable must be 1 for ``cmd_ready`` to rise. A plane is given new reads
+CONTROL.enable must be 1 for ``cmd_ready`` to rise. Clearing enable stops
+only the acceptance of commands, and accepted commands run to their end. A
+plane is given new reads
 only while its bit of the plane enable mask is 1 and it is up. Clearing a
 plane's bit stops new reads on it. Reads already issued finish, and so do the
 one or two reads that may already have been handed to the plane, which are
 sent as soon as the plane can take them (section 10).
 
 STATUS.miss is 1 while translation is stalled on a key that missed the key
-cache, and MISS_KEY then holds that key. STATUS.sync is 1 when every row
+cache, and MISS_KEY then holds that key. MISS_KEY reads zero while no miss is
+pending. STATUS.sync is 1 when every row
 allocated before the last fill or invalidate has retired (it is 1 after
 reset). STATUS.idle is 1 when no command is queued or running and no row is in
-flight. STATUS bits 15:8 show which planes are up.
+flight. A row retires when the host takes its last beat, so STATUS.idle stays
+0 while a beat waits on ``host_``. STATUS bits 15:8 show which planes are up.
 
 A write of 1 to KEY_COMMAND fills the key cache with FILL_KEY, the base
 address and the length. A write of 2 invalidates FILL_KEY. A write of 3
 rejects the pending miss, so every remaining row of that command completes
-with the error flag. ``cfg_irq`` is STATUS.miss AND IRQ_ENABLE[0], and it is low
+with the error flag. A write of 0, or of 3 while no miss is pending, does
+nothing. ``cfg_irq`` is STATUS.miss AND IRQ_ENABLE[0], and it is low
 while ``hresetn`` is asserted. The counters are cleared by ``core_rst_n``
 only.
 
@@ -298,7 +320,9 @@ length in 4 KB pages. Valid and least-recently-used bits are cleared by
 ``core_rst_n``.
 
 A command's key is looked up once, before its first row, and again before the
-next row after any fill or invalidate. A hit makes its way the most recently
+next row after any fill or invalidate. A command of an illegal row size makes
+no lookup, since translation fails its rows at once, so it never stalls on a
+miss and leaves the LRU bits unchanged. A hit makes its way the most recently
 used. A miss stalls translation until a fill of that key or a reject. A fill
 overwrites the way that already holds its key, else an invalid way, else the
 least recently used way, and makes the filled way the most recently used. An
@@ -388,9 +412,15 @@ cycle, the match wins. The generation of a tag advances by one at every
 allocation, so a second response to one request is dropped. Because the
 generation has four bits, this holds only while the network delivers every
 response within L of its request, which is the network's duty. The timer
-counts in units of 1,024 core cycles, so a timeout comes between L and L plus
+counts in units of 1,024 core cycles, so a read falls due between L and L plus
 one unit after allocation. A read times out on the L in force at its
-allocation.
+allocation. The tag table tests one tag a core cycle in turn, and takes no
+timeout while the commit-only beat of the one before waits for the plane's
+hold register, so reads of one plane that fall due together time out one
+after another. The n-th of them times out within n x 70 core cycles after
+they fell due, and 19 core cycles later for each data beat of the plane that
+the merge takes ahead of its commit-only beat (the grant bound of
+Torpoint-GRE specification, section 6.4).
 
 After a reset of either domain a plane stays down until its handshakes have
 ended and its quiet period has passed. The plane's unit count stands while the
@@ -406,8 +436,9 @@ issued after it.
 Frames that a plane cannot take are dropped whole in the partition before
 any rule applies. This happens to a frame whose first word arrives while the
 plane's response FIFO has no room for it or still owes the end of an earlier
-frame that lost a word, or while the plane is stopped after a core reset
-until its handshake has completed (section 10). The partition
+frame that lost a word, or while the plane is stopped after a core reset or
+after a port reset has ended, until its handshakes have completed
+(section 10). The partition
 keeps one owed drop flag for each plane and sends a single drop marker to the
 core side when the FIFO next takes a word between frames, so DROP_COUNT
 counts each spell in which one or more frame starts were lost once. The count
@@ -515,8 +546,11 @@ core_rst_n                    Commands, index ring, key cache valid and LRU bits
                               ``dma_rsp_ready`` and ``host_valid`` fall at once, so a DMA request or host
                               beat on offer is withdrawn, and a row can end on ``host_`` without its last
                               beat. The DMA drops its earlier returns. Each plane finishes the request
-                              frame it is sending, then stops, and drops response words until its
-                              handshake completes. Each plane then stays down for the quiet period of
+                              frame it is sending. Until its port side sees the reset, up to about one
+                              ``core_clk`` and two ``port_clk_N`` cycles after the assertion, it can
+                              also start the frame of a request already in its request FIFO, and
+                              finishes that frame too. It then stops, and drops response words until
+                              its handshake completes. Each plane then stays down for the quiet period of
                               section 7.3, at least L plus one unit with L at its reset value. AHB
                               accesses to core registers end with ERROR and change nothing until the
                               core domain is out of reset.

@@ -75,7 +75,9 @@ SRAM per way holds the 40-bit base (address bits 51:12) and the 24-bit length
 in pages. Valid and least-recently-used bits are flops, cleared by
 ``core_rst_n``, so no lookup depends on SRAM contents after power-up or scan.
 
-A command's key is looked up before its first row. Every fill or invalidate
+A command's key is looked up before its first row. A command of an illegal row
+size makes no lookup, because translation fails its rows at once, so it never
+stalls on a miss and leaves the LRU bits unchanged. Every fill or invalidate
 starts a new key-cache epoch, and translation then looks up the active
 command's key again before its next row. A running command therefore stops
 using a descriptor at the first row after firmware has replaced or removed it.
@@ -207,8 +209,12 @@ matched frame that ends before any payload is a wrong length.
 A tag whose header has not matched within the response lifetime L of its
 allocation times out. L is counted from the allocation to the header's arrival
 on ``mac_rx``, and so includes the time that the request waits in the request
-FIFO and in a paused MAC (``mac_tx_ready`` low). The timeout is taken in the
-cycle in which the timer reaches L. Its row is committed with the error flag by
+FIFO and in a paused MAC (``mac_tx_ready`` low). A sweep tests one tag a core
+cycle in turn, in three stages (read, deadline test, decision), and takes a
+timeout when the tag's deadline has passed and no commit-only beat of an
+earlier timeout waits for the hold register. Tags that fall due together
+therefore time out one after another (bound in Torpoint-GRE interface,
+section 7.3). Its row is committed with the error flag by
 a commit-only beat (``beat_write`` low) on the same path as data beats, the tag
 is freed at once and ``stat_timeout`` pulses. When a header match and the tag's
 timeout fall in one core cycle, the match wins.
@@ -335,9 +341,11 @@ between. ``host_valid`` alone passes one AND with the reset of its pin
 synchronizer (section 3.3), so that it falls as soon as ``core_rst_n`` is
 asserted. The error count takes its own copy of the fields.
 
-``host_ready`` is not registered, because the beat after an accepted one must
-be on the pins in the next cycle and the valid/ready rule of the host stream
-allows no ready latency. The output register is gated in groups of 32 bits, 32
+``host_ready`` is not registered, so that a beat waiting behind an accepted
+one is on the pins in the next cycle, since the valid/ready rule of the host
+stream allows no ready latency. The stream can still pause: after
+``host_ready`` has been low, one cycle without a beat can follow once the
+output register and its skid entries have emptied. The output register is gated in groups of 32 bits, 32
 clock gates for the data and one for the fields, so that each gated clock stays
 short at its pins. ``host_ready`` meets one AND-OR in front of each of these
 gates, whose other inputs come from registers, and reaches the output control
@@ -358,10 +366,11 @@ frame ended with error, wrong length or a gap       assembler            ERROR_C
 outstanding read when ``port_rst_n_N`` is asserted  commit-only beat     ERROR_COUNT
 ==================================================  ===================  =================================
 
-ERROR_COUNT counts rows when they retire. DROP_COUNT counts the response frames
+ERROR_COUNT counts a failed row when it retires, which is when the host takes
+its last beat. DROP_COUNT counts the response frames
 that the matching rules drop, and once for each spell the frame starts that a
 plane could not take while its response FIFO was full or while it was stopped
-after a core reset (Torpoint-GRE interface, section 7.3).
+after a core reset or a port reset (Torpoint-GRE interface, section 7.3).
 
 3 Clocks, resets and modes
 --------------------------
