@@ -13,24 +13,10 @@ source [file join [file dirname [info script]] eco_route.tcl]
 # ----------------------------------------------------------------------------
 # scan_en and scan_mode
 # ----------------------------------------------------------------------------
-# Both modes hold scan_en and scan_mode by case analysis, and a net under
-# case analysis carries no slew, so the round above leaves their trees as
-# they are. Sign-off found 115 clock-gate SE pins over the 320 ps slew limit
-# at SS on r37 (up to 421 ps), and on r44 six pins of scan_mode's tree (up
-# to 374 ps behind an INVx2). Two rounds with both free repair their slew;
-# hold stays as the round above left it.
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_routed_timing \
-    -rounds       2 \
-    -skip_hold \
-    -setup_margin $::env(ECO_SETUP_MARGIN) \
-    -design_args  $design_args \
-    -extract_args [list -ext_model_file $::env(ECO_RC_RULES)]
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -violators
-utl::report "Router markers after the scan_en round: [finish_route]"
+# Sign-off found 115 clock-gate SE pins over the 320 ps slew limit at SS on
+# r37 (up to 421 ps), and on r44 six pins of scan_mode's tree (up to 374 ps
+# behind an INVx2).
+source [file join [file dirname [info script]] eco_scan.tcl]
 
 # ----------------------------------------------------------------------------
 # Hold at the inputs

@@ -16,7 +16,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # ----------------------------------------------------------------------------
 # The flow clears the repair margins before routing, so the round takes
 # them under names of its own.
-export POST_DETAIL_ROUTE_TCL = $(GRE_ROOT)/tools/eco_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(GRE_ROOT)/tools/eco_port.tcl
 export ECO_SETUP_MARGIN      = $(SETUP_SLACK_MARGIN)
 export ECO_HOLD_MARGIN       = $(HOLD_SLACK_MARGIN)
 export ECO_RC_RULES          = $(RCX_RULES)
