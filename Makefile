@@ -58,7 +58,7 @@ PORT_RESULTS  = $(call flow_results,gre_port)
 PORT_PLACED   = $(BUILD)/gre_port/placed/gre_port.def
 PORT_ABSTRACT = $(BUILD)/gre_port/abstract
 
-$(eval $(call flow_inputs,gre_port,$(PORT_SDC),$(wildcard flow/gre_port/* flow/common/*) tools/layout.mk tools/eco_route.tcl))
+$(eval $(call flow_inputs,gre_port,$(PORT_SDC),$(wildcard flow/gre_port/* flow/common/*) tools/layout.mk tools/eco_port.tcl tools/eco_route.tcl tools/eco_scan.tcl))
 
 .PHONY: port-place port-def port-abstract port-check port-early port-clean
 
@@ -128,7 +128,7 @@ port-clean:
 # (gre_port.lef, gre_port_slow.lib, gre_port_fast.lib, gre_port_typical.lib).
 TOP_RESULTS = $(call flow_results,torpoint_gre)
 
-$(eval $(call flow_inputs,torpoint_gre,$(TOP_SDC),$(wildcard flow/torpoint_gre/* flow/common/*) tools/top_layout.mk tools/top_repair.tcl tools/eco_top.tcl tools/eco_route.tcl))
+$(eval $(call flow_inputs,torpoint_gre,$(TOP_SDC),$(wildcard flow/torpoint_gre/* flow/common/*) tools/top_layout.mk tools/top_repair.tcl tools/eco_top.tcl tools/eco_route.tcl tools/eco_scan.tcl))
 
 # Clock tree with the SRAMs on the register tree, repair on the built tree,
 # global and detailed routing, fill and the final report, then the final
