@@ -361,7 +361,14 @@ module gre_cfg
   // Status inputs come from units across the west region, so the read
   // multiplexer takes registered copies
   always_ff @(posedge clk) begin
-    planes_up_q    <= planes_up;
+    if (!rst_n) begin
+      planes_up_q <= '0;
+    end else begin
+      planes_up_q <= planes_up;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     engine_idle_q  <= engine_idle;
     sync_done_q    <= sync_done;
     miss_pending_q <= miss_pending;

@@ -280,9 +280,15 @@ module gre_dispatch
     end
   end
 
-  // Planes up for STATUS, registered again beside the configuration
+  // Planes up for STATUS, registered again beside the configuration. The
+  // copies on the way are reset, so that STATUS never shows a plane up from
+  // before a short reset.
   always_ff @(posedge clk) begin
-    planes_up <= plane_up;
+    if (!rst_n) begin
+      planes_up <= '0;
+    end else begin
+      planes_up <= plane_up;
+    end
   end
 
   // The plane mask and LIFETIME are copied here, in the centre column, on

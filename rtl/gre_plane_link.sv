@@ -115,19 +115,21 @@ module gre_plane_link
   // Static and status copies
   // ------------------------------------------------------------------
   // LIFETIME changes only by a register write, so a copy a cycle late is
-  // exact. It is reset with the dispatcher's copy in front of it. The
-  // status copies need no reset, because they follow outputs that the
-  // partition resets within a cycle.
+  // exact. It is reset with the dispatcher's copy in front of it, and the
+  // plane-up copy with the copies behind it, which STATUS reads. The event
+  // copies need no reset, because they follow outputs that the partition
+  // resets within a cycle and meet reset registers in the dispatcher.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_lifetime <= LIFETIME_RESET;
+      plane_up     <= 1'b0;
     end else begin
       req_lifetime <= lifetime;
+      plane_up     <= stat_up;
     end
   end
 
   always_ff @(posedge clk) begin
-    plane_up      <= stat_up;
     plane_timeout <= stat_timeout;
     plane_drop    <= stat_drop;
   end
