@@ -250,7 +250,9 @@ targets, and sign-off checks are those of the sign-off command.
        can still arrive, and it completes a new read with its data.
      - serious
      - None yet. LIFETIME must stay at or below its reset value where a core
-       reset can occur with reads outstanding. Keeping LIFETIME through a
+       reset can occur while a response to a read allocated with a larger
+       value can still arrive, even after a port reset has ended the read.
+       Keeping LIFETIME through a
        core reset, or resetting it only with ``hresetn``, would remove the
        hazard, and needs a change of the interface.
      - ``gre_messages.m`` variant ``core_quiet_short``, ``core_resets`` (case

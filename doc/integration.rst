@@ -219,10 +219,14 @@ The AHB-Lite fabric and the firmware must follow these rules.
   the MAC's pauses and the network's round trip. Until the lifetime after a
   core reset is settled (Torpoint-GRE specification, section 3.5), LIFETIME
   must stay at or below its reset value of 12 units where a core reset can
-  occur with reads outstanding. A read keeps the L of its allocation, and a
-  plane that stops stays down until every read that the stop ended is past
+  occur while a response can still arrive for a read allocated with a larger
+  value, that is within that value of the read's allocation, even when a port
+  reset has already ended the read. A read keeps the L of its allocation, and
+  a plane that stops stays down until every read that the stop ended is past
   that L plus one unit, so lowering LIFETIME never ends the wait for a
-  response already under way.
+  response already under way. A value written while a plane is stopped holds
+  that plane down for its own L plus one unit even if it is lowered again
+  before the plane comes up.
 * Firmware that changes a key's descriptor waits for STATUS.sync before it
   reuses or frees the memory that the old descriptor named.
 * A read handed to plane N waits for plane N, and rows retire in index order.

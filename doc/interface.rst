@@ -425,13 +425,16 @@ Torpoint-GRE specification, section 6.4).
 After a reset of either domain a plane stays down until its handshakes have
 ended and its quiet period has passed. The plane's unit count stands while the
 plane is stopped, so the quiet period counts only units in which the plane
-runs. It ends one unit after the latest of three deadlines: L from the stop,
-with L as written while the plane is stopped; the end of a quiet period that
-had not passed when the plane stopped, which after a core reset is L plus one
-unit with L at its reset value; and the deadline of every read that the stop
-ended, each on the L of its own allocation. The quiet period is therefore at
-least L plus one unit, and a response from before a reset never matches a read
-issued after it.
+runs. The plane comes up when the count has passed the latest of three
+deadlines: the count at the stop plus the largest L written while the plane
+is stopped; the deadline of a quiet period that had not passed when the plane
+stopped, which after a core reset is L at its reset value; and, for every read
+that the stop ended, the count at its allocation plus its own L plus one unit.
+A plain stop therefore keeps the plane down for L plus one unit of running,
+every response that can still arrive finds it down for at least L plus one
+unit after its read's allocation, and a response from before a reset never
+matches a read issued after it while LIFETIME is kept as Torpoint-GRE
+integration notes, section 4.4, require.
 
 Frames that a plane cannot take are dropped whole in the partition before
 any rule applies. This happens to a frame whose first word arrives while the

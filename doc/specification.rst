@@ -245,8 +245,9 @@ root feeds the two bank write registers of each reorder slice. A chain register 
 cycle later, the zero that its inputs then carry, so it reads zero whenever it
 holds no beat. The chain-end registers and the root are therefore a plain OR
 with no mask. Each 128-bit group and the field group of a chain register has
-its own clock gate, with its own copy of the clear flag beside it, and in
-reset the chain registers load in every cycle, which clears them. A beat
+its own clock gate, with its own copy of the clear flag beside it. The clear
+flag is set in reset, so from the second reset edge on the chain registers
+load at every edge. A beat
 granted just before a core reset can still enter a chain register at a reset
 edge, because the chain loads come from the grant pipeline as it stood before
 the reset. Every chain register takes its field group as zero while the reset
@@ -463,11 +464,13 @@ window differently, so its regions can leave reset one cycle apart. This is
 harmless, because no command is accepted before CONTROL.enable is written and
 no read is issued before the planes come up.
 
-A beat granted in the cycle in which a core reset is asserted still leaves its
-partition at the first reset edge, after the grant pipeline has been cleared.
-Only its data words leave, since the partition clears the beat's flags in that
-edge. The chain registers load in every reset cycle and clear it, and the bank
-write registers write nothing in reset, so the beat is lost without effect. The
+A beat granted just before a core reset can still be on its partition's bus
+at the first reset edge, and a chain register can take it there, because the
+chain loads come from the grant pipeline as it stood before the reset. Every
+chain register takes the field group as zero while the reset is asserted, so
+only the beat's words move on, and the chain-end registers flush them in the
+first cycles after reset (section 2.5). Without the write and commit fields
+no slot is written or committed, so the beat is lost without effect. The
 merge's own checks therefore hold only out of reset.
 
 Each crossing FIFO of a partition (requests to ``port_clk``, responses to
@@ -544,16 +547,17 @@ gives 57.3 ms. L is used in three places:
   ``stat_up`` low for a quiet period of at least L plus one unit (1,024 core
   cycles).
 
-The tag table's unit count stands while the plane is stopped. At a stop the
-table takes the latest of three deadlines: L from the stop, with L as written
-while the plane is stopped; the end of a quiet period that had not passed,
-which after a core reset is L at its reset value; and the deadline of every
-read that the sweep ends while flushing, each allocated on its own L. The
-quiet period ends one unit after the count has passed that deadline, so a
-stop during an earlier quiet period, or a lower LIFETIME, never shortens the
-wait for a response that is already under way. A deadline is dropped once
-the count has passed it, so no comparison spans more than half of the count's
-17-bit range.
+The tag table's unit count stands while the plane is stopped, and the plane
+comes up when the count has passed the latest of three deadlines: the count
+at the stop plus the largest L written while the plane is stopped; the
+deadline of a quiet period that had not passed, which after a core reset is L
+at its reset value; and the deadline plus one unit of every read that the
+sweep ends while flushing, each allocated on its own L. A plain stop keeps
+the plane down for L plus one unit of running, and a stop during an earlier
+quiet period, or a lower LIFETIME, never shortens the wait for a response
+that is already under way. A deadline is dropped once its quiet period has
+ended, within a few units of the count passing it, so no comparison spans
+more than half of the count's 17-bit range.
 
 The quiet period starts only when the handshakes have ended, which is after
 the transmit frame in progress. A request held by a paused MAC therefore
@@ -568,7 +572,8 @@ before the reset. LIFETIME is reset by ``core_rst_n`` to 12 units, so this holds
 only while firmware keeps LIFETIME at or below 12 units. Whether a larger value
 survives a core reset is not settled (Torpoint-GRE design review, R22). Until
 it is, LIFETIME must not be raised above its reset value where a core reset can
-occur with reads outstanding.
+occur while a response to a read allocated with the larger value can still
+arrive, whether or not a port reset has already ended the read.
 
 The 4-bit generation is a second guard. It advances at every allocation of a
 tag, so a second response to one request is dropped while its tag has been
