@@ -5,7 +5,13 @@
 const
   TAG_COUNT           : 2;
   GEN_COUNT           : 2;
-  LIFETIME            : 2;
+  -- LIFETIME takes two values. The reset value is 3 and not 2, so that a
+  -- read ended by a port reset can still be answered after a quiet period
+  -- of the lower value, once two more allocations of its tag have brought
+  -- its one-bit generation round. With 2 that answer is always ahead of the
+  -- new reads' answers in the response FIFO, and is dropped.
+  LIFETIME_LOW        : 1;
+  LIFETIME_RESET      : 3;
   ROW_COUNT           : 3;
   SLOT_COUNT          : 2;
   EPOCH_COUNT         : 2;
@@ -15,12 +21,15 @@ const
   CORE_RESETS         : 1;
   PORT_RESETS         : 1;
 
-  -- Protocol rules. Each is 1 as specified, and 0 brings back the failure
-  -- that it prevents. The quiet period is one unit longer than the lifetime
-  -- because a response that reached mac_rx just inside the lifetime can still
-  -- be in the response FIFO when a plain lifetime ends.
-  QUIET_PERIOD        : LIFETIME + 1;
-  CORE_RESET_QUIET    : QUIET_PERIOD;
+  -- Protocol rules. Each is as specified, and a change brings back the
+  -- failure that it prevents. The quiet period ends one unit after its
+  -- latest deadline because a response that reached mac_rx just inside its
+  -- lifetime can still be in the response FIFO at that deadline.
+  QUIET_MARGIN        : 1;
+  QUIET_ENFORCED      : 1;
+  CORE_RESET_QUIET    : LIFETIME_RESET + QUIET_MARGIN;
+  QUIET_KEEPS_EARLIER : 1;
+  QUIET_KEEPS_ENDED   : 1;
   DUPLICATES          : 0;
   TIMER_STOPS_AT_MATCH: 1;
   LIFETIME_FROM_ALLOC : 1;
@@ -29,8 +38,8 @@ const
 type
   TagId    : 0..TAG_COUNT-1;
   Gen      : 0..GEN_COUNT-1;
-  Age      : 0..LIFETIME;
-  Quiet    : 0..QUIET_PERIOD;
+  Units    : 0..LIFETIME_RESET;
+  Quiet    : 0..LIFETIME_RESET + QUIET_MARGIN;
   RowId    : 0..ROW_COUNT-1;
   RowCount : 0..ROW_COUNT;
   SlotId   : 0..SLOT_COUNT-1;
@@ -46,7 +55,7 @@ type
     tag    : TagId;
     gen    : Gen;
     source : ReadId;
-    age    : Age;
+    left   : Units;
   end;
 
   NetKind : enum { NET_REQUEST, NET_RESPONSE };
@@ -56,7 +65,7 @@ type
     tag    : TagId;
     gen    : Gen;
     source : ReadId;
-    age    : Age;
+    left   : Units;
   end;
 
   RxWord : enum { RX_HEADER, RX_DATA, RX_LAST };
@@ -90,7 +99,7 @@ type
     gen    : Gen;
     slot   : SlotId;
     source : ReadId;
-    timer  : Age;
+    left   : Units;
   end;
 
   SlotState : enum { SLOT_FREE, SLOT_PENDING, SLOT_VALID };
@@ -113,6 +122,7 @@ var
   epoch         : Epoch;
   asm_state     : AsmState;
   asm_tag       : TagId;
+  lifetime      : Units;
   quiet         : Quiet;
 
   -- crossing FIFOs
@@ -167,7 +177,7 @@ begin
       net[i].tag := request.tag;
       net[i].gen := request.gen;
       net[i].source := request.source;
-      net[i].age := request.age;
+      net[i].left := request.left;
       placed := true;
     endif;
   endfor;
@@ -232,6 +242,14 @@ begin
   rsp_count := 0;
 end;
 
+-- Latest deadline of the quiet period
+procedure hold_quiet(units: Units);
+begin
+  if quiet < units + QUIET_MARGIN then
+    quiet := units + QUIET_MARGIN;
+  endif;
+end;
+
 -- ============================================================================
 -- Commit and tag release
 -- ============================================================================
@@ -252,7 +270,7 @@ begin
   tags[t].state := TAG_FREE;
   undefine tags[t].slot;
   undefine tags[t].source;
-  undefine tags[t].timer;
+  undefine tags[t].left;
 end;
 
 procedure reset_core();
@@ -410,6 +428,7 @@ startstate "power on"
 begin
   reset_core();
   epoch := 0;
+  lifetime := LIFETIME_RESET;
   quiet := 0;
   clear_fifos();
   hs_active := false;
@@ -436,7 +455,7 @@ end;
 
 ruleset t: TagId do
   rule "dispatch row"
-    !core_seen & quiet = 0 & next_row < ROW_COUNT
+    !core_seen & (quiet = 0 | QUIET_ENFORCED = 0) & next_row < ROW_COUNT
     & slots[next_row % SLOT_COUNT].state = SLOT_FREE
     & tags[t].state = TAG_FREE & req_count < REQ_DEPTH
   ==>
@@ -452,13 +471,13 @@ ruleset t: TagId do
     tags[t].gen := (tags[t].gen + 1) % GEN_COUNT;
     tags[t].slot := slot;
     tags[t].source := slots[slot].owner;
-    tags[t].timer := 0;
+    tags[t].left := lifetime;
 
     undefine req_fifo[req_count];
     req_fifo[req_count].tag := t;
     req_fifo[req_count].gen := tags[t].gen;
     req_fifo[req_count].source := slots[slot].owner;
-    req_fifo[req_count].age := 0;
+    req_fifo[req_count].left := lifetime;
     req_count := req_count + 1;
 
     next_row := next_row + 1;
@@ -467,7 +486,7 @@ ruleset t: TagId do
   rule "tag timeout"
     (tags[t].state = TAG_WAIT
      | (TIMER_STOPS_AT_MATCH = 0 & tags[t].state = TAG_MATCHED))
-    & tags[t].timer = LIFETIME
+    & tags[t].left = 0
     -- a header match in the same cycle wins
     & !(!core_seen & asm_state = ASM_IDLE & rsp_count > 0
         & rsp_fifo[0].kind = RSP_HEADER & rsp_fifo[0].tag = t
@@ -510,7 +529,8 @@ begin
   core_resets := core_resets - 1;
   reset_core();
   epoch := epoch + 1;
-  quiet := 0;
+  lifetime := LIFETIME_RESET;
+  quiet := CORE_RESET_QUIET;
   hs_active := true;
   core_seen := true;
   core_cause := true;
@@ -527,9 +547,9 @@ ruleset sent: boolean do
     if mac_held then
       if sent & !net_full() then
         if LIFETIME_FROM_ALLOC = 0 then
-          held.age := 0;
+          held.left := lifetime;
         endif;
-        if held.age < LIFETIME then
+        if held.left > 0 then
           net_put(NET_REQUEST, held);
         endif;
       endif;
@@ -560,8 +580,17 @@ rule "core side sees reset"
 begin
   core_seen := true;
   if port_cause then
+    if QUIET_KEEPS_EARLIER = 1 then
+      hold_quiet(lifetime);
+    else
+      quiet := lifetime + QUIET_MARGIN;
+    endif;
+
     for t: TagId do
       if tags[t].state != TAG_FREE then
+        if QUIET_KEEPS_ENDED = 1 then
+          hold_quiet(tags[t].left);
+        endif;
         commit(tags[t].slot, true);
         free_tag(t);
       endif;
@@ -580,11 +609,6 @@ begin
   core_seen := false;
   port_seen := false;
   port_cause := false;
-  if core_cause then
-    quiet := CORE_RESET_QUIET;
-  else
-    quiet := QUIET_PERIOD;
-  endif;
   core_cause := false;
 end;
 
@@ -606,11 +630,11 @@ rule "MAC takes request"
 ==>
 begin
   if LIFETIME_FROM_ALLOC = 0 then
-    held.age := 0;
+    held.left := lifetime;
   endif;
 
   -- the network answers only within the lifetime
-  if held.age < LIFETIME then
+  if held.left > 0 then
     net_put(NET_REQUEST, held);
   endif;
   mac_held := false;
@@ -634,7 +658,7 @@ ruleset i: NetIndex do
     copy.tag := net[i].tag;
     copy.gen := net[i].gen;
     copy.source := net[i].source;
-    copy.age := net[i].age;
+    copy.left := net[i].left;
     net_put(NET_RESPONSE, copy);
   end;
 
@@ -696,6 +720,25 @@ ruleset truncated: boolean do
 end;
 
 -- ============================================================================
+-- Firmware
+-- ============================================================================
+
+-- A plane that is stopped keeps the longest lifetime written meanwhile
+rule "firmware writes LIFETIME"
+  true
+==>
+begin
+  if lifetime = LIFETIME_RESET then
+    lifetime := LIFETIME_LOW;
+  else
+    lifetime := LIFETIME_RESET;
+  endif;
+  if core_seen then
+    hold_quiet(lifetime);
+  endif;
+end;
+
+-- ============================================================================
 -- Time
 -- ============================================================================
 
@@ -705,41 +748,42 @@ rule "time passes"
   !(exists t: TagId do
       (tags[t].state = TAG_WAIT
        | (TIMER_STOPS_AT_MATCH = 0 & tags[t].state = TAG_MATCHED))
-      & tags[t].timer = LIFETIME
+      & tags[t].left = 0
     endexists)
   & !(rx_busy() & rx_spanned)
 ==>
 begin
+  -- a matched read keeps its deadline, which a port reset may still need
   for t: TagId do
-    if tags[t].state = TAG_WAIT
-       | (TIMER_STOPS_AT_MATCH = 0 & tags[t].state = TAG_MATCHED) then
-      tags[t].timer := tags[t].timer + 1;
+    if tags[t].state != TAG_FREE & tags[t].left > 0 then
+      tags[t].left := tags[t].left - 1;
     endif;
   endfor;
 
   if LIFETIME_FROM_ALLOC = 1 then
     for k := 0 to REQ_DEPTH-1 do
-      if k < req_count & req_fifo[k].age < LIFETIME then
-        req_fifo[k].age := req_fifo[k].age + 1;
+      if k < req_count & req_fifo[k].left > 0 then
+        req_fifo[k].left := req_fifo[k].left - 1;
       endif;
     endfor;
-    if mac_held & held.age < LIFETIME then
-      held.age := held.age + 1;
+    if mac_held & held.left > 0 then
+      held.left := held.left - 1;
     endif;
   endif;
 
-  -- nothing reaches mac_rx later than the lifetime after its request
+  -- nothing reaches mac_rx later than its own lifetime after allocation
   for i: NetIndex do
     if !isundefined(net[i].kind) then
-      if net[i].age + 1 >= LIFETIME then
+      if net[i].left <= 1 then
         undefine net[i];
       else
-        net[i].age := net[i].age + 1;
+        net[i].left := net[i].left - 1;
       endif;
     endif;
   endfor;
 
-  if !hs_active & quiet > 0 then
+  -- the unit count stands while the core side is stopped
+  if !core_seen & quiet > 0 then
     quiet := quiet - 1;
   endif;
 
