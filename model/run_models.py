@@ -16,9 +16,13 @@ TIME_LIMIT = 300
 
 # name, model, constant changes, expected failure text
 VARIANTS = [
-    ("quiet_zero",        "gre_messages", {"QUIET_PERIOD": "0"},
+    ("quiet_zero",        "gre_messages", {"QUIET_ENFORCED": "0"},
      "committed data from another read"),
-    ("quiet_lifetime",    "gre_messages", {"QUIET_PERIOD": "LIFETIME"},
+    ("quiet_lifetime",    "gre_messages", {"QUIET_MARGIN": "0"},
+     "committed data from another read"),
+    ("quiet_restarts",    "gre_messages", {"QUIET_KEEPS_EARLIER": "0"},
+     "committed data from another read"),
+    ("quiet_ends_early",  "gre_messages", {"QUIET_KEEPS_ENDED": "0"},
      "committed data from another read"),
     ("timer_runs_on",     "gre_messages", {"TIMER_STOPS_AT_MATCH": "0"},
      "frame goes on for a released tag"),
