@@ -16,8 +16,17 @@ The message model (``model/gre_messages.m``) holds one plane, its tags and
 generations, the two crossing FIFOs with their reset handshake, the receive
 parser and the assembler, and a network that delays, reorders and drops
 requests and responses. Rows of a command are dispatched to the plane in
-index order and retired in index order. Time is a bounded counter: a tick
-ages every tag timer, every request and every message in the network.
+index order and retired in index order. Firmware writes the LIFETIME register
+at any time, and a core reset restores its reset value. Each read keeps the
+lifetime in force at its allocation, and a time unit counts down the time left
+to every read's deadline, in its tag, in the request FIFO, in the MAC and in
+the network. A read times out on its own lifetime, and the network delivers
+nothing for it after that. The quiet period counts only units in which the
+core side of the plane runs. When the plane stops, the quiet period is raised
+to one unit after the latest of three deadlines: the lifetime from the stop
+(the largest value written while the plane is stopped), the end of a quiet
+period that has not passed, and the deadline of every read that the stop
+ends. A core reset sets it to the reset value plus one unit.
 
 The pipeline model (``model/gre_pipeline.m``) is cycle by cycle. It holds two
 partitions with the two merge latencies of the west chain, each with a hold
@@ -40,8 +49,8 @@ Planes or partitions        1 plane                            2 partitions (mer
 Tags                        2, generation of 1 bit             one row in flight per partition
 Rows                        3 a command, one slot each         1 or 2 slots, without limit
 Reorder slots               2                                  4
-Lifetime L                  2 time units                       not modelled
-Quiet period                L + 1 time units                   not modelled
+Lifetime L                  1 or 3 time units, reset value 3   not modelled
+Quiet period                latest deadline + 1, at most 4     not modelled
 Request FIFO                2 requests                         not modelled
 Response FIFO               2 words                            urgency is a free input
 Network                     3 messages at once                 not modelled
@@ -85,30 +94,34 @@ Deadlock is also checked in the sense of a state with no enabled rule.
 4 Results
 ---------
 
-The results of ``make model`` on four threads are listed in the following
-table. Both models pass.
+The results of ``make model`` on four threads at commit 706dd1d are listed
+in the following table. Both models pass, and the whole run took 108 s.
 
 ==========================  ===========  ==============  =========  ========
 Model                       States       Rules fired     Time       Result
 ==========================  ===========  ==============  =========  ========
-``gre_messages``            342,399      1,935,367       13 s       pass
-``gre_pipeline``            953,664      4,216,960       115 s      pass
+``gre_messages``            1,364,507    9,250,045       32 s       pass
+``gre_pipeline``            953,664      4,216,960       69 s       pass
 ==========================  ===========  ==============  =========  ========
 
-The pipeline model spends about 45 s exploring its states and the rest proving
-the liveness properties. The times are those of a machine shared with other
-jobs. With eight reorder slots it was still growing past
-5.2 million states after 280 s, so it is checked with four. Four slots still
-cover both banks, the wrap of the ring, two rows of two slots in flight and a
-failed row between them.
+The message model grew from 342,399 states (13 s) when LIFETIME became a
+register. Each model spends a quarter to a third of its time exploring its
+states and the rest proving the liveness properties. The times are those of a
+machine shared with other jobs. With eight reorder slots the pipeline model
+was still growing past 5.2 million states after 280 s, so it is checked with
+four. Four slots still cover both banks, the wrap of the ring, two rows of two
+slots in flight and a failed row between them.
 
 The liveness properties were seen to fail once, by hand, with an arbiter that
 never grants partition 1 (409,260 states, 145 s). They are not among the
 variants below because of that run time.
 
 The variants of ``make model-variants`` are listed in the following table.
-Each is the model with one constant changed, and each gives its
-counterexample in under 25 s. Section 7 gives each trace as a testbench case.
+Each is the model with one constant changed. At commit 706dd1d every variant
+gave its counterexample, the run took 113 s, and the slowest variant was
+duplicate_response (6.9 million states, 46 s). The threads race for the
+first counterexample, so these counts differ from run to run. Section 7 gives
+each trace as a testbench case.
 
 ======================  ==========================  ====================================  ==========================================
 Variant                 Change                      Failure found                         Case
@@ -117,6 +130,12 @@ quiet_zero              no quiet period             committed data from another 
 quiet_lifetime          quiet period of L           committed data from another read      ``quiet_edge_response``
 core_quiet_short        quiet after a core reset    committed data from another read      ``core_reset_programmed_lifetime``
                         shorter than L
+quiet_restarts          a stop replaces an          committed data from another read      ``port_reset_in_core_quiet``
+                        unfinished quiet period
+                        with the present L
+quiet_ends_early        a stop ignores the          committed data from another read      ``lifetime_lowered_port_reset``
+                        deadlines of the reads
+                        that it ends
 timer_runs_on           timer runs after a match    frame goes on for a released tag      ``match_near_timeout``
 lifetime_from_mac       network lifetime counted    committed data from another read      ``paused_mac_timeout``
                         from mac_tx, not from
@@ -125,10 +144,18 @@ parser_no_resync        parser not resynchronized   payload or frame end without
                         by a core reset
 duplicate_response      network answers a request   committed data from another read      ``duplicate_response``
                         twice
-no_grant_mask           no round-trip mask          grant without a waiting beat          ``grant_round_trip``
+no_grant_mask           no round-trip mask          granted partition has a waiting beat  ``grant_round_trip``
 no_arrival_booking      no booking of SRAM cycles   merge inputs not one-hot              ``mixed_latency_grants``
 read_on_steal           read not skipped on steal   bank read and written in one cycle    ``steal_in_head_bank``
 ======================  ==========================  ====================================  ==========================================
+
+The quiet period of a stop ends one unit after the latest of three deadlines
+(Torpoint-GRE specification, section 3.5). quiet_restarts and
+quiet_ends_early show that the end of an unfinished quiet period and the
+deadlines of the ended reads are both needed. The first deadline, the lifetime
+from the stop, is not needed in the model. With that term removed, and
+writes while the plane is stopped ignored, the message model still passes
+(1,478,502 states in 36 s, run by hand on the model of commit 706dd1d).
 
 5 What the models leave out
 ---------------------------
@@ -145,6 +172,18 @@ path from ``mac_rx`` to the assembler is taken to take less than one time unit
 FIFO never overflows, since the rates of the specification keep it from doing
 so. Only one reset of each domain happens in a run. The AHB-Lite domain, the
 key cache, the index fetch and the counters are not modelled.
+
+LIFETIME takes only two values and never one above its reset value, which the
+integration notes forbid where a core reset can occur with reads outstanding.
+A read is allocated on a unit boundary. In the engine a read is allocated within a unit and its
+deadline is the unit count at allocation plus L, so the unit that the quiet
+period adds after the deadline of an ended read can be as short as four core
+cycles and the handshakes after its true end. A response that reaches
+``mac_rx`` then can still be in the response FIFO when the plane comes up.
+It does not match, because after a port reset the tag's generation needs 16
+more allocations to come round, far more than that latency allows, and a core
+reset sets its own quiet period. The model leaves this to the generation
+width.
 
 The pipeline model has two partitions, one of each merge latency. The second
 partition with the same latency as partition 0, the east chain and the root
@@ -356,6 +395,42 @@ Expected: the store writes slot 2 in that cycle, the retirement read of slot 0
 moves to bank 0's next read cycle (two cycles later), and the host stream
 carries slot 0 intact. The case is run with ``beat_urgent`` held high on every
 partition while the head row's commit lands.
+
+7.11 port_reset_in_core_quiet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. LIFETIME is at its reset value of 12 units. Row A is dispatched on plane
+   0 with tag 0, generation 1.
+2. ``core_rst_n`` is asserted while A's request waits on ``mac0_tx``. The
+   MAC then takes the frame. Firmware writes LIFETIME to 1 unit after the
+   core reset.
+3. The handshake completes, and ``port_rst_n_0`` is asserted at once, with
+   no read outstanding.
+4. The network answers A within 12 units of its allocation, but after 2
+   units of the port reset's quiet period have passed.
+5. The first row after ``stat_up`` rises gets tag 0, generation 1.
+
+Expected: plane 0 stays down until the core reset's quiet period of 13 units
+has passed, A's response is dropped and counted, and the new row completes
+from its own response. If the port reset restarts the quiet period at the
+present L plus one unit, the new row retires good with A's data.
+
+7.12 lifetime_lowered_port_reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. LIFETIME is at its reset value of 12 units. Row A is dispatched on plane
+   0 with tag 0 and generation g, and its request leaves on ``mac0_tx``.
+2. Firmware writes LIFETIME to 1 unit. ``port_rst_n_0`` is then asserted,
+   and A completes with the error flag.
+3. After 2 units of quiet period, rows of one read each are dispatched on
+   plane 0, each ending by its own response or a timeout, until tag 0 holds
+   generation g again (16 allocations, two in the model).
+4. The network answers A within 12 units of its allocation.
+
+Expected: plane 0 stays down until A is past its own lifetime of 12 units and
+one unit more, so A's response is dropped before tag 0 comes round. If the
+stop ignores the deadlines of the reads that it ends, the row that holds tag
+0 and generation g retires good with A's data.
 
 8 Reference model
 -----------------

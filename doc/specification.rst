@@ -1177,35 +1177,39 @@ The read protocol is checked by two Murphi models before its RTL is written.
 The message model holds one plane with two tags, a one-bit generation, both
 crossing FIFOs with their reset handshake, the parser, the assembler, and a
 network that delays, reorders, drops and repeats messages, with one reset of
-each domain at any time. The pipeline model runs cycle by cycle with two
-partitions of the two merge latencies, the arbiter with its mask and booking,
-the OR merge, the bank schedule with stealing, the commits, the one-hot head
-and the skid buffer, with every input free in every cycle. Their results are
-listed in the following table.
+each domain at any time. LIFETIME takes two values (1 and 3 units, 3 at
+reset) and is written at any time, and each read keeps the lifetime of its
+allocation. The pipeline model runs cycle by cycle with two partitions of the
+two merge latencies, the arbiter with its mask and booking, the OR merge, the
+bank schedule with stealing, the commits, the one-hot head and the skid
+buffer, with every input free in every cycle. Their results are listed in
+the following table, from ``make model`` on four threads at commit 706dd1d.
 
 ==================  ===========  =========  ======
 Model               States       Time       Result
 ==================  ===========  =========  ======
-gre_messages        342,399      10 s       pass
-gre_pipeline        953,664      200 s      pass
+gre_messages        1,364,507    32 s       pass
+gre_pipeline        953,664      69 s       pass
 ==================  ===========  =========  ======
 
 The message model leaves out the choice between planes, multi-beat rows, the
 byte-count check, a damaged header that matches, overflow of the response
-FIFO (excluded by section 6.5), and more than one reset of each domain. The
-pipeline model leaves out the second partition of each latency, the east
-chain, rows in flight after the first in one partition, and rows of more than
-two slots. The full list is in Torpoint-GRE protocol models, section 5.
+FIFO (excluded by section 6.5), more than one reset of each domain, a
+LIFETIME above its reset value, and allocation within a unit. The pipeline
+model leaves out the second partition of each latency, the east chain, rows in
+flight after the first in one partition, and rows of more than two slots.
+The full list is in Torpoint-GRE protocol models, section 5.
 
 The models needed decisions that the plan did not settle, and this
 specification adopts them. They are the lifetime counted from the tag's
-allocation to the header on ``mac_rx`` (section 3.5), the quiet period of L
-plus one unit (section 3.5), the parser's drop to the frame's last word when
-the port side sees a core reset (section 3.3), the arbiter's timing, mask and
-booking of SRAM cycles (section 2.5), the commit timing and the skid buffer
-(section 2.6), and the slot count of an illegal row size (section 2.3). Two
-points stay open: the lifetime in force after a core reset when firmware has
-raised LIFETIME, and the network's duplicate responses (section 3.5).
+allocation to the header on ``mac_rx`` (section 3.5), the quiet period of one
+unit after the latest of its three deadlines (section 3.5), the parser's drop
+to the frame's last word when the port side sees a core reset (section 3.3),
+the arbiter's timing, mask and booking of SRAM cycles (section 2.5), the
+commit timing and the skid buffer (section 2.6), and the slot count of an
+illegal row size (section 2.3). Two points stay open: the lifetime in force
+after a core reset when firmware has raised LIFETIME, and the network's
+duplicate responses (section 3.5).
 
 Each rule that the models rely on was switched off in turn, and each such
 variant gave a counterexample. Each counterexample is a testbench case, listed
@@ -1217,6 +1221,8 @@ Case                                Model variant           Run
 quiet_after_core_reset              quiet_zero              core_resets
 quiet_edge_response                 quiet_lifetime          core_resets
 core_reset_programmed_lifetime      core_quiet_short        core_resets
+port_reset_in_core_quiet            quiet_restarts          resets
+lifetime_lowered_port_reset         quiet_ends_early        resets
 match_near_timeout                  timer_runs_on           faults
 paused_mac_timeout                  lifetime_from_mac       faults
 core_reset_mid_frame                parser_no_resync        core_resets
