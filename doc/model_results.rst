@@ -155,7 +155,10 @@ quiet_ends_early show that the end of an unfinished quiet period and the
 deadlines of the ended reads are both needed. The first deadline, the lifetime
 from the stop, is not needed in the model. With that term removed, and
 writes while the plane is stopped ignored, the message model still passes
-(1,478,502 states in 36 s, run by hand on the model of commit 706dd1d).
+(1,478,502 states in 36 s, run by hand on the model of commit 706dd1d), and
+so does the model with two resets of each domain (5,033,620 states, 135 s).
+Every read from before a stop is covered by a core reset's quiet period or by
+its own deadline.
 
 5 What the models leave out
 ---------------------------
@@ -170,20 +173,25 @@ is not modelled, since its outcome is the same as a failed header check. The
 path from ``mac_rx`` to the assembler is taken to take less than one time unit
 (a frame and the response FIFO drain before a second tick), and the response
 FIFO never overflows, since the rates of the specification keep it from doing
-so. Only one reset of each domain happens in a run. The AHB-Lite domain, the
-key cache, the index fetch and the counters are not modelled.
+so. Only one reset of each domain happens in a run. With two port resets the
+duplicate_response variant took 213 s, and its time varies fivefold from run
+to run, so it could pass the five-minute limit. Run by hand at commit 706dd1d,
+the model with two resets of each domain passes with 4,639,657 states in
+123 s, and with two port resets alone with 2,751,247 states in 73 s. The
+AHB-Lite domain, the key cache, the index fetch and the counters are not
+modelled.
 
 LIFETIME takes only two values and never one above its reset value, which the
 integration notes forbid where a core reset can occur with reads outstanding.
-A read is allocated on a unit boundary. In the engine a read is allocated within a unit and its
-deadline is the unit count at allocation plus L, so the unit that the quiet
-period adds after the deadline of an ended read can be as short as four core
-cycles and the handshakes after its true end. A response that reaches
-``mac_rx`` then can still be in the response FIFO when the plane comes up.
-It does not match, because after a port reset the tag's generation needs 16
-more allocations to come round, far more than that latency allows, and a core
-reset sets its own quiet period. The model leaves this to the generation
-width.
+A read is allocated on a unit boundary. In the engine a read is allocated
+within a unit and its deadline is the unit count at allocation plus L, so the
+unit that the quiet period adds after the deadline of an ended read can be as
+short as four core cycles and the handshakes after its true end. A response
+that reaches ``mac_rx`` then can still be in the response FIFO when the plane
+comes up. It does not match, because after a port reset the tag's generation
+needs 16 more allocations to come round, far more than that latency allows,
+and a core reset sets its own quiet period. The model leaves this to the
+generation width.
 
 The pipeline model has two partitions, one of each merge latency. The second
 partition with the same latency as partition 0, the east chain and the root
