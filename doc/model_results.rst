@@ -117,11 +117,12 @@ never grants partition 1 (409,260 states, 145 s). They are not among the
 variants below because of that run time.
 
 The variants of ``make model-variants`` are listed in the following table.
-Each is the model with one constant changed. At commit 706dd1d every variant
-gave its counterexample, the run took 113 s, and the slowest variant was
-duplicate_response (6.9 million states, 46 s). The threads race for the
-first counterexample, so these counts differ from run to run. Section 7 gives
-each trace as a testbench case.
+Each is the model with one constant changed. On the models of commit 706dd1d
+every variant gave its counterexample in each of two runs, which took 113 s
+and 175 s. The slowest variant was duplicate_response, with 6.9 and 15.7
+million states in 46 s and 110 s. The threads race for the first
+counterexample, so these counts differ from run to run. Section 7 gives each
+trace as a testbench case.
 
 ======================  ==========================  ====================================  ==========================================
 Variant                 Change                      Failure found                         Case
