@@ -136,7 +136,6 @@ var
   core_seen     : boolean;
   port_seen     : boolean;
   port_cause    : boolean;
-  core_cause    : boolean;
   core_resets   : 0..CORE_RESETS;
   port_resets   : 0..PORT_RESETS;
 
@@ -435,7 +434,6 @@ begin
   core_seen := false;
   port_seen := false;
   port_cause := false;
-  core_cause := false;
   core_resets := CORE_RESETS;
   port_resets := PORT_RESETS;
   mac_held := false;
@@ -533,7 +531,6 @@ begin
   quiet := CORE_RESET_QUIET;
   hs_active := true;
   core_seen := true;
-  core_cause := true;
 end;
 
 ruleset sent: boolean do
@@ -609,7 +606,6 @@ begin
   core_seen := false;
   port_seen := false;
   port_cause := false;
-  core_cause := false;
 end;
 
 -- ============================================================================
