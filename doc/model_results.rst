@@ -94,14 +94,14 @@ Deadlock is also checked in the sense of a state with no enabled rule.
 4 Results
 ---------
 
-The results of ``make model`` on four threads at commit 706dd1d are listed
-in the following table. Both models pass, and the whole run took 108 s.
+The results of ``make model`` on four threads at commit bd8918b are listed
+in the following table. Both models pass, and the whole run took 111 s.
 
 ==========================  ===========  ==============  =========  ========
 Model                       States       Rules fired     Time       Result
 ==========================  ===========  ==============  =========  ========
-``gre_messages``            1,364,507    9,250,045       32 s       pass
-``gre_pipeline``            953,664      4,216,960       69 s       pass
+``gre_messages``            1,352,027    9,167,201       34 s       pass
+``gre_pipeline``            953,664      4,216,960       70 s       pass
 ==========================  ===========  ==============  =========  ========
 
 The message model grew from 342,399 states (13 s) when LIFETIME became a
@@ -117,12 +117,12 @@ never grants partition 1 (409,260 states, 145 s). They are not among the
 variants below because of that run time.
 
 The variants of ``make model-variants`` are listed in the following table.
-Each is the model with one constant changed. On the models of commit 706dd1d
-every variant gave its counterexample in each of two runs, which took 113 s
-and 175 s. The slowest variant was duplicate_response, with 6.9 and 15.7
-million states in 46 s and 110 s. The threads race for the first
-counterexample, so these counts differ from run to run. Section 7 gives each
-trace as a testbench case.
+Each is the model with one constant changed. At commit bd8918b every variant
+gave its counterexample, and the run took 116 s. The slowest variant was
+duplicate_response (7.6 million states, 54 s). The threads race for the first
+counterexample, so these counts differ from run to run, and two earlier runs
+of the same rules took 46 s and 110 s for duplicate_response. Section 7 gives
+each trace as a testbench case.
 
 ======================  ==========================  ====================================  ==========================================
 Variant                 Change                      Failure found                         Case

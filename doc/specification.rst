@@ -1183,13 +1183,13 @@ allocation. The pipeline model runs cycle by cycle with two partitions of the
 two merge latencies, the arbiter with its mask and booking, the OR merge, the
 bank schedule with stealing, the commits, the one-hot head and the skid
 buffer, with every input free in every cycle. Their results are listed in
-the following table, from ``make model`` on four threads at commit 706dd1d.
+the following table, from ``make model`` on four threads at commit bd8918b.
 
 ==================  ===========  =========  ======
 Model               States       Time       Result
 ==================  ===========  =========  ======
-gre_messages        1,364,507    32 s       pass
-gre_pipeline        953,664      69 s       pass
+gre_messages        1,352,027    34 s       pass
+gre_pipeline        953,664      70 s       pass
 ==================  ===========  =========  ======
 
 The message model leaves out the choice between planes, multi-beat rows, the
