@@ -183,16 +183,11 @@ AHB-Lite domain, the key cache, the index fetch and the counters are not
 modelled.
 
 LIFETIME takes only two values and never one above its reset value, which the
-integration notes forbid where a core reset can occur with reads outstanding.
-A read is allocated on a unit boundary. In the engine a read is allocated
-within a unit and its deadline is the unit count at allocation plus L, so the
-unit that the quiet period adds after the deadline of an ended read can be as
-short as four core cycles and the handshakes after its true end. A response
-that reaches ``mac_rx`` then can still be in the response FIFO when the plane
-comes up. It does not match, because after a port reset the tag's generation
-needs 16 more allocations to come round, far more than that latency allows,
-and a core reset sets its own quiet period. The model leaves this to the
-generation width.
+integration notes forbid where a core reset can occur while a response to a
+read allocated with a larger value can still arrive. A read is allocated on a
+unit boundary. In the engine a read is allocated within a unit, and the tag
+table takes an ended read's deadline one unit late for that reason, which the
+model does not need.
 
 The pipeline model has two partitions, one of each merge latency. The second
 partition with the same latency as partition 0, the east chain and the root
