@@ -136,6 +136,7 @@ package gre_tb_pkg;
   // Observed and predicted counts since the last core reset
   int unsigned rows_retired;
   int unsigned rows_failed;
+  int unsigned slots_retired;
   int unsigned beats_retired;
   real         payload_bytes;
   real         payload_by_size[int];
@@ -247,6 +248,14 @@ package gre_tb_pkg;
 
   function automatic int row_beats(int bytes);
     return (bytes + 127) / 128;
+  endfunction
+
+  // Reorder slots that a row takes, illegal sizes included
+  function automatic int row_slots(int bytes);
+    if (bytes == 0) begin
+      return 1;
+    end
+    return (bytes > 512) ? 4 : row_beats(bytes);
   endfunction
 
   function automatic logic [127:0] response_header(int tag, int generation, int bytes);
@@ -375,6 +384,7 @@ package gre_tb_pkg;
     live_commands.delete();
     rows_retired      = 0;
     rows_failed       = 0;
+    slots_retired     = 0;
     expected_timeouts = 0;
     expected_drops    = 0;
     timeout_candidates.delete();

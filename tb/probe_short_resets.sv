@@ -6,7 +6,8 @@
 
 // Kept out of the bench's file list, because it reaches inside the design. Compiled with the
 // bench, it checks that every pulse of the short_resets run falls in the cycle in which
-// beat_grant of its plane is high, and counts the edges at which the merge sees its reset.
+// beat_grant of its plane is high, or in the next cycle, in which the partition drives the beat
+// with its write and commit, and counts the edges at which the merge sees its reset.
 module probe_short_resets;
 
   int      merge_edges;
@@ -20,7 +21,12 @@ module probe_short_resets;
     if (plane >= 0) begin
       pulses++;
       fall_ns = $realtime;
-      if (tb.dut.beat_grant !== 8'(1 << plane)) begin
+      if (tb.short_after_grant) begin
+        if (tb.dut.beat_write[plane] !== 1'b1 || tb.dut.beat_commit[plane] !== 1'b1) begin
+          $error("short reset %0d at %0.3f ns: plane %0d drives beat_write %b and beat_commit %b, expected both high",
+                 pulses, $realtime, plane, tb.dut.beat_write[plane], tb.dut.beat_commit[plane]);
+        end
+      end else if (tb.dut.beat_grant !== 8'(1 << plane)) begin
         $error("short reset %0d at %0.3f ns: beat_grant is %b, expected plane %0d alone", pulses, $realtime,
                tb.dut.beat_grant, plane);
       end
@@ -35,8 +41,8 @@ module probe_short_resets;
         merge_edges++;
       end else begin
         counting = 0;
-        $display("PROBE short reset %0d at %0.3f ns: beat_grant of plane %0d high, merge reset low at %0d edges",
-                 pulses, fall_ns, plane, merge_edges);
+        $display("PROBE short reset %0d at %0.3f ns: plane %0d %s, merge reset low at %0d edges",
+                 pulses, fall_ns, plane, tb.short_after_grant ? "drives its beat" : "granted", merge_edges);
         if (merge_edges != tb.short_reset_edges) begin
           $error("short reset %0d: merge reset low at %0d edges, expected %0d", pulses, merge_edges,
                  tb.short_reset_edges);

@@ -2003,8 +2003,10 @@ module tb;
   // A pulse between two core edges holds the synchronized core resets low for two edges only. Each
   // pulse below falls in the cycle in which beat_grant is high for plane 0, 1, 6 or 7, whose beats
   // pass the pair-boundary register, so the granted beat leaves its partition at the first reset
-  // edge. The specification (section 3.4) calls a reset of any length safe, so every row that
-  // then passes the other chain alone must retire with its own data and error flag.
+  // edge, or in the cycle after it, while the beat with its write and commit is on the partition's
+  // bus. The specification (section 3.4) calls a reset of any length safe, so every row that then
+  // passes the other chain alone must retire with its own data and error flag, and nothing from
+  // before the pulse may commit a slot.
   //
   // beat_grant lies inside the top, so each pulse is timed from a reference row of the same plane,
   // whose frame starts at the same phase of the core clock, an even number of cycles earlier. The
@@ -2015,6 +2017,7 @@ module tb;
 
   int short_target = -1;
   int short_reset_edges;
+  bit short_after_grant;
 
   // Fraction of a core cycle from the last core edge before a time to that time
   function automatic real core_phase(realtime at_ns);
@@ -2034,7 +2037,72 @@ module tb;
     end
   endtask
 
-  task automatic short_reset_trial(int plane, realtime offset_ns, realtime width_ns, bit with_race = 0);
+  // The ring starts at the same slot after every core reset, so the target's slot is the one at
+  // its offset after the pulse. Out-of-bounds rows take the slots ahead of it, and the rows from
+  // two slots before it to two after it are read on one plane, whose frames are sent one at a
+  // time once the row ahead has retired. A slot that a beat from before the pulse has committed
+  // then retires before its own read is answered.
+  task automatic rows_past_target(int plane, logic [7:0] other, int target_offset);
+    localparam int unsigned OUT_OF_BOUNDS = 32'hFF00_0000;
+    localparam int          AROUND        = 2;
+    int unsigned indices[$];
+    logic [63:0] addresses[$];
+    command_c    command;
+    int          reader;
+    int          first;
+    realtime     jitter_before;
+    realtime     edge_ns;
+
+    reader = (plane < PLANES / 2) ? PLANES / 2 : PLANES / 2 - 1;
+    first  = (target_offset > AROUND) ? target_offset - AROUND : 0;
+    for (int r = slots_retired; r < first; r++) begin
+      indices.push_back(OUT_OF_BOUNDS);
+    end
+    for (int r = first; r <= target_offset + AROUND; r++) begin
+      indices.push_back(fresh_index(KEY_MAIN));
+      addresses.push_back({12'h000, main_regime().base} + 64'(indices[$]) * 128);
+    end
+
+    enable_engine(8'(1 << reader));
+    rx_freeze[reader] = 1;
+    jitter_before     = jitter_ns;
+    jitter_ns         = 0.0;
+    command           = make_command(KEY_MAIN, 128, indices.size(), indices);
+    u_cmd.send(command);
+    for (int i = 0; i < 400 && responses_pending < addresses.size(); i++) begin
+      #(10.0);
+    end
+    if (responses_pending != addresses.size()) begin
+      fail("short resets", $sformatf("%0d responses wait on plane %0d, expected %0d", responses_pending, reader,
+                                     addresses.size()));
+    end
+
+    foreach (addresses[k]) begin
+      #(60.0);
+      if (retired_ns.exists(addresses[k])) begin
+        fail("short resets", $sformatf("row in slot %0d after the pulse on plane %0d retired before its read on plane %0d was answered, expected it to wait for its own response",
+                                       first + k, plane, reader));
+      end
+      edge_ns = port_edge_ns[reader] + 4.0 * port_half_ns;
+      release_one_frame(reader, edge_ns);
+      for (int i = 0; i < 1000 && !retired_ns.exists(addresses[k]); i++) begin
+        @(posedge core_clk);
+      end
+      if (!retired_ns.exists(addresses[k])) begin
+        fail("short resets", $sformatf("row in slot %0d after the pulse on plane %0d not retired within 1000 cycles of its response",
+                                       first + k, plane));
+      end
+    end
+    rx_freeze[reader] = 0;
+    jitter_ns         = jitter_before;
+    wait_drained(20000.0);
+    enable_engine(other);
+    $display("short reset: plane %0d, slots %0d to %0d after it read one at a time on plane %0d", plane, first,
+             target_offset + AROUND, reader);
+  endtask
+
+  task automatic short_reset_trial(int plane, realtime offset_ns, realtime width_ns, bit with_race = 0,
+                                  bit after_grant = 0);
     localparam int unsigned OUT_OF_BOUNDS = 32'hFF00_0000;
     logic [7:0]  chain;
     logic [7:0]  other;
@@ -2050,6 +2118,7 @@ module tb;
     real         apart;
     int          cycles;
     int          errors_before;
+    int          target_offset;
 
     chain       = (plane < PLANES / 2) ? 8'h0F : 8'hF0;
     other       = ~chain;
@@ -2116,11 +2185,13 @@ module tb;
     end
     release_one_frame(plane, second_edge);
 
-    // Pulse inside the target's grant cycle, which ends at grant_end
+    // Pulse inside the target's grant cycle, which ends at grant_end, or inside the next cycle
     grant_end         = retired_ns[reference] - GRANT_TO_HOST_EDGES * period + cycles * period;
-    pulse_at          = grant_end - period + offset_ns;
+    pulse_at          = grant_end - period + offset_ns + (after_grant ? period : 0.0);
     short_target      = plane;
+    short_after_grant = after_grant;
     short_reset_edges = (offset_ns + width_ns < period) ? 2 : 3;
+    target_offset     = slots_retired % 512;
     if (pulse_at <= $realtime) begin
       fail("short resets", $sformatf("grant cycle of plane %0d ended at %0.3f ns, before the pulse could start",
                                      plane, grant_end));
@@ -2130,8 +2201,9 @@ module tb;
     core_reset_assert();
     #(width_ns);
     core_reset_release();
-    $display("short reset: plane %0d, %0.3f ns pulse from %0.3f ns into the grant cycle ending at %0.3f ns, %0d reset edges",
-             plane, width_ns, offset_ns, grant_end, short_reset_edges);
+    $display("short reset: plane %0d, %0.3f ns pulse from %0.3f ns into the %s ending at %0.3f ns, %0d reset edges",
+             plane, width_ns, offset_ns, after_grant ? "cycle after the grant cycle" : "grant cycle",
+             grant_end + (after_grant ? period : 0.0), short_reset_edges);
     u_cmd.flush();
     rx_freeze[plane]   = 0;
     jitter_ns          = jitter_before;
@@ -2154,6 +2226,9 @@ module tb;
       round_trip_ns      = 60.0;
     end else begin
       wait_planes_up(other, 20000.0);
+    end
+    if (after_grant) begin
+      rows_past_target(plane, other, target_offset);
     end
     command = make_command(KEY_MAIN, 256, 4);
     plan_fault(command, 1, FAULT_RX_ERROR, 0);
@@ -2205,12 +2280,13 @@ module tb;
     set_lifetime(LIFETIME_RESET);
   endtask
 
-  // The first trial's quiet period also holds the timeout races on planes 4 to 7
+  // The first trial's quiet period also holds the timeout races on planes 4 to 7. The pulses on
+  // planes 1 and 7 fall in the cycle after the grant cycle, one for each chain.
   task automatic phase_short_resets();
     short_reset_trial(0, 0.10, 0.20, 1);
     short_reset_trial(6, 0.30, 0.30);
-    short_reset_trial(1, 0.55, 0.15);
-    short_reset_trial(7, 0.20, 0.50);
+    short_reset_trial(1, 0.55, 0.15, 0, 1);
+    short_reset_trial(7, 0.20, 0.50, 0, 1);
 
     // A pulse of one core period covers one edge, so every synchronized reset is low for three
     short_reset_trial(1, 0.40, core_step_ns);
@@ -2504,7 +2580,8 @@ module tb;
   endtask
 
   // short_resets: core reset pulses shorter than a core cycle, each in the cycle of a grant to plane
-  // 0, 1, 6 or 7, and one of a core period. Each is followed by the quiet period of L plus one unit.
+  // 0, 1, 6 or 7 or in the cycle after it, and one of a core period. Each is followed by the quiet
+  // period of L plus one unit.
   // The last third of the key cache's sets runs in the quiet period of the power-up.
   task automatic run_short_resets();
     start_with_main_key(4);

@@ -212,6 +212,7 @@ module tb_scoreboard (
         retired_error[row_address] = row_error;
       end
       rows_retired++;
+      slots_retired = slots_retired + row_slots(command.row_bytes);
       if (row_error) begin
         rows_failed++;
       end else begin
