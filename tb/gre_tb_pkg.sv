@@ -174,6 +174,7 @@ package gre_tb_pkg;
   int      resets_mid_frame[PLANES];
   int      byte_decoys[PLANES];
   bit      stale_tags[PLANES];
+  bit      hold_ended[PLANES];
   bit      tx_relaxed[PLANES];
   bit      reads_may_vanish;
   realtime frame_end_ns[PLANES];

@@ -1738,6 +1738,45 @@ module tb;
     end
   endtask
 
+  // LIFETIME lowered while reads of the old lifetime are outstanding, then a port reset. The plane
+  // must stay down until each of those reads is past its own lifetime and one unit, because the
+  // network may still answer them until then. Meanwhile rows of one read each arrive for the plane
+  // alone, so that after it comes up its lowest tags are reused and their generations come round,
+  // and the network answers an ended read as soon as a new read holds its tag and generation.
+  task automatic lifetime_lowered_port_reset(int plane);
+    command_c command;
+
+    enable_engine(8'(1 << plane));
+    dma_latency_cycles = 20;
+    round_trip_ns      = 6000.0;
+    command            = make_command(KEY_MAIN, 128, 8);
+    u_cmd.send(command);
+    for (int i = 0; i < 200 && responses_pending < 8; i++) begin
+      #(10.0);
+    end
+    if (responses_pending != 8) begin
+      fail("resets", $sformatf("%0d reads outstanding on plane %0d before LIFETIME is lowered, expected 8",
+                               responses_pending, plane));
+    end
+
+    hold_ended[plane] = 1;
+    set_lifetime(1);
+    port_reset(plane, 4);
+    round_trip_ns = 150.0;
+    fork
+      wait_planes_up(8'(1 << plane), 20000.0);
+      while ($realtime < quiet_until_ns[plane] + 1000.0) begin
+        u_cmd.send(make_command(KEY_MAIN, 128, 1));
+        repeat ($urandom_range(60, 100)) @(posedge core_clk);
+      end
+    join
+    wait_drained(20000.0);
+    hold_ended[plane]  = 0;
+    dma_latency_cycles = 400;
+    round_trip_ns      = 300.0;
+    enable_engine();
+  endtask
+
   // hclk reset at each cycle of a register write, then a read in the first cycle after it
   task automatic hclk_write_resets();
     logic [31:0] previous;
@@ -1969,6 +2008,16 @@ module tb;
     release_held_frame(0);
     release_held_frame(PLANES - 1);
 
+    // Firmware lowers LIFETIME and enables the engine, and plane 3 is reset just after. The reads
+    // from before the core resets may still be answered until the quiet period of the core reset
+    // has passed, so the port reset must not end it sooner. The network answers those reads as
+    // soon as a new read holds their tag and generation.
+    hold_ended[3] = 1;
+    set_lifetime(6);
+    enable_engine();
+    #(1.0);
+    port_reset(3, 4);
+
     // The planes stay down for L plus one unit at its reset value, and the hclk cases run meanwhile,
     // while STATUS is watched for a plane that comes up early. The interrupt case waits on the miss
     // of a key that firmware does not know, which is rejected here.
@@ -1981,9 +2030,14 @@ module tb;
     u_ahb.write(REG_KEY_COMMAND, 32'd3);
     note_reject(KEY_ABSENT);
     sequence_unlock();
+
+    // Rows that wait for the first plane to come up
+    fill_key(KEY_MAIN, main_regime());
+    u_cmd.send(make_command(KEY_MAIN, 128, 40));
     wait_planes_up(8'hFF, 20000.0);
     firmware_on = 1;
     hold_after_core_reset = 0;
+    hold_ended[3]         = 0;
 
     // The core resets cleared the valid bits, so a key filled before them misses
     miss_log.delete();
@@ -2565,9 +2619,10 @@ module tb;
     run_phase(PHASE_BACKPRESSURE);
 
     // Port and hclk resets, then the core resets with the hclk cases in their quiet period, and a
-    // last core reset that meets full response FIFOs
-    set_lifetime(1);
+    // last core reset that meets full response FIFOs. LIFETIME falls to one unit with reads of
+    // plane 5 outstanding.
     count_checks     = 0;
+    lifetime_lowered_port_reset(5);
     tx_ready_percent = 90;
     jitter_ns        = 60.0;
     run_phase(PHASE_PORT_RESETS);

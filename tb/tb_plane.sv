@@ -40,6 +40,7 @@ module tb_plane #(
     int          argument;
     net_entry_c  entry;
     bit          decoy;
+    bit          ended;
   endclass
 
   response_c    pending[$];
@@ -62,6 +63,7 @@ module tb_plane #(
   logic [128:0] offer_word;
   int           reset_edges;
   int           core_resets_seen;
+  realtime      early_window_ns = -1.0;
 
   initial begin
     mac_tx_ready = 0;
@@ -461,6 +463,12 @@ module tb_plane #(
     now  = $realtime;
     best = -1;
     foreach (pending[i]) begin
+      if (pending[i].ended && tag_busy[pending[i].tag] && tag_generation[pending[i].tag] == pending[i].generation
+          && tag_entry[pending[i].tag] != pending[i].entry) begin
+        pending[i].ready_ns = now;
+      end
+    end
+    foreach (pending[i]) begin
       if (pending[i].ready_ns <= now && (best < 0 || pending[i].ready_ns < pending[best].ready_ns)) begin
         best = i;
       end
@@ -499,11 +507,18 @@ module tb_plane #(
   // ------------------------------------------------------------------
   // Reset events
   // ------------------------------------------------------------------
-  // The plane's reset also clears the network's queue, but for two responses that arrive after it
+  // The plane's reset also clears the network's queue, but for two responses that arrive after it.
+  // When asked, the network keeps every response of the reads that the reset ended instead, and
+  // sends each as soon as a new read holds its tag and generation, or else at the end of its
+  // lifetime.
   // The simulator may take a reset that the bench asserted between clock edges only at the next
   // edge, where the design can act on it at that edge or the next, so that edge is not counted.
   realtime reset_edge_ns;
   realtime reset_fall_ns;
+  realtime ended_until_ns;
+
+  // A request leaves on mac_tx a few cycles after its tag is allocated
+  localparam realtime ALLOCATION_LEAD_NS = 20.0;
 
   always @(negedge port_rst_n) begin
     int kept;
@@ -511,13 +526,28 @@ module tb_plane #(
     if (reset_edges > 0 && reset_edge_ns == $realtime) begin
       reset_edges = 0;
     end
+
+    // Each read that the reset ends keeps the plane down for its own lifetime and one unit
+    foreach (net_log[a]) begin
+      if (net_log[a].plane == PLANE && net_log[a].status == NET_REQUESTED) begin
+        realtime until_ns;
+        until_ns = net_log[a].requested_ns - ALLOCATION_LEAD_NS + net_log[a].lifetime_ns + unit_ns();
+        if (until_ns > ended_until_ns) begin
+          ended_until_ns = until_ns;
+        end
+      end
+    end
+
     note_port_reset(PLANE, $realtime);
     forget_tags();
     quiet_begin(PLANE, $realtime);
     kept = 0;
     for (int i = pending.size() - 1; i >= 0; i--) begin
       if (!pending[i].decoy && pending[i].entry.status == NET_LOST) begin
-        if (kept < 2) begin
+        if (hold_ended[PLANE]) begin
+          pending[i].ended    = 1;
+          pending[i].ready_ns = pending[i].entry.requested_ns + pending[i].lifetime_ns - 300.0;
+        end else if (kept < 2) begin
           kept++;
         end else begin
           pending.delete(i);
@@ -528,7 +558,9 @@ module tb_plane #(
   end
 
   always @(posedge port_rst_n) begin
-    quiet_end(PLANE, $realtime + lifetime_ns() + unit_ns());
+    realtime until_ns;
+    until_ns = $realtime + lifetime_ns() + unit_ns();
+    quiet_end(PLANE, (ended_until_ns > until_ns) ? ended_until_ns : until_ns);
     if (inject_at_release[PLANE]) begin
       inject_unknown();
     end
@@ -593,8 +625,10 @@ module tb_plane #(
       if (offer_held && (mac_tx_valid !== 1'b1 || {mac_tx_last, mac_tx_data} !== offer_word)) begin
         fail($sformatf("plane %0d", PLANE), "transmit word withdrawn or changed before it was accepted");
       end
+      // One report for each quiet window, so that the rest of the run still shows
       if (mac_tx_valid === 1'b1 && !request_open && !offer_held
-          && now >= quiet_from_ns[PLANE] && now < quiet_until_ns[PLANE]) begin
+          && now >= quiet_from_ns[PLANE] && now < quiet_until_ns[PLANE] && early_window_ns != quiet_from_ns[PLANE]) begin
+        early_window_ns = quiet_from_ns[PLANE];
         fail($sformatf("plane %0d", PLANE), $sformatf("request frame starts while the plane must be down (%0.1f to %0.1f ns)",
                                                        quiet_from_ns[PLANE], quiet_until_ns[PLANE]));
       end
