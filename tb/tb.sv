@@ -2715,11 +2715,15 @@ module tb;
     end
   endfunction
 
-  // The short resets wait out six quiet periods
+  // The runs with resets wait out several quiet periods of 11.4 us
   initial begin
     realtime limit_ns;
     #(1.0);
-    limit_ns = (test_name == "short_resets") ? 110000.0 : 80000.0;
+    case (test_name)
+      "short_resets": limit_ns = 110000.0;
+      "resets":       limit_ns = 100000.0;
+      default:        limit_ns = 80000.0;
+    endcase
     #(limit_ns - 1.0);
     fail("watchdog", $sformatf("run not finished after %0.0f us", limit_ns / 1000.0));
     finish_bench();
