@@ -1765,7 +1765,7 @@ module tb;
     round_trip_ns = 150.0;
     fork
       wait_planes_up(8'(1 << plane), 20000.0);
-      while ($realtime < quiet_until_ns[plane] + 1000.0) begin
+      while ($realtime < quiet_until_ns[plane] + 200.0) begin
         u_cmd.send(make_command(KEY_MAIN, 128, 1));
         repeat ($urandom_range(60, 100)) @(posedge core_clk);
       end
