@@ -509,8 +509,8 @@ module tb_plane #(
   // ------------------------------------------------------------------
   // The plane's reset also clears the network's queue, but for two responses that arrive after it.
   // When asked, the network keeps every response of the reads that the reset ended instead, and
-  // sends each as soon as a new read holds its tag and generation, or else at the end of its
-  // lifetime.
+  // sends each as soon as a new read holds its tag and generation, or else 300 ns before its
+  // lifetime ends.
   // The simulator may take a reset that the bench asserted between clock edges only at the next
   // edge, where the design can act on it at that edge or the next, so that edge is not counted.
   realtime reset_edge_ns;
