@@ -518,7 +518,7 @@ module tb_plane #(
   realtime ended_until_ns;
 
   // A request leaves on mac_tx a few cycles after its tag is allocated
-  localparam realtime ALLOCATION_LEAD_NS = 20.0;
+  localparam realtime ALLOCATION_TO_REQUEST_NS = 20.0;
 
   always @(negedge port_rst_n) begin
     int kept;
@@ -531,7 +531,7 @@ module tb_plane #(
     foreach (net_log[a]) begin
       if (net_log[a].plane == PLANE && net_log[a].status == NET_REQUESTED) begin
         realtime until_ns;
-        until_ns = net_log[a].requested_ns - ALLOCATION_LEAD_NS + net_log[a].lifetime_ns + unit_ns();
+        until_ns = net_log[a].requested_ns - ALLOCATION_TO_REQUEST_NS + net_log[a].lifetime_ns + unit_ns();
         if (until_ns > ended_until_ns) begin
           ended_until_ns = until_ns;
         end
