@@ -6,9 +6,10 @@ ac9b5d0, and the wall times and the coverage and mutant check that of 8e8daf5,
 which differs from it only in a comment and a name. Two faults of the RTL each
 retire a row with ``host_error`` low and data that is not its own. The bench
 gained a case for each, which fails on the RTL of main. The mended RTL of
-branch ``rtl-reset-faults`` (RTL at 62d64ea, documents up to 96e12f4) passes
-every run in the sign-off command's simulator, and fails one check of the
-second case in the four-state simulator (section 4).
+branch ``rtl-reset-faults`` at 96e12f4 (RTL of 62d64ea) passes every run in
+the sign-off command's simulator and fails one check of the second case in the
+four-state simulator. The branch's later RTL of c93e0a9 (branch at 2b1fd26)
+passes every run in both simulators (section 4).
 
 1 A beat from before a short core reset commits a slot
 -------------------------------------------------------
@@ -203,13 +204,34 @@ reset the tags keep their generations, so the first new read of each tag
 differs from the ended one in generation. The shortfall is against the stated
 rule, and no wrong row was seen.
 
+The branch then moved on, and commit c93e0a9 holds the plane down one unit past
+the deadline of each read that a stop ends. Its results, with the same bench
+copied into a scratch worktree at 2b1fd26, are listed in the following table.
+
+=============================================  ===============================================
+Run                                            Result
+=============================================  ===============================================
+sign-off, ``--only lock,design,bench -j 4``    bench 15 of 15 items passed, all three runs pass
+                                               (30.7, 82.0 and 83.4 us simulated)
+four-state, workload                           pass
+four-state, short_resets with the grant        pass with the default seed and seed 2, every
+probe                                          pulse in its cycle
+four-state, resets, default seed and seeds     pass
+2 to 4
+=============================================  ===============================================
+
+With the default seed, the case that failed before now comes out as follows:
+the eight reads are allocated at 41513.4 to 41537.3 ns as before, and the
+first new read at 52951.8 ns, 13.06 units after the last of them.
+
 5 Run time
 ----------
 
 The runs before and after are listed in the following table. Wall times are
 the median of three runs of each binary built by the sign-off command, run
 one at a time, with other jobs on the machine (load average 5 to 14). The
-after column comes from the mended RTL, because the bench fails on main.
+after column comes from the mended RTL at 96e12f4, because the bench fails on
+main.
 
 ==============  ==========  ==========  ==========  ==========
 Run             Simulated,  Simulated,  Wall,       Wall,
@@ -226,8 +248,10 @@ each case is taken from its simulated time at the runs' rate of 5 to 6.5 us a
 second. The first case adds 1.7 us to the short_resets run (about 0.3 s). In
 the resets run, case A adds nothing measurable (its phase takes 15.1 us before
 and after), and case B adds 14.0 us (about 2.4 s), most of it the 13 units for
-which plane 5 stays down. At the 0.3 s per microsecond of bench r9 the two
-cases would cost about 0.5 s and 4 s. In the sign-off command's bench check,
+which plane 5 stays down. On the RTL of c93e0a9 plane 5 stays down one unit
+longer, and the resets run takes 82.0 us (case B 15.7 us, about 2.7 s). At the
+0.3 s per microsecond of bench r9 the two cases would cost about 0.5 s and
+4.7 s. In the sign-off command's bench check,
 which runs the three together, the runs took 5.5, 10.3 and 14.0 s before and
 6.3, 14.1 and 14.8 s after.
 
@@ -246,8 +270,9 @@ which runs the three together, the runs took 5.5, 10.3 and 14.0 s before and
 - The end of the quiet period after a port reset counts from each read's
   request on ``mac_tx``, less 20 ns. A read that waits longer in a paused MAC
   would make that end too late. No port reset of the bench meets such a read.
-- Whether the mended RTL passes case B depends on where the reads fall in the
-  unit count, so its shortfall is shown in one of the six runs of the resets
-  run above.
+- Whether the RTL of 96e12f4 passes case B depends on where the reads fall in
+  the unit count, so its shortfall is shown in one of the six runs of the
+  resets run above. The coverage and mutant check was run on that RTL, not on
+  the RTL of c93e0a9.
 - Gate-level simulation was not run. ``signoff/pending`` and the README's
   figure for the bench's run time were not changed.
