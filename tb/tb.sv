@@ -90,10 +90,17 @@ module tb;
     end
   end
 
+  // A read timed against a core reset pulse may stretch one low phase of hclk
+  realtime       hclk_stretch_ns;
+
   initial begin
     #(0.31);
     forever begin
       #(hclk_half_ns) hclk = ~hclk;
+      if (!hclk && hclk_stretch_ns > 0.0) begin
+        #(hclk_stretch_ns);
+        hclk_stretch_ns = 0.0;
+      end
     end
   end
 
@@ -2156,7 +2163,7 @@ module tb;
   endtask
 
   task automatic short_reset_trial(int plane, realtime offset_ns, realtime width_ns, bit with_race = 0,
-                                  bit after_grant = 0);
+                                  bit after_grant = 0, realtime status_offset_ns = 0.0);
     localparam int unsigned OUT_OF_BOUNDS = 32'hFF00_0000;
     logic [7:0]  chain;
     logic [7:0]  other;
@@ -2251,6 +2258,11 @@ module tb;
                                      plane, grant_end));
       return;
     end
+    if (status_offset_ns > 0.0) begin
+      fork
+        status_before_pulse(pulse_at, status_offset_ns);
+      join_none
+    end
     #(pulse_at - $realtime);
     core_reset_assert();
     #(width_ns);
@@ -2302,6 +2314,105 @@ module tb;
   endtask
 
   // ------------------------------------------------------------------
+  // STATUS reads across a short core reset
+  // ------------------------------------------------------------------
+  // The request of a core-side read rises at the second hclk edge after its address phase, and the
+  // core side takes the register at the third core edge after that, so a pulse that starts less
+  // than 6.7 ns after the address phase comes before the read has its value. Such a read must end
+  // with ERROR, or with the state after reset (interface, sections 4 and 10): no plane up, sync and
+  // idle set. A later pulse may meet a read that already holds the planes as they were. The sweep
+  // ends at 6.25 ns, because a pulse kept clear of a core edge can move up to 0.33 ns later.
+  localparam realtime     STATUS_WINDOW_NS   = 6.25;
+  localparam realtime     STATUS_STEP_NS     = 0.25;
+  localparam realtime     STATUS_PULSE_NS    = 0.25;
+  localparam logic [31:0] STATUS_AFTER_RESET = 32'h0000_0006;
+
+  // A pulse that would cover a core edge moves to just after it, so that the core domain sees
+  // exactly two reset edges
+  function automatic realtime clear_of_core_edge(realtime at_ns, realtime width_ns);
+    realtime next_edge;
+    next_edge = core_edge_ns + 2.0 * core_half_ns;
+    while (next_edge < at_ns - 0.04) begin
+      next_edge = next_edge + 2.0 * core_half_ns;
+    end
+    if (at_ns + width_ns > next_edge - 0.04) begin
+      return next_edge + 0.04;
+    end
+    return at_ns;
+  endfunction
+
+  function automatic void check_status_after_pulse(realtime offset_ns, int response, logic [31:0] data);
+    if (response == 0 && data !== STATUS_AFTER_RESET) begin
+      fail("status", $sformatf("STATUS read with a core reset pulse %0.2f ns after its address phase ended OKAY with %08h, expected ERROR or %08h with no plane up",
+                               offset_ns, data, STATUS_AFTER_RESET));
+    end
+    $display("status: pulse %0.2f ns after the address phase, %s %08h", offset_ns,
+             response == 0 ? "OKAY" : "ERROR", data);
+  endfunction
+
+  task automatic status_across_pulse(realtime offset_ns);
+    logic [31:0] data;
+    int          response;
+    realtime     address_ns;
+    realtime     pulse_at;
+
+    sequence_lock();
+    fork
+      u_ahb.access(0, REG_STATUS, '0, 3'd2, data, response);
+      begin
+        @(posedge hclk iff (cfg_hsel === 1'b1 && cfg_htrans === 2'b10));
+        address_ns = $realtime;
+        pulse_at   = clear_of_core_edge(address_ns + offset_ns, STATUS_PULSE_NS);
+        #(pulse_at - $realtime);
+        core_reset_assert();
+        #(STATUS_PULSE_NS);
+        core_reset_release();
+      end
+    join
+    sequence_unlock();
+    u_cmd.flush();
+    check_status_after_pulse(pulse_at - address_ns, response, data);
+  endtask
+
+  // A STATUS read whose address phase is sampled offset_ns before a pulse that the caller places.
+  // The read is started one hclk edge ahead, with the low phase before its address phase
+  // stretched so that the sampling edge falls at that time.
+  task automatic status_before_pulse(realtime pulse_at, realtime offset_ns);
+    logic [31:0] data;
+    int          response;
+    realtime     address_ns;
+
+    sequence_lock();
+    while (pulse_at - offset_ns - $realtime >= 5.0) begin
+      @(posedge hclk);
+    end
+    if (pulse_at - offset_ns - $realtime < 2.5) begin
+      fail("status", $sformatf("STATUS read for the pulse at %0.3f ns started too late", pulse_at));
+      sequence_unlock();
+      return;
+    end
+    hclk_stretch_ns = pulse_at - offset_ns - $realtime - 2.5;
+    fork
+      u_ahb.access(0, REG_STATUS, '0, 3'd2, data, response);
+      begin
+        @(posedge hclk iff (cfg_hsel === 1'b1 && cfg_htrans === 2'b10));
+        address_ns = $realtime;
+      end
+    join
+    sequence_unlock();
+    check_status_after_pulse(pulse_at - address_ns, response, data);
+  endtask
+
+  // Every plane comes up between the pulses
+  task automatic phase_status_resets();
+    for (realtime offset = 0.0; offset <= STATUS_WINDOW_NS + 0.01; offset += STATUS_STEP_NS) begin
+      wait_planes_up(8'hFF, 20000.0);
+      status_across_pulse(offset);
+    end
+    wait_planes_up(8'hFF, 20000.0);
+  endtask
+
+  // ------------------------------------------------------------------
   // Headers that meet their own timeout
   // ------------------------------------------------------------------
   // Run in a quiet period after a core reset, so that the rows wait for the planes and are all
@@ -2335,12 +2446,15 @@ module tb;
   endtask
 
   // The first trial's quiet period also holds the timeout races on planes 4 to 7. The pulses on
-  // planes 1 and 7 fall in the cycle after the grant cycle, one for each chain.
+  // planes 1 and 7 fall in the cycle after the grant cycle, one for each chain. Each pulse of two
+  // edges also meets a STATUS read, 3.5 to 4.75 ns after its address phase, where a read once
+  // returned the planes as they were before the pulse. The run status_resets sweeps the whole
+  // window, which costs a quiet period for each pulse.
   task automatic phase_short_resets();
-    short_reset_trial(0, 0.10, 0.20, 1);
-    short_reset_trial(6, 0.30, 0.30);
-    short_reset_trial(1, 0.55, 0.15, 0, 1);
-    short_reset_trial(7, 0.20, 0.50, 0, 1);
+    short_reset_trial(0, 0.10, 0.20, 1, 0, 3.50);
+    short_reset_trial(6, 0.30, 0.30, 0, 0, 4.00);
+    short_reset_trial(1, 0.55, 0.15, 0, 1, 4.50);
+    short_reset_trial(7, 0.20, 0.50, 0, 1, 4.75);
 
     // A pulse of one core period covers one edge, so every synchronized reset is low for three
     short_reset_trial(1, 0.40, core_step_ns);
@@ -2371,6 +2485,7 @@ module tb;
   localparam int PHASE_OVERFLOW_DROPS = 18;
   localparam int PHASE_ROWS192 = 19;
   localparam int PHASE_SHORT_RESETS = 20;
+  localparam int PHASE_STATUS_RESETS = 21;
 
   int unsigned key_way_sets[$];
 
@@ -2546,6 +2661,14 @@ module tb;
     end
   end
 
+  initial begin
+    forever begin
+      wait (phase_go == PHASE_STATUS_RESETS);
+      phase_status_resets();
+      phase_go = 0;
+    end
+  end
+
   // ==================================================================
   // Runs
   // ==================================================================
@@ -2670,6 +2793,7 @@ module tb;
       "timeouts":     phase = PHASE_TAG_TIMEOUTS;
       "rows192":      phase = PHASE_ROWS192;
       "overflow":     phase = PHASE_OVERFLOW_DROPS;
+      "status_resets": phase = PHASE_STATUS_RESETS;
       default: begin
         fail("tb", $sformatf("unknown run %s", name));
         return;
@@ -2722,6 +2846,7 @@ module tb;
     case (test_name)
       "short_resets": limit_ns = 110000.0;
       "resets":       limit_ns = 100000.0;
+      "status_resets": limit_ns = 400000.0;
       default:        limit_ns = 80000.0;
     endcase
     #(limit_ns - 1.0);
