@@ -16,7 +16,9 @@ across the die, and from the testbench runs on the RTL. Their fixes changed
 the top's RTL, and the slacks quoted are those after the top's clock tree.
 R47 and R48 come from a review of a change to the merge proposed after
 release 1.0, made from the requirements, the specification and the RTL
-before the change was written. The findings are listed in the following
+before the change was written. R49 and R50 are faults of release 1.1 found
+after it, and R51 and R52 come from a review of their repair, made from the
+requirements, the specification and the repaired RTL. The findings are listed in the following
 table, with the fix, or the reason for none, and the test or run that
 covers each.
 
@@ -573,3 +575,60 @@ targets, and sign-off checks are those of the sign-off command.
        band's cuts as full as in r40, so it was not adopted and the outline
        miss stays listed (section 7.2 of the specification).
      - top run r43 (global route and the guides at every cut)
+   * - R49
+     - A core reset pulse shorter than one cycle, just after a beat of
+       partition 0, 1, 6 or 7 that writes and commits has been granted. The
+       pair-boundary register takes the beat at the first reset edge, since
+       its load comes from the grant pipeline as it stood before the reset,
+       and the chain-end register at the second. The root carries it in the
+       first cycle after reset, the store commits its slots, and a later row
+       in those slots retires before its own read with the old data.
+     - serious
+     - Every chain register takes its field group as zero while the reset
+       is asserted, so a beat from before the reset can leave only its
+       words, which the chain-end registers flush after reset (R47) and
+       which write and commit nothing.
+     - ``short_resets`` (the pulses on planes 1 and 7 one cycle after the
+       grant cycle fail on the RTL of release 1.1), partition run r15, top
+       run r47
+   * - R50
+     - LIFETIME 12, reads outstanding. (a) A core reset, LIFETIME written to
+       6, and a port reset within the quiet period: the stop replaced the
+       quiet period's end with the count plus 6, and an answer from before
+       the core reset matched a new read with its tag and generation. (b)
+       LIFETIME written to 1, then a port reset: the quiet period took only
+       the new L, and an ended read's answer, still within its own lifetime,
+       matched a new read.
+     - serious
+     - At a stop the plane takes the latest of the count plus the largest L
+       written while stopped, the end of an unfinished quiet period (after
+       a core reset, L at its reset value) and one unit past the deadline of
+       each read that the stop ends. The LIFETIME copies and the deadline
+       stages are reset, so a short reset leaves no old L behind.
+     - ``resets`` (plane 3's port reset after the core resets with LIFETIME
+       6, plane 5's port reset after LIFETIME 1, both failing on the RTL of
+       release 1.1), ``gre_messages.m`` variants ``quiet_restarts`` and
+       ``quiet_ends_early``
+   * - R51
+     - A core reset pulse shorter than one cycle during a STATUS read. The
+       plane-up status passed three copies without reset (plane link,
+       dispatcher, register block), so for two cycles after the reset
+       STATUS showed planes up that were down, and the read could end OKAY
+       with bits 15:8 set.
+     - minor
+     - The three copies are reset.
+     - ``short_resets`` (four STATUS reads, each across one of the run's
+       two-edge pulses, fail on the RTL of release 1.1), the bench's
+       ``status_resets`` run (a sweep of 26 pulses, run by hand)
+   * - R52
+     - LIFETIME raised to 1,000 with reads outstanding on a plane, a port
+       reset that ends them, LIFETIME written back to 12 and a core reset.
+       The core reset clears the ended reads' deadlines, the plane comes up
+       after 13 units, and an answer of an ended read, still within its
+       lifetime, can match a new read.
+     - documents
+     - The rule of R22 now covers responses that can still arrive for reads
+       allocated with a larger L, whether or not a port reset has ended
+       them (Torpoint-GRE integration notes, section 4.4). A core reset
+       clears every deadline by design.
+     - none in the bench, since the integration notes forbid the sequence
