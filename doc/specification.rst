@@ -898,26 +898,26 @@ torpoint_gre    41,465 (own)     6,639 um2       18,000 planned. The four 1,024-
                                                  locked limit of 36,000 admits at 1.5 times.
 ==============  ===============  ==============  ============================================
 
-The standard cells as placed on the layouts of release 1.1 (partition
-layout r9, top layout r45, `make cell-count`) are listed in the following
-table. Fill, tap and decap cells are left out, and the buffers that repair
+The standard cells as placed on the layouts of the core reset repairs
+(partition layout r15, top layout r47, `make cell-count`) are listed in the
+following table. Fill, tap and decap cells are left out, and the buffers that repair
 and the clock tree add are shown apart.
 
 ==================  ========  ============  ===================
 Cells               gre_port  torpoint_gre  8 x gre_port + top
 ==================  ========  ============  ===================
-logic and flops     17,997    50,820        194,796
-hold buffers        2,633     7,613         28,677
-repair buffers      2,441     12,183        31,711
-clock tree buffers  541       1,181         5,509
-tie cells           4         33            65
-all                 23,616    71,830        260,758
+logic and flops     18,285    50,959        197,239
+hold buffers        2,417     8,721         28,057
+repair buffers      2,461     13,195        32,883
+clock tree buffers  599       1,209         6,001
+tie cells           4         32            64
+all                 23,766    74,116        264,244
 ==================  ========  ============  ===================
 
-The design is 260,758 cells as placed, 19.6% over the 218,000 of the
+The design is 264,244 cells as placed, 21.2% over the 218,000 of the
 requirements, because the top holds about 2.8 times the 18,000 cells of its
 estimate (the merge chains, slice registers and slot bits above) while each
-partition holds 5.5% fewer than its 25,000.
+partition holds 4.9% fewer than its 25,000.
 
 TAGS = 48 is kept although 64 comes nearer the estimate, because the larger
 partition leaves the top's own region further from 52% (section 7.1) while the
@@ -959,7 +959,7 @@ band's own on 1,343 tracks. With the new partition and the 28.08 um band
 43 tracks, and the region starts at 48.1%. The merge therefore needs a band
 of about 28 um, and a narrower beat bus would carry less than the merge's
 load of up to 0.82 beats a cycle (section 6.1). Layout r45 of release 1.1
-keeps the outline of r39, and the miss is listed as open.
+and layout r47 keep the outline of r39, and the miss is listed as open.
 
 7.3 Regions
 ~~~~~~~~~~~
