@@ -1784,6 +1784,118 @@ module tb;
     enable_engine();
   endtask
 
+  // Reads of one plane that the network has not yet answered, and the time of the latest request
+  function automatic int reads_outstanding(int plane, output realtime latest_ns);
+    int count;
+    latest_ns = 0.0;
+    foreach (net_log[a]) begin
+      if (net_log[a].plane == plane && net_log[a].status == NET_REQUESTED) begin
+        count++;
+        if (net_log[a].requested_ns > latest_ns) begin
+          latest_ns = net_log[a].requested_ns;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic wait_reads_outstanding(int plane, int count, string step, output realtime latest_ns);
+    int found;
+    for (int i = 0; i < 300; i++) begin
+      found = reads_outstanding(plane, latest_ns);
+      if (found >= count) begin
+        break;
+      end
+      #(10.0);
+    end
+    if (found != count) begin
+      fail("resets", $sformatf("%0d reads outstanding on plane %0d %s, expected %0d", found, plane, step, count));
+    end
+  endtask
+
+  // A port reset of a plane with no read outstanding, with LIFETIME at one unit, and again with one
+  // read of that lifetime just requested and LIFETIME raised to three units before the reset. The
+  // plane must stay down for L plus one unit after the release, and in the second case the read's
+  // own deadline ends a unit sooner, so only the count at the stop holds the plane. Rows for the
+  // plane alone are handed to it from the release on, so an early plane-up sends a request at once.
+  task automatic quiet_after_port_reset(int plane);
+    realtime requested_ns;
+
+    enable_engine(8'(1 << plane));
+    dma_latency_cycles = 20;
+    round_trip_ns      = 150.0;
+    set_lifetime(1);
+
+    // No read outstanding
+    wait_drained(20000.0);
+    wait_reads_outstanding(plane, 0, "before the idle port reset", requested_ns);
+    port_reset(plane, 4);
+    u_cmd.send(make_command(KEY_MAIN, 128, 6));
+    wait_planes_up(8'(1 << plane), 20000.0);
+    wait_drained(20000.0);
+
+    // One read outstanding
+    hold_ended[plane] = 1;
+    round_trip_ns     = 6000.0;
+    u_cmd.send(make_command(KEY_MAIN, 128, 1));
+    wait_reads_outstanding(plane, 1, "before LIFETIME is raised", requested_ns);
+    set_lifetime(3);
+    port_reset(plane, 4);
+    round_trip_ns = 150.0;
+    u_cmd.send(make_command(KEY_MAIN, 128, 6));
+    wait_planes_up(8'(1 << plane), 20000.0);
+    wait_drained(20000.0);
+    hold_ended[plane] = 0;
+  endtask
+
+  // Three reads, then one more two units later, all of three units' lifetime with their answers
+  // held, then LIFETIME at one unit and a port reset. The plane must stay down until the last read
+  // is past its own lifetime and one unit. The three take the lower tags, so the sweep that ends
+  // them after the stop nearly always meets one of them first. The last read's answer arrives
+  // 300 ns inside its lifetime with the plane still down, and must be dropped and counted.
+  task automatic ended_reads_across_units(int plane);
+    realtime     first_ns;
+    realtime     last_ns;
+    realtime     answer_ns;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+
+    enable_engine(8'(1 << plane));
+    dma_latency_cycles = 20;
+    set_lifetime(3);
+    hold_ended[plane] = 1;
+    round_trip_ns     = 6000.0;
+    u_cmd.send(make_command(KEY_MAIN, 128, 3));
+    wait_reads_outstanding(plane, 3, "in the first unit", first_ns);
+    #(first_ns + 2.0 * unit_ns() - $realtime);
+    u_cmd.send(make_command(KEY_MAIN, 128, 1));
+    wait_reads_outstanding(plane, 4, "two units later", last_ns);
+
+    set_lifetime(1);
+    port_reset(plane, 4);
+    round_trip_ns = 150.0;
+    u_cmd.send(make_command(KEY_MAIN, 128, 6));
+    answer_ns = last_ns + 3.0 * unit_ns() - 300.0;
+    fork
+      wait_planes_up(8'(1 << plane), 20000.0);
+      begin
+        #(answer_ns - 200.0 - $realtime);
+        read_register(REG_DROP_COUNT, drops_before);
+        #(answer_ns + 200.0 - $realtime);
+        read_register(REG_DROP_COUNT, drops_after);
+        if (drops_after !== drops_before + 32'd1) begin
+          fail("resets", $sformatf("DROP_COUNT goes from %0d to %0d across the answer of an ended read on plane %0d, expected one drop",
+                                   drops_before, drops_after, plane));
+        end
+      end
+    join
+    wait_drained(20000.0);
+    hold_ended[plane]  = 0;
+    dma_latency_cycles = 400;
+    round_trip_ns      = 300.0;
+    enable_engine();
+  endtask
+
   // hclk reset at each cycle of a register write, then a read in the first cycle after it
   task automatic hclk_write_resets();
     logic [31:0] previous;
@@ -2743,9 +2855,11 @@ module tb;
 
     // Port and hclk resets, then the core resets with the hclk cases in their quiet period, and a
     // last core reset that meets full response FIFOs. LIFETIME falls to one unit with reads of
-    // plane 5 outstanding.
+    // plane 5 outstanding, and plane 0 has its quiet periods after port resets checked alone.
     count_checks     = 0;
     lifetime_lowered_port_reset(5);
+    quiet_after_port_reset(0);
+    ended_reads_across_units(0);
     tx_ready_percent = 90;
     jitter_ns        = 60.0;
     run_phase(PHASE_PORT_RESETS);
@@ -2845,7 +2959,7 @@ module tb;
     #(1.0);
     case (test_name)
       "short_resets": limit_ns = 110000.0;
-      "resets":       limit_ns = 100000.0;
+      "resets":       limit_ns = 120000.0;
       "status_resets": limit_ns = 400000.0;
       default:        limit_ns = 80000.0;
     endcase
