@@ -113,6 +113,8 @@ four-state, workload and short_resets          pass (30.7 and 82.8 us)
 sign-off, lock, design, bench and mutants      pass in 6 min 46 s: bench 6 of 6 items in
                                                104 s (workload 30.7 us, resets 94.6 us
                                                simulated), mutants 2 of 2 items in 405 s
+top sign-off, lock, design and bench           pass: bench 15 of 15 items in 91 s, all three
+                                               runs pass (30.7, 94.6 and 83.6 us simulated)
 =============================================  ===============================================
 
 A scratch copy of the plane model that printed each request of plane 0 gave
@@ -199,6 +201,12 @@ the phase after the cases starts 12.55 us later, against 12.54 us in the
 sign-off command's simulator. The resets run now ends at 94.6 us, so its
 watchdog moves from 100 us to 120 us.
 
+In the top's sign-off the three runs took 50 s in all (6.1, 18.9 and 24.7 s),
+and the command noted that over 40 s the gate-level and mutant checks slow
+down. The short_resets run, which did not change, ran there at 3.4 us a
+second against 5.5 us in bench r12, so most of the excess is the machine's
+load. At the rates of bench r12 the three runs would take about 38.5 s.
+
 7 Left open and not run
 -----------------------
 
@@ -211,4 +219,7 @@ watchdog moves from 100 us to 120 us.
 - Mutants 96 and 105 were shown in the four-state simulator on hand-made
   copies of the RTL. The sign-off command's mutant check covers its own
   draw, in which they are two of the twenty control mutants.
+- The three runs of the top's bench come to about 38.5 s at the rates of a
+  quiet machine, close to the command's aim of 40 s, and they were measured
+  only under load (50 s).
 - Coverage and gate-level simulation were not run.
