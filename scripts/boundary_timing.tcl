@@ -112,7 +112,7 @@ proc worst { check label args } {
     figure $check $label none
     return
   }
-  figure $check $label [ps [$worst slack]] [get_full_name [$worst startpoint]] [get_full_name [$worst endpoint]]
+  figure $check $label [ps [$worst slack]] [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]
 }
 
 set mac_inputs    [get_ports {mac*_rx_* mac*_tx_ready}]
