@@ -55,3 +55,8 @@ r42,f1e3550-A3,torpoint_gre,signoff (stopped),31.7,0.0,7.1,43,0,
 r43,a31ba47,torpoint_gre,5_1_grt,-1056.2,-513760.4,8.0,29760,,
 r44,ae19bf4,torpoint_gre,6_final,49.4,0.0,28.0,10,0,
 r45,ab68488,torpoint_gre,6_final,49.4,0.0,28.0,10,0,11286.7
+r13,62d64ea,gre_port,signoff,39.0,0.0,5.9,,0,4629.8
+r46,62d64ea,torpoint_gre,6_final,39.5,0.0,28.0,141,0,
+r14,edda0c8,gre_port,6_final,35.6,0.0,8.1,,0,
+r15,c93e0a9,gre_port,6_final,46.5,0.0,8.1,,0,
+r47,c93e0a9,torpoint_gre,6_final,13.2,0.0,27.7,169,0,
