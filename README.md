@@ -174,9 +174,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Output goes to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (23 min 5 s, rc 0, in a clean checkout of commit b4a9a0c from `.ci/run` with an empty HOME and a bare PATH; later commits change documents and records only): bench, coverage and mutants of the top on the RTL, the partition through placement with its floorplan check and equivalence, early sign-off of both levels, reference-model tests, the checks' self-tests |
+| `make ci` | the test command (22 min 11 s, rc 0, in a clean checkout of commit 629e3e0 from `.ci/run` with an empty HOME, a bare PATH and `CI_JOBS=4`, on a machine shared with sign-off runs; later commits change documents and records only): bench, coverage and mutants of the top on the RTL, the partition through placement with its floorplan check and equivalence, early sign-off of both levels, reference-model tests, the checks' self-tests |
 | `make port-final`, `make top-final` | a level to its final DEF, GDS and abstract |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks (the release run of v1.1 took 186 min at 8 sign-off jobs, 141 min to the end of the top's sign-off) |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks (the release run of v1.1 took 186 min at 8 sign-off jobs; on layouts r15 and r47 the partition's sign-off took 14 min at 6 jobs and the top's 43 min at 10) |
 | `make checks` | the project's own measurements |
 | `make views` | the hand-off views |
 | `make hold-report`, `make cell-count` | the hold-buffer report and the cells as placed |
