@@ -1848,49 +1848,104 @@ module tb;
     hold_ended[plane] = 0;
   endtask
 
-  // Three reads, then one more two units later, all of three units' lifetime with their answers
-  // held, then LIFETIME at one unit and a port reset. The plane must stay down until the last read
-  // is past its own lifetime and one unit. The three take the lower tags, so the sweep that ends
-  // them after the stop nearly always meets one of them first. The last read's answer arrives
-  // 300 ns inside its lifetime with the plane still down, and must be dropped and counted.
-  task automatic ended_reads_across_units(int plane);
+  // Three reads on each plane of the mask, then one more two units later, all of three units'
+  // lifetime with their answers held, then LIFETIME at one unit and a port reset of those planes
+  // together. Each plane must stay down until its last read is past its own lifetime and one unit.
+  // The three take the lower tags, so the sweep that ends them after the stop nearly always meets
+  // one of them first. The last reads' answers arrive 300 ns inside their lifetime with the planes
+  // still down, and each must be dropped and counted.
+  task automatic ended_reads_across_units(logic [7:0] mask);
+    int          planes;
     realtime     first_ns;
-    realtime     last_ns;
-    realtime     answer_ns;
+    realtime     last_ns [PLANES];
+    realtime     requested_ns;
+    realtime     earliest_ns;
+    realtime     latest_ns;
     logic [31:0] drops_before;
     logic [31:0] drops_after;
 
-    enable_engine(8'(1 << plane));
+    planes = $countones(mask);
+    enable_engine(mask);
     dma_latency_cycles = 20;
     set_lifetime(3);
-    hold_ended[plane] = 1;
-    round_trip_ns     = 6000.0;
-    u_cmd.send(make_command(KEY_MAIN, 128, 3));
-    wait_reads_outstanding(plane, 3, "in the first unit", first_ns);
-    #(first_ns + 2.0 * unit_ns() - $realtime);
-    u_cmd.send(make_command(KEY_MAIN, 128, 1));
-    wait_reads_outstanding(plane, 4, "two units later", last_ns);
+    round_trip_ns = 6000.0;
+    for (int p = 0; p < PLANES; p++) begin
+      if (mask[p]) begin
+        hold_ended[p] = 1;
+      end
+    end
 
+    // Reads in two units
+    u_cmd.send(make_command(KEY_MAIN, 128, 3 * planes));
+    first_ns = 0.0;
+    for (int p = 0; p < PLANES; p++) begin
+      if (mask[p]) begin
+        wait_reads_outstanding(p, 3, "in the first unit", requested_ns);
+        if (requested_ns > first_ns) begin
+          first_ns = requested_ns;
+        end
+      end
+    end
+    #(first_ns + 2.0 * unit_ns() - $realtime);
+    u_cmd.send(make_command(KEY_MAIN, 128, planes));
+    for (int p = 0; p < PLANES; p++) begin
+      if (mask[p]) begin
+        wait_reads_outstanding(p, 4, "two units later", last_ns[p]);
+      end
+    end
+
+    // Port resets together
     set_lifetime(1);
-    port_reset(plane, 4);
-    round_trip_ns = 150.0;
-    u_cmd.send(make_command(KEY_MAIN, 128, 6));
-    answer_ns = last_ns + 3.0 * unit_ns() - 300.0;
     fork
-      wait_planes_up(8'(1 << plane), 20000.0);
       begin
-        #(answer_ns - 200.0 - $realtime);
+        for (int p = 0; p < PLANES; p++) begin
+          if (mask[p]) begin
+            fork
+              automatic int plane = p;
+              port_reset(plane, 4);
+            join_none
+          end
+        end
+        wait fork;
+      end
+    join
+    round_trip_ns = 150.0;
+    u_cmd.send(make_command(KEY_MAIN, 128, 6 * planes));
+
+    // Late answers
+    earliest_ns = 0.0;
+    latest_ns   = 0.0;
+    for (int p = 0; p < PLANES; p++) begin
+      if (mask[p]) begin
+        realtime answer_ns;
+        answer_ns = last_ns[p] + 3.0 * unit_ns() - 300.0;
+        if (earliest_ns == 0.0 || answer_ns < earliest_ns) begin
+          earliest_ns = answer_ns;
+        end
+        if (answer_ns > latest_ns) begin
+          latest_ns = answer_ns;
+        end
+      end
+    end
+    fork
+      wait_planes_up(mask, 20000.0);
+      begin
+        #(earliest_ns - 200.0 - $realtime);
         read_register(REG_DROP_COUNT, drops_before);
-        #(answer_ns + 200.0 - $realtime);
+        #(latest_ns + 200.0 - $realtime);
         read_register(REG_DROP_COUNT, drops_after);
-        if (drops_after !== drops_before + 32'd1) begin
-          fail("resets", $sformatf("DROP_COUNT goes from %0d to %0d across the answer of an ended read on plane %0d, expected one drop",
-                                   drops_before, drops_after, plane));
+        if (drops_after !== drops_before + 32'(planes)) begin
+          fail("resets", $sformatf("DROP_COUNT goes from %0d to %0d across the answers of ended reads on planes %02h, expected %0d drops",
+                                   drops_before, drops_after, mask, planes));
         end
       end
     join
     wait_drained(20000.0);
-    hold_ended[plane]  = 0;
+    for (int p = 0; p < PLANES; p++) begin
+      if (mask[p]) begin
+        hold_ended[p] = 0;
+      end
+    end
     dma_latency_cycles = 400;
     round_trip_ns      = 300.0;
     enable_engine();
@@ -2855,11 +2910,12 @@ module tb;
 
     // Port and hclk resets, then the core resets with the hclk cases in their quiet period, and a
     // last core reset that meets full response FIFOs. LIFETIME falls to one unit with reads of
-    // plane 5 outstanding, and plane 0 has its quiet periods after port resets checked alone.
+    // plane 5 outstanding, plane 0 has its quiet periods after port resets checked alone, and planes
+    // 0 and 6 end reads across units together.
     count_checks     = 0;
     lifetime_lowered_port_reset(5);
     quiet_after_port_reset(0);
-    ended_reads_across_units(0);
+    ended_reads_across_units(8'h41);
     tx_ready_percent = 90;
     jitter_ns        = 60.0;
     run_phase(PHASE_PORT_RESETS);
