@@ -45,7 +45,8 @@ tag was cut.
 The bench has a case for each fault, which fails on the RTL of v1.1 and passes
 on main (`runs/bench_r11.rst`, `runs/bench_r12.rst`), and checks of the quiet
 period that catch the partition draw's survivors in the new logic
-(`runs/bench_r13.rst`). The message model holds LIFETIME as a register, and
+(`runs/bench_r13.rst`) and the top draw's survivor in partition 6
+(`runs/bench_r14.rst`). The message model holds LIFETIME as a register, and
 two new variants bring back each fault's counterexample
 (`doc/model_results.rst`).
 
@@ -120,7 +121,7 @@ checks on those layouts.
   (42.7% against 52%), above. Both stand in `signoff/pending`.
 - Mutants: every draw passes its bars. Survivors that no port of the top
   shows stay in the counts with a written reason, a formal check or an
-  equivalence proof, as `runs/bench_r5.rst` to `runs/bench_r13.rst` list.
+  equivalence proof, as `runs/bench_r5.rst` to `runs/bench_r14.rst` list.
   In the partition's draw the error pulse's reset value, `lookup_pending`
   stuck at 1, a bit of the sweep index's reset, the response FIFO's write
   side up flag and a prescaler bit survive; the prescaler bit moves each
