@@ -70,8 +70,8 @@ those of c93e0a9 (`runs/torpoint_gre_r46.rst`).
   of `scan_en`'s net (387 ps against 320 ps), which the flow, holding `scan_en`
   by case analysis, never repaired. The partition now runs the top's slew
   round of the scan trees after its ECO round.
-- The DRC draws `--seed 2` and `--seed 3` and the mutant draws of those seeds
-  were not repeated on the new layouts.
+- The DRC draws `--seed 2` and `--seed 3` pass on layout r47, and the mutant
+  draws of those seeds pass their bars (`runs/torpoint_gre_r47_draws.txt`).
 
 The top's outline at 52% was tried three times within the locked die area
 (runs r40, r41 and r43 at 545.18 x 218.16 um, `runs/torpoint_gre_r40.rst`).
@@ -104,7 +104,7 @@ checks on those layouts.
 | die area (outline at freeze) | 6,724 / 119,014 um2 | 6,723.5 um2 | **133,136 um2 (open)** |
 | channels between partitions | <= 12 um | - | 11.99 um |
 | static IR drop | 0.75% partition, 2.25% top | 0.247% (5.00 mW) | 0.950% (162.6 mW, an estimate on the SRAMs' typical-only views) |
-| DRC, LVS | no class beyond a stock block's | pass | pass, on 279 of 1,392 windows (the default draw) |
+| DRC, LVS | no class beyond a stock block's | pass | pass, on 279 of 1,392 windows in each of three draws (default, `--seed 2`, `--seed 3`) |
 | routing | no overflow, no router violation | 0 violations | 169 tracks over at global route, none on an edge short of tracks; 0 violations |
 | scan shift | every chain | 6 chains, 8,762 flops | 57 chains, 88,465 flops, no bit wrong |
 | four-state reset | no control output unknown | pass | pass |
@@ -112,7 +112,7 @@ checks on those layouts.
 | payload, 128-byte rows | >= 697 Gb/s | 711.6 Gb/s | |
 | retirement | >= 1,176 Gb/s | 1,196.7 Gb/s | |
 | coverage, lines / branches | 90% / 90% | 100% / 99.4% | 99.4% / 98.3% |
-| mutants killed, all / control | 85% / 70% | 28 of 30 / 17 of 20 | 28 of 30 / 19 of 20 (default draw) |
+| mutants killed, all / control | 85% / 70% | 28 of 30 / 17 of 20 | 28 of 30 / 19 of 20 (default draw); 29 / 20 (`--seed 2`, bench r14) and 27 / 18 (`--seed 3`, bench r13) |
 | cells as placed | about 218,000 in all | 23,766 | 74,116; 264,244 in all (+21.2%) |
 
 ### Open items
@@ -138,8 +138,11 @@ checks on those layouts.
   sweep of STATUS reads across short core resets runs only by hand
   (`+test=status_resets`, 54 s), and the short_resets run holds four of its
   points (`runs/bench_r12.rst`).
-- The DRC draws `--seed 2` and `--seed 3`, and the mutant draws of those
-  seeds, were not repeated on layouts r15 and r47. DRCSEEDS
+- In the top's `--seed 3` draw, two survivors lie in copies of the tag table
+  that the quiet period checks do not reach (partition 3's ended age and
+  partition 2's quiet step), since those checks run on planes 0, 5 and 6
+  (`runs/torpoint_gre_r47_draws.txt`). The draw was not repeated on the
+  bench of bench r14.
 - Weaknesses found at hand-off and not changed: the top's constraints count
   the MAC stream budgets from the port clock's edge, since the MAC registers
   lie inside the partition views, which is about 150 ps looser on inputs than
