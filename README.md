@@ -72,6 +72,11 @@ those of c93e0a9 (`runs/torpoint_gre_r46.rst`).
   round of the scan trees after its ECO round.
 - The DRC draws `--seed 2` and `--seed 3` pass on layout r47, and the mutant
   draws of those seeds pass their bars (`runs/torpoint_gre_r47_draws.txt`).
+- The bench gained one more check after the sign-off runs (bench r14, commit
+  7813684). The checks that read the bench (lock, design, bench, coverage,
+  netlist simulation, mutants) were run again on both levels at that commit
+  and pass with the same figures (`runs/main_bench_r14_checks.txt`); the
+  full runs were not repeated.
 
 The top's outline at 52% was tried three times within the locked die area
 (runs r40, r41 and r43 at 545.18 x 218.16 um, `runs/torpoint_gre_r40.rst`).
@@ -178,7 +183,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Output goes to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (22 min 11 s, rc 0, in a clean checkout of commit 629e3e0 from `.ci/run` with an empty HOME, a bare PATH and `CI_JOBS=4`, on a machine shared with sign-off runs; later commits change documents and records only): bench, coverage and mutants of the top on the RTL, the partition through placement with its floorplan check and equivalence, early sign-off of both levels, reference-model tests, the checks' self-tests |
+| `make ci` | the test command (23 min 5 s, rc 0, in a clean checkout of commit 7813684 from `.ci/run` with an empty HOME, a bare PATH and `CI_JOBS=4`, on a machine shared with sign-off runs; later commits change documents and records only): bench, coverage and mutants of the top on the RTL, the partition through placement with its floorplan check and equivalence, early sign-off of both levels, reference-model tests, the checks' self-tests |
 | `make port-final`, `make top-final` | a level to its final DEF, GDS and abstract |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks (the release run of v1.1 took 186 min at 8 sign-off jobs; on layouts r15 and r47 the partition's sign-off took 14 min at 6 jobs and the top's 43 min at 10) |
 | `make checks` | the project's own measurements |
