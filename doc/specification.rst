@@ -937,10 +937,10 @@ This misses the 52% target, and the miss is listed as open. A die that gave
 543.6 x 217.4 um at the aspect ratio of 2.5, which is lower than the 230.85 um
 column that routing needs.
 
-Three outlines within 52% were laid out (runs r40, r41 and r43). At 2.5:1
+Four outlines within 52% were laid out (runs r40, r41, r43 and r48). At 2.5:1
 and 119,014 um2 the die is at most 545.47 x 218.19 um, so with 2.16 um
 channels the partition is at most 65.18 um wide and, at 52%, at least 103.1
-um tall, and the band at most 23.37 um. All three took the partition to
+um tall, and the band at most 23.37 um. All four took the partition to
 65.178 x 103.14 um, which signs off as the narrower one does (partition run
 r12), and the band to 23.22 um, for a die of 545.184 x 218.16 um (118,937
 um2) whose own region would start at 52.1%. Global routing overflowed
@@ -952,7 +952,9 @@ cut). Moving the chain ends from the root into the slice channels (r41,
 the band as full. Merging each slice toward its pair, with partitions 2 to
 5 joining each slice's west or east chain end by the side of its pair
 (r43, an RTL change on a branch), overflowed 29,760 tracks with the band's
-cuts as full as in r40. Each cut of the band carries the chain's 1,038
+cuts as full as in r40. Moving the joins from the band's top to its foot
+(r48) overflowed 30,604 tracks, again with the band's cuts full and the
+tightest gcell under the partitions' edges. Each cut of the band carries the chain's 1,038
 wires whatever the arrangement of its ends, 1,100 to 1,225 nets with the
 band's own on 1,343 tracks. With the new partition and the 28.08 um band
 (r42) the die is 557.28 x 223.02 um (124,285 um2), global routing overflows

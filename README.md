@@ -78,15 +78,17 @@ those of c93e0a9 (`runs/torpoint_gre_r46.rst`).
   and pass with the same figures (`runs/main_bench_r14_checks.txt`); the
   full runs were not repeated.
 
-The top's outline at 52% was tried three times within the locked die area
-(runs r40, r41 and r43 at 545.18 x 218.16 um, `runs/torpoint_gre_r40.rst`).
+The top's outline at 52% was tried four times within the locked die area
+(runs r40, r41, r43 and r48 at 545.18 x 218.16 um, `runs/torpoint_gre_r40.rst`,
+`runs/torpoint_gre_r48.rst`).
 Each overflowed global routing by 17,000 to 30,000 tracks in the merge band,
 whose every cut carries the chain's 1,038 wires. Moving the chain ends into
 the slice channels (r41) and merging each slice toward its reorder pair (an
-RTL change on a branch, r43, reviewed as design review R48) left the band as
-full as before. The band needs about 28 um and 52% admits 23.37 um, so r45
-and r47 keep r39's outline, and the die area and utilization stay listed in
-`signoff/pending` (specification section 7.2).
+RTL change on a branch, r43, reviewed as design review R48) or the joins
+to the band's foot (r48) left the band as full as before. The band needs
+about 28 um and 52% admits 23.37 um, so r45 and r47 keep r39's outline, and
+the die area and utilization stay listed in `signoff/pending`
+(specification section 7.2).
 
 ## Targets and results
 
