@@ -155,6 +155,9 @@ package gre_tb_pkg;
   realtime quiet_end_ns[PLANES];
   int      quiet_holds[PLANES];
 
+  // Largest LIFETIME in force or written while each plane is held in port reset
+  int      stopped_lifetime_units[PLANES];
+
   // Beat times for the retirement figure
   bit      record_beats;
   realtime beat_times[$];

@@ -547,6 +547,11 @@ module tb;
     sequence_lock();
     u_ahb.write(REG_LIFETIME, units);
     lifetime_units = units;
+    for (int p = 0; p < PLANES; p++) begin
+      if (port_rst_n[p] === 1'b0 && units > stopped_lifetime_units[p]) begin
+        stopped_lifetime_units[p] = units;
+      end
+    end
     sequence_unlock();
   endtask
 
@@ -1951,6 +1956,49 @@ module tb;
     enable_engine();
   endtask
 
+  // LIFETIME raised from one unit to two and lowered again while the planes of the mask are held in
+  // port reset with no read outstanding. Each plane must stay down for the raised L plus one unit
+  // after the release, although L is back at one unit by then. Rows for the planes are offered from
+  // the release on, so a plane that comes up early sends a request.
+  task automatic lifetime_raised_while_stopped(logic [7:0] mask);
+    realtime requested_ns;
+    int      planes;
+
+    planes = $countones(mask);
+    enable_engine(mask);
+    dma_latency_cycles = 20;
+    round_trip_ns      = 150.0;
+    set_lifetime(1);
+    wait_drained(20000.0);
+    for (int p = 0; p < PLANES; p++) begin
+      if (mask[p]) begin
+        wait_reads_outstanding(p, 0, "before LIFETIME is raised in reset", requested_ns);
+      end
+    end
+
+    // Raised and lowered in reset
+    clear_of_port_edge(0);
+    for (int p = 0; p < PLANES; p++) begin
+      if (mask[p]) begin
+        port_rst_n[p] = 0;
+      end
+    end
+    set_lifetime(2);
+    set_lifetime(1);
+    for (int p = 0; p < PLANES; p++) begin
+      if (mask[p]) begin
+        port_rst_n[p] = 1;
+      end
+    end
+
+    u_cmd.send(make_command(KEY_MAIN, 128, 6 * planes));
+    wait_planes_up(mask, 20000.0);
+    wait_drained(20000.0);
+    dma_latency_cycles = 400;
+    round_trip_ns      = 300.0;
+    enable_engine();
+  endtask
+
   // hclk reset at each cycle of a register write, then a read in the first cycle after it
   task automatic hclk_write_resets();
     logic [31:0] previous;
@@ -2910,12 +2958,14 @@ module tb;
 
     // Port and hclk resets, then the core resets with the hclk cases in their quiet period, and a
     // last core reset that meets full response FIFOs. LIFETIME falls to one unit with reads of
-    // plane 5 outstanding, plane 0 has its quiet periods after port resets checked alone, and planes
-    // 0 and 6 end reads across units together.
+    // plane 5 outstanding, plane 0 has its quiet periods after port resets checked alone, planes
+    // 0 and 6 end reads across units together, and every plane is held in reset while LIFETIME is
+    // raised and lowered again.
     count_checks     = 0;
     lifetime_lowered_port_reset(5);
     quiet_after_port_reset(0);
     ended_reads_across_units(8'h41);
+    lifetime_raised_while_stopped(8'hFF);
     tx_ready_percent = 90;
     jitter_ns        = 60.0;
     run_phase(PHASE_PORT_RESETS);

@@ -541,6 +541,7 @@ module tb_plane #(
     note_port_reset(PLANE, $realtime);
     forget_tags();
     quiet_begin(PLANE, $realtime);
+    stopped_lifetime_units[PLANE] = lifetime_units;
     kept = 0;
     for (int i = pending.size() - 1; i >= 0; i--) begin
       if (!pending[i].decoy && pending[i].entry.status == NET_LOST) begin
@@ -557,9 +558,13 @@ module tb_plane #(
     end
   end
 
+  // A LIFETIME written during the reset holds the plane down even when it is lowered again before
+  // the release
   always @(posedge port_rst_n) begin
     realtime until_ns;
-    until_ns = $realtime + lifetime_ns() + unit_ns();
+    int      units;
+    units    = (stopped_lifetime_units[PLANE] > lifetime_units) ? stopped_lifetime_units[PLANE] : lifetime_units;
+    until_ns = $realtime + units * unit_ns() + unit_ns();
     quiet_end(PLANE, (ended_until_ns > until_ns) ? ended_until_ns : until_ns);
     if (inject_at_release[PLANE]) begin
       inject_unknown();
