@@ -1999,6 +1999,86 @@ module tb;
     enable_engine();
   endtask
 
+  // Reads allocated with L in the middle of LIFETIME's range, then ended by port resets of the
+  // planes of the mask with LIFETIME lowered to one unit. Each plane must stay down until its reads
+  // are past that L plus one unit, about 28.6 ms, so the case ends a run and watches STATUS for
+  // three units only, well past the quiet period of the lowered L. The reads are allocated early
+  // in the unit count, so their deadlines fall just past a count of 32,768 units.
+  localparam int LONG_LIFETIME = 32766;
+
+  task automatic ended_reads_long_lifetime(logic [7:0] mask);
+    logic [31:0] status;
+    realtime     requested_ns;
+    realtime     released_ns;
+    realtime     watch_until;
+    int          planes;
+    bit          all_taken;
+    bit          reported [PLANES];
+
+    planes = $countones(mask);
+    wait_planes_up(mask, 20000.0);
+    enable_engine(mask);
+    dma_latency_cycles = 20;
+    round_trip_ns      = 6000.0;
+    for (int p = 0; p < PLANES; p++) begin
+      if (mask[p]) begin
+        hold_ended[p] = 1;
+      end
+    end
+
+    // At least one read on each plane
+    set_lifetime(LONG_LIFETIME);
+    u_cmd.send(make_command(KEY_MAIN, 128, 2 * planes));
+    for (int i = 0; i < 300; i++) begin
+      all_taken = 1;
+      for (int p = 0; p < PLANES; p++) begin
+        if (mask[p] && reads_outstanding(p, requested_ns) == 0) begin
+          all_taken = 0;
+        end
+      end
+      if (all_taken) begin
+        break;
+      end
+      #(10.0);
+    end
+    if (!all_taken) begin
+      fail("resets", $sformatf("not every plane of %02h has a read of %0d units outstanding", mask, LONG_LIFETIME));
+    end
+
+    // Port resets together
+    set_lifetime(1);
+    fork
+      begin
+        for (int p = 0; p < PLANES; p++) begin
+          if (mask[p]) begin
+            fork
+              automatic int plane = p;
+              port_reset(plane, 4);
+            join_none
+          end
+        end
+        wait fork;
+      end
+    join
+    released_ns   = $realtime;
+    round_trip_ns = 150.0;
+    u_cmd.send(make_command(KEY_MAIN, 128, 2 * planes));
+
+    // No plane up
+    watch_until = released_ns + 3.0 * unit_ns();
+    while ($realtime < watch_until) begin
+      read_register(REG_STATUS, status);
+      for (int p = 0; p < PLANES; p++) begin
+        if (mask[p] && status[8 + p] === 1'b1 && !reported[p]) begin
+          reported[p] = 1;
+          fail("resets", $sformatf("plane %0d reads up %0.1f ns after its port reset ended reads of %0d units",
+                                   p, $realtime - released_ns, LONG_LIFETIME));
+        end
+      end
+      #(200.0);
+    end
+  endtask
+
   // hclk reset at each cycle of a register write, then a read in the first cycle after it
   task automatic hclk_write_resets();
     logic [31:0] previous;
@@ -2980,7 +3060,8 @@ module tb;
   // short_resets: core reset pulses shorter than a core cycle, each in the cycle of a grant to plane
   // 0, 1, 6 or 7 or in the cycle after it, and one of a core period. Each is followed by the quiet
   // period of L plus one unit.
-  // The last third of the key cache's sets runs in the quiet period of the power-up.
+  // The last third of the key cache's sets runs in the quiet period of the power-up. The run ends
+  // with reads of a long lifetime ended by port resets, which keep every plane down past its end.
   task automatic run_short_resets();
     start_with_main_key(4);
     choose_key_ways(2);
@@ -2990,6 +3071,7 @@ module tb;
     join
     run_phase(PHASE_SHORT_RESETS);
     check_counters();
+    ended_reads_long_lifetime(8'hFF);
   endtask
 
   // Single phases, for work on one area
