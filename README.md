@@ -45,8 +45,9 @@ tag was cut.
 The bench has a case for each fault, which fails on the RTL of v1.1 and passes
 on main (`runs/bench_r11.rst`, `runs/bench_r12.rst`), and checks of the quiet
 period that catch the partition draw's survivors in the new logic
-(`runs/bench_r13.rst`) and the top draw's survivor in partition 6
-(`runs/bench_r14.rst`). The message model holds LIFETIME as a register, and
+(`runs/bench_r13.rst`), the top draw's survivor in partition 6
+(`runs/bench_r14.rst`) and the third top draw's survivors in partitions 2
+and 3 (`runs/bench_r15.rst`). The message model holds LIFETIME as a register, and
 two new variants bring back each fault's counterexample
 (`doc/model_results.rst`).
 
@@ -77,6 +78,10 @@ those of c93e0a9 (`runs/torpoint_gre_r46.rst`).
   netlist simulation, mutants) were run again on both levels at that commit
   and pass with the same figures (`runs/main_bench_r14_checks.txt`); the
   full runs were not repeated.
+- Bench r15 adds two quiet period cases. Lock, design, bench, coverage and
+  mutants pass again on both levels and in the top's `--seed 3` draw, with
+  the same figures; netlist simulation was not run on it
+  (`runs/bench_r15.rst`).
 
 The top's outline at 52% was tried three times within the locked die area
 (runs r40, r41 and r43 at 545.18 x 218.16 um, `runs/torpoint_gre_r40.rst`).
@@ -117,7 +122,7 @@ checks on those layouts.
 | payload, 128-byte rows | >= 697 Gb/s | 711.6 Gb/s | |
 | retirement | >= 1,176 Gb/s | 1,196.7 Gb/s | |
 | coverage, lines / branches | 90% / 90% | 100% / 99.4% | 99.4% / 98.3% |
-| mutants killed, all / control | 85% / 70% | 28 of 30 / 17 of 20 | 28 of 30 / 19 of 20 (default draw); 29 / 20 (`--seed 2`, bench r14) and 27 / 18 (`--seed 3`, bench r13) |
+| mutants killed, all / control | 85% / 70% | 28 of 30 / 17 of 20 | 28 of 30 / 19 of 20 (default draw); 29 / 20 (`--seed 2`, bench r14) and 28 / 19 (`--seed 3`, bench r15) |
 | cells as placed | about 218,000 in all | 23,766 | 74,116; 264,244 in all (+21.2%) |
 
 ### Open items
@@ -126,7 +131,7 @@ checks on those layouts.
   (42.7% against 52%), above. Both stand in `signoff/pending`.
 - Mutants: every draw passes its bars. Survivors that no port of the top
   shows stay in the counts with a written reason, a formal check or an
-  equivalence proof, as `runs/bench_r5.rst` to `runs/bench_r14.rst` list.
+  equivalence proof, as `runs/bench_r5.rst` to `runs/bench_r15.rst` list.
   In the partition's draw the error pulse's reset value, `lookup_pending`
   stuck at 1, a bit of the sweep index's reset, the response FIFO's write
   side up flag and a prescaler bit survive; the prescaler bit moves each
@@ -137,17 +142,20 @@ checks on those layouts.
   and r7.
 - The bench's three runs took 34.3 s of simulation in the top's final
   sign-off run, within the sign-off command's aim of 40 s, but about 50 s on
-  a loaded machine (`runs/bench_r13.rst`). The simulator's cost per time
+  a loaded machine (`runs/bench_r13.rst`). The cases of bench r15 add
+  6.2 us of simulated time (3%), about 0.9 s at the simulator's usual rate,
+  and the three runs took 30.9 s under a load of 5 to 11
+  (`runs/bench_r15.rst`). The simulator's cost per time
   step (a third of it in the clock gate cell model) and the quiet periods of
   L plus one unit after the resets set the time (`runs/bench_r9.rst`). The
   sweep of STATUS reads across short core resets runs only by hand
   (`+test=status_resets`, 54 s), and the short_resets run holds four of its
   points (`runs/bench_r12.rst`).
-- In the top's `--seed 3` draw, two survivors lie in copies of the tag table
-  that the quiet period checks do not reach (partition 3's ended age and
-  partition 2's quiet step), since those checks run on planes 0, 5 and 6
-  (`runs/torpoint_gre_r47_draws.txt`). The draw was not repeated on the
-  bench of bench r14.
+- In the top's `--seed 3` draw the steal pointer's next value, the west mid
+  clear flag's reset term and the index ring's `read_pinned` reset survive,
+  with reasons B, A and F of bench r5 (`runs/bench_r15.rst`). The first
+  changes only the order of stolen grants, which the interface leaves free,
+  and the other two change nothing at the ports.
 - Weaknesses found at hand-off and not changed: the top's constraints count
   the MAC stream budgets from the port clock's edge, since the MAC registers
   lie inside the partition views, which is about 150 ps looser on inputs than
