@@ -64,3 +64,5 @@ r15,0d7ba23,gre_port,signoff,51.2,0.0,4.1,,0,4602.0
 r47,0d7ba23,torpoint_gre,signoff,11.3,0.0,5.9,169,0,11475.4
 r16,dd93a96-J1,gre_port,6_final,39.9,0.0,8.9,,0,
 r48,dd93a96-J1,torpoint_gre,5_1_grt,-926.1,-338759.0,8.0,30604,,
+r15,8fe13a2,gre_port,signoff (release v1.2),51.2,0.0,4.1,,0,4602.0
+r47,8fe13a2,torpoint_gre,signoff (release v1.2),11.3,0.0,5.9,169,0,11475.4

@@ -28,15 +28,15 @@ tightest gcell was again at the band's top (166% at x = 391.0 um, y =
 The guides at the fullest cut of each region (`make route-cuts` on the
 5_1_grt database) are listed in the following table, with r40's.
 
-=========  =====  ==============  ==============
-Region     Layer  r40             r48
-=========  =====  ==============  ==============
-band       M2     451 / 523 86%   462 / 523 88%
-band       M4     508 / 484 105%  505 / 484 104%
-band       M6     351 / 343 102%  354 / 343 103%
-partition  M6     405 / 516 78%   377 / 516 73%
-reorder    M6     839 / 1,242 68% 961 / 1,242 77%
-=========  =====  ==============  ==============
+=========  =====  =================  =================
+Region     Layer  r40                r48
+=========  =====  =================  =================
+band       M2     451 / 523 (86%)    462 / 523 (88%)
+band       M4     508 / 484 (105%)   505 / 484 (104%)
+band       M6     351 / 343 (102%)   354 / 343 (103%)
+partition  M6     405 / 516 (78%)    377 / 516 (73%)
+reorder    M6     839 / 1,242 (68%)  961 / 1,242 (77%)
+=========  =====  =================  =================
 
 The band's cuts hold what they held with the joins at its top, and the
 router took more of the reorder row's M6. Where the joins stand does not

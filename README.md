@@ -20,11 +20,10 @@ in [doc/images/gre_port.png](doc/images/gre_port.png).
 
 ## Status
 
-Main repairs two faults of release v1.1, each of which retired a row with
-`host_error` low and the data of another read. Both levels were laid out again
-and signed off on the new layouts. Release **v1.1** (tag `v1.1`) stays the last
-release: no release run from a clean checkout was made of main, and no new
-tag was cut.
+Release **v1.2** (tag `v1.2`) repairs two faults of release v1.1, each of
+which retired a row with `host_error` low and the data of another read. Both
+levels were laid out again, and the release run rebuilt and judged them from
+a clean checkout (`runs/release_v1_2.rst`).
 
 - A core reset pulse shorter than one core cycle let a beat granted just
   before it commit its slots in the first cycle after reset (design review
@@ -43,7 +42,7 @@ tag was cut.
   ended (R52).
 
 The bench has a case for each fault, which fails on the RTL of v1.1 and passes
-on main (`runs/bench_r11.rst`, `runs/bench_r12.rst`), and checks of the quiet
+in v1.2 (`runs/bench_r11.rst`, `runs/bench_r12.rst`), and checks of the quiet
 period that catch the partition draw's survivors in the new logic
 (`runs/bench_r13.rst`), the top draw's survivor in partition 6
 (`runs/bench_r14.rst`) and the third top draw's survivors in partitions 2
@@ -51,37 +50,29 @@ and 3 (`runs/bench_r15.rst`). The message model holds LIFETIME as a register, an
 two new variants bring back each fault's counterexample
 (`doc/model_results.rst`).
 
-The figures below come from layouts r15 (partition) and r47 (top), built
-from commit c93e0a9's RTL and scripts on a build folder that started empty,
-and from their sign-off runs at commit 0d7ba23, whose layout inputs are
-those of c93e0a9 (`runs/torpoint_gre_r46.rst`).
+The figures below come from the release run: `make signoff
+SIGNOFF_JOBS=8` at commit 8fe13a2 on a clean checkout whose build folder
+started empty, with the RTL, scripts and bench of v1.2. It rebuilt layouts
+r15 (partition) and r47 (top) with DEFs identical to those of their first
+runs (`runs/torpoint_gre_r46.rst`), then ran `signoff` on each level and the
+project's own checks.
 
-- The partition `gre_port` is **signed off**: SIGNOFF PASS with 27 checks passing
-  (`runs/gre_port_r15_signoff.txt`).
-  Every own check passes.
+- The partition `gre_port` is **signed off**: SIGNOFF PASS with 28 checks
+  passing, the record check among them, and SIGNOFF PASS with the release
+  bars (`runs/release_v1_2_gre_port_signoff.txt`). Every own check passes.
 - The top `torpoint_gre` is **not signed off** at the specification's
-  outline: SIGNOFF OPEN with 28 checks passing and the die area goal
-  open (133,136 um2 against at most 119,014 um2, listed in `signoff/pending`;
-  `runs/torpoint_gre_r47_signoff.txt`). Setup and hold are met in both modes at SS, TT and
-  FF, and every electrical, placement, routing, DRC, LVS, grid, IR drop,
-  clock, constraint, crossing, equivalence, netlist simulation, bench,
-  coverage, mutant and levels check passes. Of the own checks, all pass but
-  the starting utilization (42.7% against 52%).
-- The partition's layout r13 failed sign-off's electrical check on 96 SE pins
-  of `scan_en`'s net (387 ps against 320 ps), which the flow, holding `scan_en`
-  by case analysis, never repaired. The partition now runs the top's slew
-  round of the scan trees after its ECO round.
+  outline: SIGNOFF OPEN with 29 checks passing and the die area goal open
+  (133,136 um2 against at most 119,014 um2, listed in `signoff/pending`;
+  `runs/release_v1_2_torpoint_gre_signoff.txt`). Setup and hold are met in
+  both modes at SS, TT and FF, and every electrical, placement, routing,
+  DRC, LVS, grid, IR drop, clock, constraint, crossing, equivalence, netlist
+  simulation, bench, coverage, mutant, levels and record check passes. Of
+  the own checks, all pass but the starting utilization (42.7% against
+  52%). The release bars admit no pending row, so the top was not run with
+  them.
 - The DRC draws `--seed 2` and `--seed 3` pass on layout r47, and the mutant
-  draws of those seeds pass their bars (`runs/torpoint_gre_r47_draws.txt`).
-- The bench gained one more check after the sign-off runs (bench r14, commit
-  7813684). The checks that read the bench (lock, design, bench, coverage,
-  netlist simulation, mutants) were run again on both levels at that commit
-  and pass with the same figures (`runs/main_bench_r14_checks.txt`); the
-  full runs were not repeated.
-- Bench r15 adds two quiet period cases. Lock, design, bench, coverage and
-  mutants pass again on both levels and in the top's `--seed 3` draw, with
-  the same figures; netlist simulation was not run on it
-  (`runs/bench_r15.rst`).
+  draws of those seeds pass their bars (`runs/torpoint_gre_r47_draws.txt`,
+  and for `--seed 3` on the bench of v1.2 `runs/bench_r15.rst`).
 
 The top's outline at 52% was tried four times within the locked die area
 (runs r40, r41, r43 and r48 at 545.18 x 218.16 um, `runs/torpoint_gre_r40.rst`,
@@ -98,8 +89,8 @@ the die area and utilization stay listed in `signoff/pending`
 ## Targets and results
 
 The following table holds the specification's targets against the figures
-of the sign-off runs of layouts r15 and r47 (commit 0d7ba23) and the own
-checks on those layouts.
+of the release run (commit 8fe13a2, layouts r15 and r47) and the own
+checks in it.
 
 | Target | Limit | gre_port | torpoint_gre |
 |---|---|---|---|
@@ -115,7 +106,7 @@ checks on those layouts.
 | starting utilization | 52% | 52.6% | **42.7% (open)** |
 | die area (outline at freeze) | 6,724 / 119,014 um2 | 6,723.5 um2 | **133,136 um2 (open)** |
 | channels between partitions | <= 12 um | - | 11.99 um |
-| static IR drop | 0.75% partition, 2.25% top | 0.247% (5.00 mW) | 0.950% (162.6 mW, an estimate on the SRAMs' typical-only views) |
+| static IR drop | 0.75% partition, 2.25% top | 0.247% (5.00 mW) | 0.950% (202.6 mW with the partitions, an estimate on the SRAMs' typical-only views) |
 | DRC, LVS | no class beyond a stock block's | pass | pass, on 279 of 1,392 windows in each of three draws (default, `--seed 2`, `--seed 3`) |
 | routing | no overflow, no router violation | 0 violations | 169 tracks over at global route, none on an edge short of tracks; 0 violations |
 | scan shift | every chain | 6 chains, 8,762 flops | 57 chains, 88,465 flops, no bit wrong |
@@ -142,12 +133,9 @@ checks on those layouts.
   pointer (shown failing only by the formal check of the grant bound) and
   the steal pointer's request term survive, with the reasons of bench r5
   and r7.
-- The bench's three runs took 34.3 s of simulation in the top's final
-  sign-off run, within the sign-off command's aim of 40 s, but about 50 s on
-  a loaded machine (`runs/bench_r13.rst`). The cases of bench r15 add
-  6.2 us of simulated time (3%), about 0.9 s at the simulator's usual rate,
-  and the three runs took 30.9 s under a load of 5 to 11
-  (`runs/bench_r15.rst`). The simulator's cost per time
+- The bench's three runs took 32.0 s of simulation in the top's release
+  run, within the sign-off command's aim of 40 s, but up to 50 s on a loaded
+  machine (`runs/bench_r13.rst`, `runs/bench_r15.rst`). The simulator's cost per time
   step (a third of it in the clock gate cell model) and the quiet periods of
   L plus one unit after the resets set the time (`runs/bench_r9.rst`). The
   sweep of STATUS reads across short core resets runs only by hand
@@ -195,7 +183,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Output goes to `build/`.
 |---|---|
 | `make ci` | the test command (23 min 5 s, rc 0, in a clean checkout of commit 7813684 from `.ci/run` with an empty HOME, a bare PATH and `CI_JOBS=4`, on a machine shared with sign-off runs; later commits change documents and records only): bench, coverage and mutants of the top on the RTL, the partition through placement with its floorplan check and equivalence, early sign-off of both levels, reference-model tests, the checks' self-tests |
 | `make port-final`, `make top-final` | a level to its final DEF, GDS and abstract |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks (the release run of v1.1 took 186 min at 8 sign-off jobs; on layouts r15 and r47 the partition's sign-off took 14 min at 6 jobs and the top's 43 min at 10) |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks (the release run of v1.2 took 104 min at 8 sign-off jobs, the top's sign-off 52 min of it) |
 | `make checks` | the project's own measurements |
 | `make views` | the hand-off views |
 | `make hold-report`, `make cell-count` | the hold-buffer report and the cells as placed |
