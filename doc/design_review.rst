@@ -607,7 +607,9 @@ targets, and sign-off checks are those of the sign-off command.
        stages are reset, so a short reset leaves no old L behind.
      - ``resets`` (plane 3's port reset after the core resets with LIFETIME
        6, plane 5's port reset after LIFETIME 1, both failing on the RTL of
-       release 1.1), ``gre_messages.m`` variants ``quiet_restarts`` and
+       release 1.1), ``resets`` and ``short_resets`` on every plane
+       (LIFETIME raised while stopped, and reads of 32,766 units ended by
+       port resets), ``gre_messages.m`` variants ``quiet_restarts`` and
        ``quiet_ends_early``
    * - R51
      - A core reset pulse shorter than one cycle during a STATUS read. The
