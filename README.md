@@ -181,7 +181,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Output goes to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (23 min 5 s, rc 0, in a clean checkout of commit 7813684 from `.ci/run` with an empty HOME, a bare PATH and `CI_JOBS=4`, on a machine shared with sign-off runs; later commits change documents and records only): bench, coverage and mutants of the top on the RTL, the partition through placement with its floorplan check and equivalence, early sign-off of both levels, reference-model tests, the checks' self-tests |
+| `make ci` | the test command (20 min 40 s, rc 0, in a clean checkout of commit 8fe13a2 from `.ci/run` with an empty HOME, `CI_JOBS=4` and a version manager's python3 without pytest first on PATH, which `.ci/run` sets aside for the distribution's, on a machine shared with the own checks; later commits change documents and records only): bench, coverage and mutants of the top on the RTL, the partition through placement with its floorplan check and equivalence, early sign-off of both levels, reference-model tests, the checks' self-tests |
 | `make port-final`, `make top-final` | a level to its final DEF, GDS and abstract |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks (the release run of v1.2 took 104 min at 8 sign-off jobs, the top's sign-off 52 min of it) |
 | `make checks` | the project's own measurements |
