@@ -418,11 +418,12 @@ module gre_port_tags
   // is the latest deadline of a request allocated while the plane is
   // stopped, of a quiet period not yet over, and after a core reset of L at
   // its reset value. The second is the latest deadline of the reads that
-  // the sweep ends while flushing, each allocated on its own L and taken
-  // one unit late, since a read was allocated within its first unit. Each
-  // step below is a new deadline minus the one held minus one, not negative
-  // when the new one is later. A deadline is dropped once its quiet period
-  // is over, so that no comparison spans more than half the count's range.
+  // the sweep ends while flushing, each the unit of its allocation plus its
+  // own L. A read is allocated within its unit, so the count passes its
+  // deadline no sooner than L after the allocation. Each step below is a
+  // new deadline minus the one held minus one, not negative when the new
+  // one is later. A deadline is dropped once its quiet period is over, so
+  // that no comparison spans more than half the count's range.
   assign quiet_step = deadline_next + ~quiet_deadline;
 
   always_ff @(posedge core_clk) begin
@@ -591,7 +592,7 @@ module gre_port_tags
 
   always_ff @(posedge core_clk) begin
     decide_index       <= check_index;
-    decide_deadline    <= check_deadline + UNIT_BITS'(1);
+    decide_deadline    <= check_deadline;
     decide_late        <= !check_age[UNIT_BITS-1];
     decide_last_slot   <= check_slot + SLOT_BITS'(size_slots_minus_one(check_size));
     decide_count       <= size_slots_minus_one(check_size);
