@@ -602,9 +602,10 @@ targets, and sign-off checks are those of the sign-off command.
      - serious
      - At a stop the plane takes the latest of the count plus the largest L
        written while stopped, the end of an unfinished quiet period (after
-       a core reset, L at its reset value) and one unit past the deadline of
-       each read that the stop ends. The LIFETIME copies and the deadline
-       stages are reset, so a short reset leaves no old L behind.
+       a core reset, L at its reset value) and the deadline of each read
+       that the stop ends (the count at its allocation plus its own L), and
+       comes up once the count has passed it. The LIFETIME copies and the
+       deadline stages are reset, so a short reset leaves no old L behind.
      - ``resets`` (plane 3's port reset after the core resets with LIFETIME
        6, plane 5's port reset after LIFETIME 1, both failing on the RTL of
        release 1.1), ``resets`` and ``short_resets`` on every plane

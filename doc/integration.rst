@@ -216,9 +216,10 @@ The AHB-Lite fabric and the firmware must follow these rules.
   occur while a response can still arrive for a read allocated with a larger
   value, that is within that value of the read's allocation, even when a port
   reset has already ended the read. A read keeps the L of its allocation, and
-  a plane that stops stays down until every read that the stop ended is past
-  that L plus one unit, so lowering LIFETIME never ends the wait for a
-  response already under way. A value written while a plane is stopped holds
+  a plane that stops stays down until the unit count has passed the deadline
+  of every read that the stop ended (the count at its allocation plus that
+  L), so lowering LIFETIME never ends the wait for a response already under
+  way. A value written while a plane is stopped holds
   that plane down for its own L plus one unit even if it is lowered again
   before the plane comes up.
 * Firmware that changes a key's descriptor waits for STATUS.sync before it

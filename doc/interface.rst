@@ -429,12 +429,13 @@ runs. The plane comes up when the count has passed the latest of three
 deadlines: the count at the stop plus the largest L written while the plane
 is stopped; the deadline of a quiet period that had not passed when the plane
 stopped, which after a core reset is L at its reset value; and, for every read
-that the stop ended, the count at its allocation plus its own L plus one unit.
-A plain stop therefore keeps the plane down for L plus one unit of running,
-every response that can still arrive finds it down for at least L plus one
-unit after its read's allocation, and a response from before a reset never
-matches a read issued after it while LIFETIME is kept as Torpoint-GRE
-integration notes, section 4.4, require.
+that the stop ended, the count at its allocation plus its own L. A port reset
+therefore keeps the plane down for L plus one unit of running whether or not
+reads were outstanding. A read that the stop ended holds the plane down at
+least L after its allocation, since the count stands while the plane is
+stopped, and a response from before a reset never matches a read issued after
+it while LIFETIME is kept as Torpoint-GRE integration notes, section 4.4,
+require.
 
 Frames that a plane cannot take are dropped whole in the partition before
 any rule applies. This happens to a frame whose first word arrives while the

@@ -185,9 +185,11 @@ modelled.
 LIFETIME takes only two values and never one above its reset value, which the
 integration notes forbid where a core reset can occur while a response to a
 read allocated with a larger value can still arrive. A read is allocated on a
-unit boundary. In the engine a read is allocated within a unit, and the tag
-table takes an ended read's deadline one unit late for that reason, which the
-model does not need.
+unit boundary. In the engine a read is allocated within a unit, so after a
+stop that has lowered LIFETIME an ended read's deadline can be passed less
+than L plus one unit after its allocation, though never less than L. A
+response that is still in the response FIFO then finds its tag allocated
+again with the next generation, which it does not match.
 
 The pipeline model has two partitions, one of each merge latency. The second
 partition with the same latency as partition 0, the east chain and the root

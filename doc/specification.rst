@@ -551,11 +551,12 @@ The tag table's unit count stands while the plane is stopped, and the plane
 comes up when the count has passed the latest of three deadlines: the count
 at the stop plus the largest L written while the plane is stopped; the
 deadline of a quiet period that had not passed, which after a core reset is L
-at its reset value; and the deadline plus one unit of every read that the
-sweep ends while flushing, each allocated on its own L. A plain stop keeps
-the plane down for L plus one unit of running, and a stop during an earlier
-quiet period, or a lower LIFETIME, never shortens the wait for a response
-that is already under way. A deadline is dropped once its quiet period has
+at its reset value; and the deadline of every read that the sweep ends
+while flushing, which is the count at its allocation plus its own L. A port
+reset keeps the plane down for L plus one unit of running whether or not
+reads were outstanding, and a stop during an earlier quiet period, or a
+lower LIFETIME, never shortens the wait for a response that is already under
+way. A deadline is dropped once its quiet period has
 ended, within a few units of the count passing it, so no comparison spans
 more than half of the count's 17-bit range.
 
