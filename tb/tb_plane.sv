@@ -527,11 +527,11 @@ module tb_plane #(
       reset_edges = 0;
     end
 
-    // Each read that the reset ends keeps the plane down for its own lifetime and one unit
+    // Each read that the reset ends keeps the plane down for its own lifetime from its allocation
     foreach (net_log[a]) begin
       if (net_log[a].plane == PLANE && net_log[a].status == NET_REQUESTED) begin
         realtime until_ns;
-        until_ns = net_log[a].requested_ns - ALLOCATION_TO_REQUEST_NS + net_log[a].lifetime_ns + unit_ns();
+        until_ns = net_log[a].requested_ns - ALLOCATION_TO_REQUEST_NS + net_log[a].lifetime_ns;
         if (until_ns > ended_until_ns) begin
           ended_until_ns = until_ns;
         end
