@@ -145,8 +145,9 @@ package gre_tb_pkg;
   int          command_count;
   longint unsigned index_heap = 64'h0000_0001_0000_0000;
 
-  // Network activity
+  // Network activity, and the end of the latest request frame on each plane
   realtime last_request_ns;
+  realtime plane_request_ns[PLANES];
   int      responses_pending;
 
   // Quiet windows: no request frame may start inside them
@@ -192,6 +193,11 @@ package gre_tb_pkg;
   realtime core_step_ns;
   int      core_edges;
   int      core_release_edges;
+
+  // Time of the last rise of core_rst_n and of each port_rst_n, and the core edges at the latter
+  realtime core_released_ns;
+  realtime port_released_ns[PLANES];
+  int      port_released_edges[PLANES];
 
   // Timeout races: the core edge of each plane's first request, each aimed header's tag, lookup
   // and decision edges, and the headers aimed so far

@@ -374,6 +374,7 @@ module tb;
   function automatic void core_reset_release();
     core_rst_n         = 1;
     core_release_edges = core_edges;
+    core_released_ns   = $realtime;
     for (int p = 0; p < PLANES; p++) begin
       quiet_end(p, $realtime + (LIFETIME_RESET + 1) * unit_ns());
     end
@@ -634,16 +635,23 @@ module tb;
   // ------------------------------------------------------------------
   // Waits and end checks
   // ------------------------------------------------------------------
-  task automatic wait_planes_up(logic [7:0] mask, realtime limit_ns);
+  // Core edge at the end of the first STATUS read that shows each plane up, or -1
+  int up_read_edges[PLANES];
+
+  task automatic wait_planes_up(logic [7:0] mask, realtime limit_ns, realtime poll_ns = 200.0);
     logic [31:0] status;
     realtime     started;
-    started = $realtime;
+    started       = $realtime;
+    up_read_edges = '{default: -1};
     forever begin
       read_register(REG_STATUS, status);
       for (int p = 0; p < PLANES; p++) begin
         if (status[8 + p] === 1'b1 && $realtime < quiet_until_ns[p] - 1.0) begin
           fail("cfg", $sformatf("plane %0d reads up %0.1f ns before its lifetime has passed",
                                 p, quiet_until_ns[p] - $realtime));
+        end
+        if (status[8 + p] === 1'b1 && up_read_edges[p] < 0) begin
+          up_read_edges[p] = core_edges;
         end
       end
       if ((status[15:8] & mask) == mask) begin
@@ -653,7 +661,7 @@ module tb;
         fail("cfg", $sformatf("planes %02h not up after %0.0f ns (STATUS %08h)", mask, limit_ns, status));
         break;
       end
-      #(200.0);
+      #(poll_ns);
     end
   endtask
 
@@ -1999,6 +2007,145 @@ module tb;
     enable_engine();
   endtask
 
+  // Port resets with LIFETIME at its reset value, on the planes of reads_mask while reads are
+  // outstanding, the latest allocated in the unit of the stop, and on the planes of idle_mask with
+  // none. Each plane must read up in STATUS no sooner than L plus one unit after its release, and
+  // no later than that and UP_MARGIN_CYCLES. A plane's unit count runs from the end of the
+  // handshakes of its last port reset, so its unit boundaries are taken from that release, and it
+  // is reset 20 to 300 ns after a request frame that ends 120 to 420 ns after a boundary. The
+  // answers of the ended reads come 300 ns inside their lifetime, while the planes are still down.
+  localparam realtime RELEASE_HANDSHAKE_NS = 14.0;
+
+  // The handshakes of the release, the plane-up status path and two back-to-back STATUS reads take
+  // about 75 core cycles, the handshakes by a typical figure, so the margin is kept well above that.
+  localparam int      UP_MARGIN_CYCLES     = 128;
+
+  task automatic reset_in_unit(int plane, bit with_reads, realtime boundary_ns);
+    realtime opens_ns;
+    realtime closes_ns;
+    realtime latest_ns;
+    int      outstanding;
+
+    opens_ns  = boundary_ns + 120.0;
+    closes_ns = boundary_ns + 420.0;
+    if (with_reads) begin
+      // Core edges are polled, because an event on port_clk[plane] in calls that run side by side
+      // waited on one plane for all of them in the sign-off command's simulator
+      while (plane_request_ns[plane] < opens_ns && $realtime < closes_ns) begin
+        @(posedge core_clk);
+      end
+      if (plane_request_ns[plane] < opens_ns || plane_request_ns[plane] > closes_ns) begin
+        fail("quiet_at_reset_lifetime", $sformatf("no request frame on plane %0d ends 120 to 420 ns after the unit boundary at %0.1f ns",
+                                                  plane, boundary_ns));
+      end
+      outstanding = reads_outstanding(plane, latest_ns);
+      if (outstanding < 2) begin
+        fail("quiet_at_reset_lifetime", $sformatf("%0d reads outstanding on plane %0d at its port reset, expected 2 or more",
+                                                  outstanding, plane));
+      end
+      #(0.01 * $urandom_range(2000, 30000));
+    end else begin
+      #(opens_ns + 0.01 * $urandom_range(0, 30000) - $realtime);
+    end
+    port_reset(plane, 4);
+  endtask
+
+  task automatic quiet_at_reset_lifetime(logic [7:0] reads_mask, logic [7:0] idle_mask);
+    logic [7:0] mask;
+    realtime    boundary_ns [PLANES];
+    realtime    unit;
+    realtime    first_ns;
+    realtime    earliest_ns;
+    realtime    requested_ns;
+    int         restore_units;
+    int         bound;
+    bit         streaming;
+
+    mask          = reads_mask | idle_mask;
+    restore_units = lifetime_units;
+    enable_engine(reads_mask);
+    dma_latency_cycles = 20;
+    round_trip_ns      = 2000.0;
+    set_lifetime(LIFETIME_RESET);
+
+    // Unit boundaries half a unit or more ahead, from the core clock as it runs
+    unit = LIFETIME_UNIT * core_step_ns;
+    for (int p = 0; p < PLANES; p++) begin
+      if (mask[p]) begin
+        if (port_released_ns[p] <= core_released_ns) begin
+          fail("quiet_at_reset_lifetime", $sformatf("plane %0d has had no port reset since the last core reset, so its unit boundaries are unknown",
+                                                    p));
+        end
+        if (idle_mask[p]) begin
+          wait_reads_outstanding(p, 0, "before its idle port reset", requested_ns);
+        end else begin
+          hold_ended[p] = 1;
+        end
+        first_ns       = port_released_ns[p] + RELEASE_HANDSHAKE_NS;
+        boundary_ns[p] = first_ns + $ceil(($realtime + 0.5 * unit - first_ns) / unit) * unit;
+      end
+    end
+
+    // Rows for every plane with reads in each command, and a reset of each plane in its unit
+    streaming = 1;
+    fork
+      while (streaming) begin
+        if (u_cmd.backlog() == 0) begin
+          u_cmd.send(make_command(KEY_MAIN, 128, $countones(reads_mask)));
+        end
+        #(150.0);
+      end
+      begin
+        for (int p = 0; p < PLANES; p++) begin
+          if (mask[p]) begin
+            fork
+              automatic int plane = p;
+              reset_in_unit(plane, reads_mask[plane], boundary_ns[plane]);
+            join_none
+          end
+        end
+        wait fork;
+        streaming = 0;
+      end
+    join
+    round_trip_ns = 150.0;
+
+    // Back-to-back STATUS reads from L after the first release
+    earliest_ns = $realtime;
+    for (int p = 0; p < PLANES; p++) begin
+      if (mask[p] && port_released_ns[p] < earliest_ns) begin
+        earliest_ns = port_released_ns[p];
+      end
+    end
+    #(earliest_ns + LIFETIME_RESET * unit - $realtime);
+    wait_planes_up(mask, 3.0 * unit, 0.0);
+    bound = (LIFETIME_RESET + 1) * LIFETIME_UNIT + UP_MARGIN_CYCLES;
+    for (int p = 0; p < PLANES; p++) begin
+      if (mask[p] && up_read_edges[p] >= 0) begin
+        int    cycles;
+        string kind;
+        cycles = up_read_edges[p] - port_released_edges[p];
+        kind   = reads_mask[p] ? "with reads outstanding" : "with no read outstanding";
+        $display("quiet_at_reset_lifetime: plane %0d up %0d core cycles after its release, %s", p, cycles, kind);
+        if (cycles > bound) begin
+          fail("quiet_at_reset_lifetime", $sformatf("plane %0d reads up %0d core cycles after the release of its port reset %s, over %0d",
+                                                    p, cycles, kind, bound));
+        end
+      end
+    end
+
+    enable_engine();
+    wait_drained(20000.0);
+    for (int p = 0; p < PLANES; p++) begin
+      if (reads_mask[p]) begin
+        hold_ended[p] = 0;
+      end
+    end
+    dma_latency_cycles = 400;
+    round_trip_ns      = 300.0;
+    set_lifetime(restore_units);
+  endtask
+
   // Reads allocated with L in the middle of LIFETIME's range, then ended by port resets of the
   // planes of the mask with LIFETIME lowered to one unit. Each plane must stay down until its reads
   // are past that L plus one unit, about 28.6 ms, so the case ends a run and watches STATUS for
@@ -3040,12 +3187,14 @@ module tb;
     // last core reset that meets full response FIFOs. LIFETIME falls to one unit with reads of
     // plane 5 outstanding, plane 0 has its quiet periods after port resets checked alone, planes
     // 0 and 6 end reads across units together, and every plane is held in reset while LIFETIME is
-    // raised and lowered again.
+    // raised and lowered again. Every plane is then reset with LIFETIME at its reset value, planes
+    // 0 to 6 with a read allocated in the unit of the stop and plane 7 with none.
     count_checks     = 0;
     lifetime_lowered_port_reset(5);
     quiet_after_port_reset(0);
     ended_reads_across_units(8'h41);
     lifetime_raised_while_stopped(8'hFF);
+    quiet_at_reset_lifetime(8'h7F, 8'h80);
     tx_ready_percent = 90;
     jitter_ns        = 60.0;
     run_phase(PHASE_PORT_RESETS);
@@ -3147,7 +3296,7 @@ module tb;
     #(1.0);
     case (test_name)
       "short_resets": limit_ns = 110000.0;
-      "resets":       limit_ns = 120000.0;
+      "resets":       limit_ns = 140000.0;
       "status_resets": limit_ns = 400000.0;
       default:        limit_ns = 80000.0;
     endcase

@@ -127,7 +127,8 @@ module tb_plane #(
     bytes      = header[41:32];
     key        = header[95:64];
     address    = word[63:0];
-    last_request_ns = now;
+    last_request_ns         = now;
+    plane_request_ns[PLANE] = now;
 
     // Frame layout
     if (header[7:0] != 8'h01 || header[15:14] != 0 || header[31:20] != 0 || header[63:42] != 0
@@ -563,6 +564,8 @@ module tb_plane #(
   always @(posedge port_rst_n) begin
     realtime until_ns;
     int      units;
+    port_released_ns[PLANE]    = $realtime;
+    port_released_edges[PLANE] = core_edges;
     units    = (stopped_lifetime_units[PLANE] > lifetime_units) ? stopped_lifetime_units[PLANE] : lifetime_units;
     until_ns = $realtime + units * unit_ns() + unit_ns();
     quiet_end(PLANE, (ended_until_ns > until_ns) ? ended_until_ns : until_ns);
