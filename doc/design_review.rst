@@ -609,7 +609,11 @@ targets, and sign-off checks are those of the sign-off command.
        6, plane 5's port reset after LIFETIME 1, both failing on the RTL of
        release 1.1), ``resets`` and ``short_resets`` on every plane
        (LIFETIME raised while stopped, and reads of 32,766 units ended by
-       port resets), ``gre_messages.m`` variants ``quiet_restarts`` and
+       port resets), ``resets`` on every plane with LIFETIME 12 (planes 0 to
+       6 reset with a read allocated in the unit of the stop and plane 7
+       with none, each up within L plus one unit and 128 core cycles of its
+       release, failing on planes 0 to 6 on the RTL of release 1.2),
+       ``gre_messages.m`` variants ``quiet_restarts`` and
        ``quiet_ends_early``
    * - R51
      - A core reset pulse shorter than one cycle during a STATUS read. The
