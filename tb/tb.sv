@@ -638,15 +638,18 @@ module tb;
   // Core edge at the end of the first STATUS read that shows each plane up, or -1
   int up_read_edges[PLANES];
 
+  // An early plane-up is reported once a call, since reads can follow one another
   task automatic wait_planes_up(logic [7:0] mask, realtime limit_ns, realtime poll_ns = 200.0);
     logic [31:0] status;
     realtime     started;
+    bit          early [PLANES];
     started       = $realtime;
     up_read_edges = '{default: -1};
     forever begin
       read_register(REG_STATUS, status);
       for (int p = 0; p < PLANES; p++) begin
-        if (status[8 + p] === 1'b1 && $realtime < quiet_until_ns[p] - 1.0) begin
+        if (status[8 + p] === 1'b1 && $realtime < quiet_until_ns[p] - 1.0 && !early[p]) begin
+          early[p] = 1;
           fail("cfg", $sformatf("plane %0d reads up %0.1f ns before its lifetime has passed",
                                 p, quiet_until_ns[p] - $realtime));
         end
