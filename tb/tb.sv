@@ -1762,10 +1762,10 @@ module tb;
   endtask
 
   // LIFETIME lowered while reads of the old lifetime are outstanding, then a port reset. The plane
-  // must stay down until each of those reads is past its own lifetime and one unit, because the
-  // network may still answer them until then. Meanwhile rows of one read each arrive for the plane
-  // alone, so that after it comes up its lowest tags are reused and their generations come round,
-  // and the network answers an ended read as soon as a new read holds its tag and generation.
+  // must stay down until each of those reads is past its own lifetime, because the network may
+  // still answer them until then. Meanwhile rows of one read each arrive for the plane alone, so
+  // that after it comes up its lowest tags are reused and their generations come round, and the
+  // network answers an ended read as soon as a new read holds its tag and generation.
   task automatic lifetime_lowered_port_reset(int plane);
     command_c command;
 
@@ -1866,7 +1866,7 @@ module tb;
 
   // Three reads on each plane of the mask, then one more two units later, all of three units'
   // lifetime with their answers held, then LIFETIME at one unit and a port reset of those planes
-  // together. Each plane must stay down until its last read is past its own lifetime and one unit.
+  // together. Each plane must stay down until its last read is past its own lifetime.
   // The three take the lower tags, so the sweep that ends them after the stop nearly always meets
   // one of them first. The last reads' answers arrive 300 ns inside their lifetime with the planes
   // still down, and each must be dropped and counted.
@@ -2151,9 +2151,9 @@ module tb;
 
   // Reads allocated with L in the middle of LIFETIME's range, then ended by port resets of the
   // planes of the mask with LIFETIME lowered to one unit. Each plane must stay down until its reads
-  // are past that L plus one unit, about 28.6 ms, so the case ends a run and watches STATUS for
-  // three units only, well past the quiet period of the lowered L. The reads are allocated early
-  // in the unit count, so their deadlines fall just past a count of 32,768 units.
+  // are past that L, about 28.6 ms, so the case ends a run and watches STATUS for three units only,
+  // well past the quiet period of the lowered L. The reads are allocated early in the unit count,
+  // so their deadlines fall just past a count of 32,768 units.
   localparam int LONG_LIFETIME = 32766;
 
   task automatic ended_reads_long_lifetime(logic [7:0] mask);
