@@ -127,7 +127,8 @@ module tb_plane #(
     bytes      = header[41:32];
     key        = header[95:64];
     address    = word[63:0];
-    last_request_ns = now;
+    last_request_ns         = now;
+    plane_request_ns[PLANE] = now;
 
     // Frame layout
     if (header[7:0] != 8'h01 || header[15:14] != 0 || header[31:20] != 0 || header[63:42] != 0
@@ -527,11 +528,11 @@ module tb_plane #(
       reset_edges = 0;
     end
 
-    // Each read that the reset ends keeps the plane down for its own lifetime and one unit
+    // Each read that the reset ends keeps the plane down for its own lifetime from its allocation
     foreach (net_log[a]) begin
       if (net_log[a].plane == PLANE && net_log[a].status == NET_REQUESTED) begin
         realtime until_ns;
-        until_ns = net_log[a].requested_ns - ALLOCATION_TO_REQUEST_NS + net_log[a].lifetime_ns + unit_ns();
+        until_ns = net_log[a].requested_ns - ALLOCATION_TO_REQUEST_NS + net_log[a].lifetime_ns;
         if (until_ns > ended_until_ns) begin
           ended_until_ns = until_ns;
         end
@@ -563,6 +564,8 @@ module tb_plane #(
   always @(posedge port_rst_n) begin
     realtime until_ns;
     int      units;
+    port_released_ns[PLANE]    = $realtime;
+    port_released_edges[PLANE] = core_edges;
     units    = (stopped_lifetime_units[PLANE] > lifetime_units) ? stopped_lifetime_units[PLANE] : lifetime_units;
     until_ns = $realtime + units * unit_ns() + unit_ns();
     quiet_end(PLANE, (ended_until_ns > until_ns) ? ended_until_ns : until_ns);
