@@ -66,3 +66,7 @@ r16,dd93a96-J1,gre_port,6_final,39.9,0.0,8.9,,0,
 r48,dd93a96-J1,torpoint_gre,5_1_grt,-926.1,-338759.0,8.0,30604,,
 r15,8fe13a2,gre_port,signoff (release v1.2),51.2,0.0,4.1,,0,4602.0
 r47,8fe13a2,torpoint_gre,signoff (release v1.2),11.3,0.0,5.9,169,0,11475.4
+r17,e9fd446,gre_port,6_final,35.6,0.0,8.1,,0,
+r49,e9fd446,torpoint_gre,6_final,14.3,0.0,8.1,109,0,
+r17,4f0976b,gre_port,signoff,39.0,0.0,5.9,,0,4630.0
+r49,4f0976b,torpoint_gre,signoff,12.8,0.0,6.7,109,0,11410.8
