@@ -899,26 +899,26 @@ torpoint_gre    41,465 (own)     6,639 um2       18,000 planned. The four 1,024-
                                                  locked limit of 36,000 admits at 1.5 times.
 ==============  ===============  ==============  ============================================
 
-The standard cells as placed on the layouts of the core reset repairs
-(partition layout r15, top layout r47, `make cell-count`) are listed in the
+The standard cells as placed on the layouts of the ended-deadline repair
+(partition layout r17, top layout r49, `make cell-count`) are listed in the
 following table. Fill, tap and decap cells are left out, and the buffers that repair
 and the clock tree add are shown apart.
 
 ==================  ========  ============  ===================
 Cells               gre_port  torpoint_gre  8 x gre_port + top
 ==================  ========  ============  ===================
-logic and flops     18,285    50,959        197,239
-hold buffers        2,417     8,721         28,057
-repair buffers      2,461     13,195        32,883
-clock tree buffers  599       1,209         6,001
-tie cells           4         32            64
-all                 23,766    74,116        264,244
+logic and flops     18,262    50,912        197,008
+hold buffers        2,865     7,673         30,593
+repair buffers      2,471     13,742        33,510
+clock tree buffers  589       1,140         5,852
+tie cells           4         34            66
+all                 24,191    73,501        267,029
 ==================  ========  ============  ===================
 
-The design is 264,244 cells as placed, 21.2% over the 218,000 of the
+The design is 267,029 cells as placed, 22.5% over the 218,000 of the
 requirements, because the top holds about 2.8 times the 18,000 cells of its
 estimate (the merge chains, slice registers and slot bits above) while each
-partition holds 4.9% fewer than its 25,000.
+partition holds 3.2% fewer than its 25,000.
 
 TAGS = 48 is kept although 64 comes nearer the estimate, because the larger
 partition leaves the top's own region further from 52% (section 7.1) while the
