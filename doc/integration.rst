@@ -6,12 +6,12 @@ Torpoint-GRE integration notes
 
 Torpoint-GRE is delivered as the block ``torpoint_gre``, which contains eight
 instances of the hardened port partition ``gre_port`` and all 21 SRAMs. The
-top's figures in these notes come from its layout r47 and the partition's
-from its layout r15, both built from the RTL and scripts of commit c93e0a9
-with the core reset repairs, on the floorplans, pin regions and flows of
+top's figures in these notes come from its layout r49 and the partition's
+from its layout r17, both built from the RTL and scripts of commit e9fd446
+with the ended-deadline repair, on the floorplans, pin regions and flows of
 layouts r39 and r9. They were measured on the final databases, in the
 sign-off runs of both layouts and in timing sessions of their final netlists
-and parasitics (`runs/torpoint_gre_r46.rst`).
+and parasitics (`runs/torpoint_gre_r49.rst`).
 Each table names its source. The levels are listed in the following table.
 
 ============  ==================  ===============  =========
@@ -24,7 +24,7 @@ gre_port      u_port0 to u_port7  60.588 x 110.97  section 5
 Instance ``u_portN`` serves network plane N and sits N-th from the west in
 the partition row along the north edge. The ports, frames and registers are
 given in Torpoint-GRE interface, and the structure and plan in Torpoint-GRE
-specification. The macros of layout r47 are listed in the following table,
+specification. The macros of layout r49 are listed in the following table,
 with the lower left corner of each in the die's coordinates. N is the cell as
 drawn and FN its mirror image about the vertical axis (MY).
 
@@ -75,7 +75,7 @@ partition N. In the shift mode the chip's clock selection must drive
 pin hangs on a leaf of that tree. ``port_clk_N`` has no buffer at the top:
 its port is wired straight to the ``port_clk`` pin of ``u_portN``. The
 arrival of each clock at the root clock buffer inside each partition of
-layout r47 is listed in the following table, as the late rising arrival with
+layout r49 is listed in the following table, as the late rising arrival with
 the constraints' 5% derate. The figures come from a flat timing session of
 both final netlists with their extracted parasitics (each partition's read at
 its instance path) and the functional constraints. For ``core_clk`` the
@@ -85,25 +85,25 @@ nearer of the partition's root buffers is given.
 Instance  core_clk at the root       port_clk_N at the root
           buffer, SS / TT / FF (ps)  buffer, SS / TT / FF (ps)
 ========  =========================  ======================
-u_port0   245.6 / 197.8 / 169.8      6.9 / 4.7 / 3.7
-u_port1   239.9 / 190.1 / 160.9      6.9 / 4.7 / 3.7
-u_port2   220.6 / 172.7 / 144.4      6.9 / 4.6 / 3.6
-u_port3   229.4 / 181.4 / 153.6      6.9 / 4.7 / 3.7
-u_port4   228.5 / 180.6 / 152.3      6.8 / 4.6 / 3.6
-u_port5   211.6 / 163.7 / 136.1      6.9 / 4.7 / 3.7
-u_port6   246.9 / 197.3 / 167.8      7.0 / 4.7 / 3.7
-u_port7   251.0 / 202.5 / 173.9      6.8 / 4.6 / 3.7
+u_port0   265.8 / 201.4 / 165.9      8.9 / 6.1 / 4.8
+u_port1   254.1 / 191.0 / 156.1      9.0 / 6.2 / 4.9
+u_port2   240.1 / 175.4 / 140.6      8.8 / 6.0 / 4.8
+u_port3   260.8 / 196.7 / 161.2      9.0 / 6.2 / 4.9
+u_port4   275.4 / 207.0 / 169.5      8.9 / 6.1 / 4.9
+u_port5   260.2 / 190.9 / 152.8      9.0 / 6.2 / 4.9
+u_port6   265.6 / 196.4 / 158.4      8.9 / 6.1 / 4.9
+u_port7   264.6 / 196.5 / 159.2      9.1 / 6.2 / 5.0
 ========  =========================  ======================
 
-Inside the partition, the mean arrival at the port registers is 182.6, 133.3
-and 105.8 ps after the ``core_clk`` pin and 137.5, 101.1 and 80.6 ps after the
-``port_clk`` pin at SS, TT and FF (sign-off of partition layout r15). The
-partitions' registers therefore arrive up to about 45 ps after the top's own
-mean of 389.2 ps at SS, and ``core_clk`` arrives at every register of the
-hierarchy within 74.6, 58.3 and 51.8 ps at SS, TT and FF, at most 456.7 ps
-after the port. Each ``port_clk_N`` spans at most 9.5 ps over its registers
-and reaches the last of them 157.8 ps after the port at SS (flat timing of
-layout r47, the project's own check).
+Inside the partition, the mean arrival at the port registers is 177.2, 128.7
+and 101.9 ps after the ``core_clk`` pin and 140.8, 103.1 and 82.1 ps after the
+``port_clk`` pin at SS, TT and FF (sign-off of partition layout r17). The
+partitions' registers therefore arrive up to about 44 ps after the top's own
+mean of 408.9 ps at SS, and ``core_clk`` arrives at every register of the
+hierarchy within 54.4, 43.2 and 39.6 ps at SS, TT and FF, at most 463.4 ps
+after the port. Each ``port_clk_N`` spans at most 7.8 ps over its registers
+and reaches the last of them 158.9 ps after the port at SS (flat timing of
+layout r49, the project's own check).
 
 3 Resets
 --------
@@ -242,32 +242,32 @@ Each level is handed over as the views listed in the following table, which
 ``make views`` writes into ``build/views/LEVEL/`` from the level's final
 routed database, the sign-off run's extraction and the committed constraints.
 ``LEVEL`` stands for ``gre_port`` and ``torpoint_gre``. The partition's views
-come from its layout r15, which layout r47 places as layout r39 did, and its
+come from its layout r17, which layout r49 places as layout r39 did, and its
 SPEF from its own sign-off run on that layout.
 
 ======================  ==============  ======================  ============================================
 File                    Corner or mode  Source                  Use
 ======================  ==============  ======================  ============================================
-``LEVEL.gds``           (all)           layout r47              layout of the level, the top's with the
+``LEVEL.gds``           (all)           layout r49              layout of the level, the top's with the
                                                                 partitions in place and the SRAMs as empty
                                                                 cells
-``LEVEL.lef``           (all)           layout r47              abstract for placement and routing in the
+``LEVEL.lef``           (all)           layout r49              abstract for placement and routing in the
                                                                 parent
-``LEVEL_slow.lib``      SS, 0.63 V,     layout r47              timing model (an estimate at the top, since
+``LEVEL_slow.lib``      SS, 0.63 V,     layout r49              timing model (an estimate at the top, since
                         100 C                                   the SRAMs have a typical view only)
-``LEVEL_typical.lib``   TT              layout r47              timing model
-``LEVEL_fast.lib``      FF              layout r47              timing model for hold in the parent (an
+``LEVEL_typical.lib``   TT              layout r49              timing model
+``LEVEL_fast.lib``      FF              layout r49              timing model for hold in the parent (an
                                                                 estimate at the top, as above)
-``LEVEL.v``             (all)           layout r47              routed netlist without fill, taps and
+``LEVEL.v``             (all)           layout r49              routed netlist without fill, taps and
                                                                 decaps, for timing and simulation
-``LEVEL_physical.v``    (all)           layout r47              routed netlist of every cell with its supply
+``LEVEL_physical.v``    (all)           layout r49              routed netlist of every cell with its supply
                                                                 connections, for LVS and power
-``LEVEL_slow.spef``     SS              sign-off of layout r47  parasitics for timing, also flat across the
+``LEVEL_slow.spef``     SS              sign-off of layout r49  parasitics for timing, also flat across the
                                                                 hierarchy with ``read_spef -path``
 ``LEVEL_typical.spef``  TT              as above                as above
 ``LEVEL_fast.spef``     FF              as above                as above
-``LEVEL.sdc``           ``func``        layout r47              functional constraints, in ps and fF
-``LEVEL_shift.sdc``     ``shift``       layout r47              scan shift constraints, in ps and fF
+``LEVEL.sdc``           ``func``        layout r49              functional constraints, in ps and fF
+``LEVEL_shift.sdc``     ``shift``       layout r49              scan shift constraints, in ps and fF
 ======================  ==============  ======================  ============================================
 
 Each Liberty model is written in a session of its own with only that
@@ -293,17 +293,18 @@ block, with its signal pins on the die edge and its supply pins on M9.
 ------
 
 The pins of the partition are listed in the following table with their side
-and metal (partition layout r15). Every partition pin lies on its
+and metal (partition layout r17). Every partition pin lies on its
 edge, and ``u_port0`` to ``u_port7`` are placed as drawn.
 
 =====================================================  =============================  ======
 Pins                                                   Side                           Layers
 =====================================================  =============================  ======
-``mac_tx_*``, ``mac_rx_*``                             north, x = 13.2 to 60.0 um     M3, M5
-``port_clk``, ``port_rst_n``                           north, x = 31.21 and 50.22 um  M5
+``mac_tx_*``, ``mac_rx_*``                             north, x = 12.0 to 60.0 um     M3, M5
+``port_clk``                                           north, x = 31.26 um            M3
+``port_rst_n``                                         north, x = 49.55 um            M5
 ``req_*``, ``beat_*``, ``stat_*``                      south                          M3, M5
 ``core_clk``                                           south, x = 29.31 um            M3
-``core_rst_n``                                         south, x = 43.57 um            M3
+``core_rst_n``                                         south, x = 42.54 um            M5
 ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``  west                           M4
 VDD, VSS                                               M6 straps, 8 of each           M6
 =====================================================  =============================  ======
@@ -311,20 +312,21 @@ VDD, VSS                                               M6 straps, 8 of each     
 The south edge carries 1,179 signal pins besides ``core_clk`` and
 ``core_rst_n`` (``req_`` 133, ``beat_`` 1,042, ``stat_`` 4). The pin placer places the
 pins of both levels within their regions anew in each layout, so their
-positions along the edges differ from those of release 1.1, and the chip
-must take them from the LEF of layout r47. The pins of the block are listed
-in the following table (layout r47). Each group keeps the side, region and
-layer of layout r39.
+positions along the edges differ from those of layouts r15 and r47, and the
+chip must take them from the LEF of layout r49. The pins of the block are
+listed in the following table (layout r49). Each group keeps the side and
+region of layout r39, and each north pin takes the layer of the partition
+pin below it.
 
 =======================================================  ===============================  ==============================
 Pins                                                     Side and place                   Layers
 =======================================================  ===============================  ==============================
-``macN_*``, ``port_clk_N``, ``port_rst_n_N``             north, above ``u_portN``         M3, M5 (clock and reset on M3)
+``macN_*``, ``port_clk_N``, ``port_rst_n_N``             north, above ``u_portN``         M3, M5 (clock M3, reset M5)
 ``host_data`` slice k (bits 128k+127:128k)               south, under the channel of      M5
                                                          reorder pair k
-other ``host_*``                                         south, x = 278.2 to 288.6 um     M5
+other ``host_*``                                         south, x = 280.6 to 296.4 um     M5
 ``core_clk``, ``core_rst_n``                             south, x = 288.35 and 286.38 um  M5
-``dma_*``                                                south, x = 19.2 to 88.5 um       M5
+``dma_*``                                                south, x = 18.3 to 88.5 um       M5
 ``cmd_*``, ``cfg_*``, ``hclk``, ``hresetn``, ``scan_*``  west                             M4
 VDD, VSS                                                 the M9 mesh, 53 shapes of each   M9
 =======================================================  ===============================  ==============================
@@ -358,17 +360,17 @@ to one period of its own clock, and the crossings between ``hclk`` and
 
 A budget counts from the mean clock arrival at the registers of its clock,
 not from the clock port, and the port registers must arrive within 5% of the
-period of that mean. In the top's sign-off of layout r47 the means are
-389.2, 299.1 and 247.4 ps for ``core_clk`` and 164.1, 125.6 and 104.6 ps for
-``hclk`` at SS, TT and FF. In the partition's sign-off of layout r15 they are
-182.6, 133.3 and 105.8 ps for ``core_clk`` and 137.5, 101.1 and 80.6 ps for
+period of that mean. In the top's sign-off of layout r49 the means are
+408.9, 303.0 and 243.9 ps for ``core_clk`` and 157.1, 120.0 and 99.5 ps for
+``hclk`` at SS, TT and FF. In the partition's sign-off of layout r17 they are
+177.2, 128.7 and 101.9 ps for ``core_clk`` and 140.8, 103.1 and 82.1 ps for
 ``port_clk``, counted from its pins. The neighbours' clocks must be aligned
 to these arrivals. Note that the MAC port registers lie inside the
 partitions, so the top's sign-off, which sees each partition as its timing
 view, counts the ``macN_`` budgets from the ``port_clk_N`` edge at the port.
-Flat timing of layout r47 counts them from the registers' mean arrival, 150.8
-to 151.1, 110.8 to 111.0 and 88.1 to 88.3 ps after the port at SS, TT and FF,
-as the constraints intend, and meets them (setup +221.7 ps at SS on
+Flat timing of layout r49 counts them from the registers' mean arrival, 155.0
+to 155.4, 112.3 to 112.6 and 89.8 to 90.0 ps after the port at SS, TT and FF,
+as the constraints intend, and meets them (setup +189.9 ps at SS on
 ``macN_tx_ready``).
 
 Inside the block, ``cmd_valid`` and the command fields, ``dma_rsp_valid`` and
@@ -379,14 +381,14 @@ pass one AND with the reset of their pin synchronizer. ``host_ready`` is the
 exception. It cannot be registered, since the host stream's valid/ready rule
 allows no ready latency, and it meets one AND-OR in front of each of the 32
 clock gates of the output register, spread under the whole reorder row. Its
-paths set the block's worst setup slack at SS, TT and FF (+11.3, +108.5 and
-+158.7 ps in the top's sign-off of layout r47), so the host side must drive
+paths set the block's worst setup slack at SS, TT and FF (+12.8, +126.6 and
++175.8 ps in the top's sign-off of layout r49), so the host side must drive
 it from a register with no more than half the period spent outside.
 
 8 Hold margins at the boundaries
 --------------------------------
 
-The worst hold slack at the boundaries of layout r47 is listed in the
+The worst hold slack at the boundaries of layout r49 is listed in the
 following table, in ps at SS, TT and FF. A positive slack is time in hand
 against the zero minimum delays of section 7. An input may change that much
 before the mean clock arrival of its registers, and a neighbour's capturing
@@ -398,32 +400,33 @@ and the functional constraints (``scripts/boundary_timing.tcl``).
 ===========================  ================================================  =====================
 Boundary                     Paths                                             SS / TT / FF (ps)
 ===========================  ================================================  =====================
-top inputs, core_clk         ``cmd_*``, ``dma_req_ready``, ``dma_rsp_*``,      60.6 / 43.4 / 25.1
+top inputs, core_clk         ``cmd_*``, ``dma_req_ready``, ``dma_rsp_*``,      72.2 / 47.7 / 27.6
                              ``host_ready`` into registers
-top outputs, core_clk        ``cmd_ready``, ``dma_req_*``, ``dma_rsp_ready``,  127.3 / 82.1 / 54.0
+top outputs, core_clk        ``cmd_ready``, ``dma_req_*``, ``dma_rsp_ready``,  96.1 / 62.3 / 43.0
                              ``host_*``
-top inputs, hclk             ``cfg_*``                                         111.7 / 70.6 / 48.1
-top outputs, hclk            ``cfg_hreadyout``, ``cfg_hrdata``,                138.0 / 90.9 / 63.0
+top inputs, hclk             ``cfg_*``                                         146.5 / 95.7 / 64.6
+top outputs, hclk            ``cfg_hreadyout``, ``cfg_hrdata``,                139.4 / 91.2 / 62.8
                              ``cfg_hresp``, ``cfg_irq``
-top and partition inputs,    ``macN_rx_*``, ``macN_tx_ready`` into the         216.0 / 144.5 / 100.1
+top and partition inputs,    ``macN_rx_*``, ``macN_tx_ready`` into the         221.7 / 147.6 / 101.5
 port_clk_N                   partition's registers
-top and partition outputs,   ``macN_tx_*`` from the partition's registers      158.1 / 100.9 / 68.3
+top and partition outputs,   ``macN_tx_*`` from the partition's registers      138.6 / 88.9 / 61.0
 port_clk_N
-partition inputs, core_clk   ``req_*``, ``beat_grant`` from the plane links    143.9 / 92.1 / 59.0
+partition inputs, core_clk   ``req_*``, ``beat_grant`` from the plane links    145.9 / 88.7 / 55.3
                              and the arbiter
-partition outputs, core_clk  ``req_ready``, ``beat_*``, ``stat_*`` into the    93.3 / 51.8 / 26.7
+partition outputs, core_clk  ``req_ready``, ``beat_*``, ``stat_*`` into the    88.0 / 49.8 / 27.4
                              merge and the plane links
 ===========================  ================================================  =====================
 
-The tightest boundary is the top's core-side inputs at FF, 25.1 ps on
-``host_ready``. Over the eight partitions the worst core-side input slack at
-SS ranges from 143.9 ps (``u_port1``) to 206.5 ps (``u_port4``), and the
-worst output slack from 93.3 ps (``u_port4``) to 139.6 ps (``u_port0``). The
-worst hold slack of the whole hierarchy, 28.2, 16.2 and 5.9 ps at SS, TT and
-FF, lies inside the top, away from every boundary, and the top's sign-off
-gives the same three figures in both modes. The scan ports' paths of the
-shift mode therefore have at least that slack. They were not measured apart
-on layout r47.
+The tightest boundary is the partitions' core-side outputs at FF, 27.4 ps
+from a beat word of ``u_port1`` into the merge, and the top's core-side
+inputs follow at 27.6 ps on ``dma_rsp_data``. Over the eight partitions the
+worst core-side input slack at SS ranges from 145.9 ps (``u_port7``) to
+196.3 ps (``u_port4``), and the worst output slack from 88.0 ps
+(``u_port1``) to 123.8 ps (``u_port0``). The worst hold slack of the whole
+hierarchy, 24.5, 14.1 and 6.7 ps at SS, TT and FF, lies inside the top, away
+from every boundary, and the top's sign-off gives the same three figures in
+both modes. The scan ports' paths of the shift mode therefore have at least
+that slack. They were not measured apart on layout r49.
 
 9 Power
 -------
@@ -453,14 +456,14 @@ The static IR drop limit of 3% per rail is shared between the levels, since
 their drops add. The partition is allowed 0.75% and the top 2.25%. The drops
 measured in sign-off, each with ideal supplies at the level's own supply
 pins, are listed in the following table as shares of the 0.7 V supply at TT.
-Both rows come from the sign-off runs of layouts r15 and r47.
+Both rows come from the sign-off runs of layouts r17 and r49.
 
 ============  ======================  ===================  ================  ================  =====
 Level         Run                     Power                VDD               VSS               Limit
 ============  ======================  ===================  ================  ================  =====
-gre_port      sign-off of r15         5.00 mW              0.241% (1.68 mV)  0.247% (1.73 mV)  0.75%
-torpoint_gre  sign-off of r47         202.6 mW (estimate)  0.950% (6.65 mV)  0.850% (5.95 mV)  2.25%
-both levels   sum of the two                               1.19%             1.10%             3%
+gre_port      sign-off of r17         4.90 mW              0.284% (1.98 mV)  0.282% (1.97 mV)  0.75%
+torpoint_gre  sign-off of r49         201.8 mW (estimate)  0.951% (6.65 mV)  0.851% (5.96 mV)  2.25%
+both levels   sum of the two                               1.23%             1.13%             3%
 ============  ======================  ===================  ================  ================  =====
 
 Both runs take the activity of the bench's workload run at TT. The top's
@@ -468,7 +471,7 @@ figure is an estimate, because the SRAMs have a typical-only Liberty view and
 an abstract power figure. The top's analysis counts each SRAM at its Liberty
 power (3.3 mW, 69.2 mW in all) and again at the specification's 3.5 mW
 (256x128) and 2 mW (the smaller ones, 66 mW in all), so it errs high, and it
-counts each partition at the 5.00 mW of its own run. The top's worst drop
+counts each partition at the 4.90 mW of its own run. The top's worst drop
 lies at the index SRAM ``u_index_fetch.g_sram[0]`` and the partition's at
 a ``core_clk`` leaf buffer.
 
@@ -477,7 +480,7 @@ a ``core_clk`` leaf buffer.
 
 The block has 57 scan chains, none of which crosses a clock domain, so no
 lockup latch is needed. They are listed in the following table, with their
-lengths in layouts r47 and r15 (88,465 scan flops, partitions included).
+lengths in layouts r49 and r17 (88,465 scan flops, partitions included).
 
 ==========  ===========  ==========  ==========  ========  ===================================
 Chains      Level        Clock       Flops       Inverted  Partition pins
@@ -500,7 +503,7 @@ ports. A full load takes 2,286 shift cycles (22.9 us at 100 MHz). Shift runs
 with ``scan_en`` and ``scan_mode`` at 1 and ``scan_clk`` on every clock port.
 ``scan_out`` carries the last flop of its chain in both modes and has no
 function in the functional mode. The project's scan shift check on the final
-netlists of layouts r47 and r15 moved a pattern through all 57 chains with
+netlists of layouts r49 and r17 moved a pattern through all 57 chains with
 no bit wrong.
 
 11 Routing resources
@@ -511,7 +514,7 @@ supply only. The top keeps two bands of the partition's horizontal M6 tracks
 for its beat chains, which run east to west along the south part of the
 partition row, next to the merge band. The bands are listed in the
 following table, in um above the partition's south edge (partition layout
-r15).
+r17).
 
 =====================  ======  ======  ===============
 Region                 From    To      M6
@@ -526,7 +529,7 @@ The two bands hold 36.99 um, 577 of the partition's 1,733 M6 tracks. The
 supply pair in the gap between them keeps the drop of the partition's south
 third within its 0.75%. The top's own M6 supply straps cross each partition
 in four pairs, centred 4.64, 15.45, 26.26 and 37.06 um above its south edge
-(layout r47, as in r39), and with their spacing take about 55 of the 577
+(layout r49, as in r39), and with their spacing take about 55 of the 577
 tracks. The partition's abstract obstructs M1 to M5 over its whole outline
 and nothing on M7 or above, so M7 over the partitions belongs to the top,
 less the M7 supply pairs of section 9.
