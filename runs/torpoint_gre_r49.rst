@@ -77,3 +77,32 @@ The survivors of the default draws are those of v1.2 (top 3, 14 and control
 fell by 12.2 ps with the new placement. Its worst path runs from the input
 ``beat_grant`` to a clock gate of the assembler's hold registers, outside the
 tag table.
+
+3 Hand-off figures
+------------------
+
+After sign-off the same build folder gave the hand-off views, the hold-buffer
+reports and the cell count (``make views``, ``make hold-report``, ``make
+cell-count``). A timing session of both final netlists with their extracted
+parasitics at each corner (``scripts/boundary_timing.tcl``, about 20 minutes
+at two threads) gave the clock arrivals and boundary hold slack of
+Torpoint-GRE integration notes, sections 2 and 8. ``make views`` wrote the 24
+views of both levels in 51 s at four threads. The figures that moved are
+listed in the following table.
+
+=====================================  ======================  ======================
+Figure                                 r15 and r47             r17 and r49
+=====================================  ======================  ======================
+hold buffers, partition / top          3.94% / 5.75%           4.60% / 5.23%
+cells as placed, 8 partitions and top  264,244                 267,029
+core_clk at the partitions' root       211.6 to 251.0 ps       240.1 to 275.4 ps
+buffers (SS)
+core_clk skew through the hierarchy    74.6 / 58.3 / 51.8 ps   54.4 / 43.2 / 39.6 ps
+(SS / TT / FF)
+core_clk insertion (SS)                456.7 ps                463.4 ps
+tightest boundary hold (FF)            25.1 ps, top inputs     27.4 ps, partition
+                                                               outputs
+=====================================  ======================  ======================
+
+The partition gained 448 hold buffers, most of them on its scan chains. The
+shift-mode paths of the scan ports were not timed apart, as on layout r47.
