@@ -962,7 +962,8 @@ band's own on 1,343 tracks. With the new partition and the 28.08 um band
 43 tracks, and the region starts at 48.1%. The merge therefore needs a band
 of about 28 um, and a narrower beat bus would carry less than the merge's
 load of up to 0.82 beats a cycle (section 6.1). Layout r45 of release 1.1
-and layout r47 keep the outline of r39, and the miss is listed as open.
+and layouts r47 and r49 keep the outline of r39, and the miss is listed as
+open.
 
 7.3 Regions
 ~~~~~~~~~~~
