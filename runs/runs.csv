@@ -70,3 +70,5 @@ r17,e9fd446,gre_port,6_final,35.6,0.0,8.1,,0,
 r49,e9fd446,torpoint_gre,6_final,14.3,0.0,8.1,109,0,
 r17,4f0976b,gre_port,signoff,39.0,0.0,5.9,,0,4630.0
 r49,4f0976b,torpoint_gre,signoff,12.8,0.0,6.7,109,0,11410.8
+r17,f2400d5,gre_port,signoff (release v1.3),39.0,0.0,5.9,,0,4630.0
+r49,f2400d5,torpoint_gre,signoff (release v1.3),12.8,0.0,6.7,109,0,11410.8
