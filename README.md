@@ -27,8 +27,9 @@ a read allocated in the unit of the stop kept the plane down for L plus two
 units of running. It now takes the deadline as stored (the count at the
 read's allocation plus its own L), and a port reset keeps the plane down for
 L plus one unit whether or not reads were outstanding (interface section
-7.3). The bench's resets run checks this on planes 0 to 7, and the case fails
-on the RTL of v1.2 (`runs/bench_r16.rst`). Both levels were laid out again
+7.3). The bench's resets run checks this on every plane, planes 0 to 6
+with a read allocated in the unit of the stop and plane 7 with none, and the
+case fails on the RTL of v1.2 (`runs/bench_r16.rst`). Both levels were laid out again
 as partition r17 and top r49 (`runs/torpoint_gre_r49.rst`), and the release
 run rebuilt and judged them from a clean checkout (`runs/release_v1_3.rst`).
 Release v1.2 had repaired two faults of v1.1 around short core resets and
