@@ -90,7 +90,7 @@ On the build of layouts r17 and r49 at commit f2400d5 (the same DEFs and
 GDS), the top's mutant check ran with ``--seed 2`` and ``--seed 3``
 (``--only lock,design,bench,mutants -j 4``) and its DRC with ``--seed 2``
 and ``--seed 3`` (``--only drc -j 6``). The results are listed in the
-following table.
+following table, and the command's lines in `torpoint_gre_r49_draws.txt`.
 
 ==============  =================================  ==============================================
 Check and seed  Result                             Survivors or markers
@@ -100,10 +100,10 @@ mutants, 2      pass, 29 of 30 and 20 of 20        15 (a dispatcher intake clock
                                                    the bench of v1.2
 mutants, 3      pass, 28 of 30 and 19 of 20        12, 20 and control 100, with the reasons of
                 (18 min 38 s)                      bench r15, as on the bench of v1.2
-DRC, 2          not ended when this record was
-                written
-DRC, 3          not ended when this record was
-                written
+DRC, 2          pass (35 min)                      on 279 of 1,392 windows, 356,157 markers in
+                                                   the stock rules
+DRC, 3          pass (35 min)                      on 279 of 1,392 windows, 356,626 markers in
+                                                   the stock rules
 ==============  =================================  ==============================================
 
 5 Own checks

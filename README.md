@@ -55,9 +55,9 @@ and the project's own checks.
   the own checks, all pass but the starting utilization (42.7% against
   52%). The release bars admit no pending row, so the top was not run with
   them.
-- The top's mutant draws `--seed 2` and `--seed 3` on the bench of v1.3
-  pass their bars with the survivors of v1.2. The DRC draws of those seeds
-  on layout r49 had not ended when this was written (`runs/release_v1_3.rst`).
+- The DRC draws `--seed 2` and `--seed 3` pass on layout r49, and the
+  top's mutant draws of those seeds on the bench of v1.3 pass their bars
+  with the survivors of v1.2 (`runs/torpoint_gre_r49_draws.txt`).
 
 The top's outline at 52% was tried four times within the locked die area
 (runs r40, r41, r43 and r48 at 545.18 x 218.16 um, `runs/torpoint_gre_r40.rst`,
@@ -92,7 +92,7 @@ checks in it.
 | die area (outline at freeze) | 6,724 / 119,014 um2 | 6,723.5 um2 | **133,136 um2 (open)** |
 | channels between partitions | <= 12 um | - | 11.99 um |
 | static IR drop | 0.75% partition, 2.25% top | 0.284% (4.90 mW) | 0.951% (201.8 mW with the partitions, an estimate on the SRAMs' typical-only views) |
-| DRC, LVS | no class beyond a stock block's | pass | pass, on 279 of 1,392 windows (default draw; `--seed 2` and `--seed 3` not ended) |
+| DRC, LVS | no class beyond a stock block's | pass | pass, on 279 of 1,392 windows in each of three draws (default, `--seed 2`, `--seed 3`) |
 | routing | no overflow, no router violation | 0 violations | 109 tracks over at global route, none on an edge short of tracks; 0 violations |
 | scan shift | every chain | 6 chains, 8,762 flops | 57 chains, 88,465 flops, no bit wrong |
 | four-state reset | no control output unknown | pass | pass |
